@@ -181,3 +181,17 @@ test-check-scan:
 	  echo "scan check passed a swapped chain"; exit 1; fi
 	grep 'SCAN FAIL 2 of 8 chains, chain 1 delivers no pattern' $(SCAN_BUILD)/bad.log
 	@echo "scan check failed the swapped chains as expected"
+
+# full sign-off
+# Rebuilds the level to GDS where its inputs changed, runs every check of the sign-off command, then the
+# project's own checks on the final database. Every step runs even when an earlier one fails, and the target
+# fails if any of them did.
+.PHONY: signoff
+signoff: gds
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff_full || status=1; \
+	$(MAKE) --no-print-directory check-scan SCAN_ODB=$(FINAL) || status=1; \
+	$(MAKE) --no-print-directory check-xprop || status=1; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	DEMOD_ODB=$(FINAL) $(OPENROAD) scripts/clock_report.tcl >$(BUILD)/clock_report_final.txt 2>&1 || status=1; \
+	exit $$status

@@ -87,6 +87,7 @@ module demod
   // configuration
   logic [3:0]  branch_enable;
   logic [8:0]  delay [BRANCHES];
+  logic signed [9:0] delay_negative [BRANCHES];
   logic [3:0]  delay_write;
   logic [7:0]  starve_periods;
   logic [3:0]  events_clear;
@@ -146,6 +147,7 @@ module demod
     .xp_div_data     (xp_div_data),
     .branch_enable   (branch_enable),
     .delay           (delay),
+    .delay_negative  (delay_negative),
     .delay_write     (delay_write),
     .starve_periods  (starve_periods),
     .events_clear    (events_clear),
@@ -251,6 +253,7 @@ module demod
     .cfg_out_ready      (cfg_out_ready),
     .branch_enable      (branch_enable),
     .delay              (delay),
+    .delay_negative     (delay_negative),
     .delay_write        (delay_write),
     .starve_periods     (starve_periods),
     .events_clear       (events_clear),

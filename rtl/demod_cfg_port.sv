@@ -29,6 +29,10 @@ module demod_cfg_port
 
   // input queue
   logic [15:0] in_queue [2];
+  logic [1:0]  in_sync;
+  logic [1:0]  in_escape;
+  logic        arriving_sync;
+  logic        arriving_escape;
   logic [1:0]  in_count;
   logic [1:0]  in_count_next;
   logic        in_accept;
@@ -51,6 +55,7 @@ module demod_cfg_port
   logic        load_status;
   logic        load_read;
   logic        started;
+  logic [7:0]  address;
 
   // response generator
   logic        generator_busy;
@@ -90,7 +95,8 @@ module demod_cfg_port
   localparam logic [1:0] STEP_DATA = 2'd2;
 
   // step 1: the parser takes one word while the generator is empty
-  assign in_pop = !generator_busy && in_count != 2'd0 && started;
+  // The queue is empty in the first cycle after reset, so the pop needs no start flag.
+  assign in_pop = !generator_busy && in_count != 2'd0;
   assign word = in_queue[0];
 
   always_comb begin
@@ -102,9 +108,9 @@ module demod_cfg_port
         packet_word = word ^ 16'h0100;
         packet_word_valid = 1'b1;
         escape_next = 1'b0;
-      end else if (word == CFG_ESC && parser_state != HUNT) begin
+      end else if (in_escape[0] && parser_state != HUNT) begin
         escape_next = 1'b1;
-      end else if (word != CFG_SYNC && parser_state != HUNT) begin
+      end else if (!in_sync[0] && parser_state != HUNT) begin
         packet_word_valid = 1'b1;
       end
     end
@@ -119,7 +125,7 @@ module demod_cfg_port
     load = 1'b0;
     load_read = 1'b0;
     write_strobe = 1'b0;
-    if (in_pop && !escape && word == CFG_SYNC) begin
+    if (in_pop && !escape && in_sync[0]) begin
       parser_state_next = HEADER;
     end else if (packet_word_valid) begin
       case (parser_state)
@@ -152,7 +158,8 @@ module demod_cfg_port
     end
   end
 
-  assign write_address = request_address + {5'd0, data_index};
+  // The write address is a register of its own, so the register strobes decode flops.
+  assign write_address = address;
   assign write_data = packet_word;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -163,6 +170,7 @@ module demod_cfg_port
       request_length <= '0;
       request_address <= '0;
       data_index <= '0;
+      address <= '0;
       started <= 1'b0;
     end else begin
       parser_state <= parser_state_next;
@@ -174,10 +182,13 @@ module demod_cfg_port
       end
       if (packet_word_valid && parser_state == ADDRESS) begin
         request_address <= packet_word[7:0];
+        address <= packet_word[7:0];
         data_index <= '0;
       end
-      if (write_strobe)
+      if (write_strobe) begin
         data_index <= data_index + 3'd1;
+        address <= address + 8'd1;
+      end
     end
   end
 
@@ -284,22 +295,33 @@ module demod_cfg_port
 
   // step 3: queue transfers
   assign in_accept = cfg_in_valid && cfg_in_ready;
+  assign arriving_sync = cfg_in_data == CFG_SYNC;
+  assign arriving_escape = cfg_in_data == CFG_ESC;
   assign in_count_next = in_count - {1'b0, in_pop} + {1'b0, in_accept};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_queue[0] <= '0;
       in_queue[1] <= '0;
+      in_sync <= '0;
+      in_escape <= '0;
       in_count <= '0;
       cfg_in_ready <= 1'b0;
     end else begin
       in_count <= in_count_next;
       if (in_pop) begin
         in_queue[0] <= in_queue[1];
-        if (in_accept)
+        in_sync[0] <= in_sync[1];
+        in_escape[0] <= in_escape[1];
+        if (in_accept) begin
           in_queue[in_count == 2'd2 ? 1 : 0] <= cfg_in_data;
+          in_sync[in_count == 2'd2 ? 1 : 0] <= arriving_sync;
+          in_escape[in_count == 2'd2 ? 1 : 0] <= arriving_escape;
+        end
       end else if (in_accept) begin
         in_queue[in_count[0]] <= cfg_in_data;
+        in_sync[in_count[0]] <= arriving_sync;
+        in_escape[in_count[0]] <= arriving_escape;
       end
       // step 4
       cfg_in_ready <= in_count_next <= 2'd1;

@@ -14,6 +14,7 @@ module demod_config
   // frame sequencer
   output logic [3:0]  branch_enable,
   output logic [8:0]  delay [BRANCHES],
+  output logic signed [9:0] delay_negative [BRANCHES],
   output logic [3:0]  delay_write,
   output logic [7:0]  starve_periods,
   output logic [3:0]  events_clear,
@@ -97,6 +98,7 @@ module demod_config
     .read_needs_escape  (read_needs_escape),
     .branch_enable      (branch_enable),
     .delay              (delay),
+    .delay_negative     (delay_negative),
     .delay_write        (delay_write),
     .starve_periods     (starve_periods),
     .events_clear       (events_clear),

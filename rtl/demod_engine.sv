@@ -284,7 +284,7 @@ module demod_engine
       .error_q       (error_q_1),
       .step          (shift_step),
       .step_slot     (shift_slot),
-      .add_adapt     (add_adapt),
+      .shift_adapt   (shift_adapt),
       .write_valid   (write_valid),
       .write_slot    (write_slot),
       .write_adapt   (write_adapt),

@@ -19,6 +19,7 @@ module demod_frontend
   // configuration
   input  logic [3:0]  branch_enable,
   input  logic [8:0]  delay [BRANCHES],
+  input  logic signed [9:0] delay_negative [BRANCHES],
   input  logic [3:0]  delay_write,
   input  logic [7:0]  starve_periods,
   input  logic [3:0]  events_clear,
@@ -207,6 +208,7 @@ module demod_frontend
     .xpol_active    (xpol_active),
     .branch_enable  (branch_enable),
     .delay          (delay),
+    .delay_negative (delay_negative),
     .delay_write    (delay_write),
     .starve_periods (starve_periods),
     .events_clear   (events_clear),

@@ -14,6 +14,7 @@ module demod_registers
   // frame sequencer
   output logic [3:0]  branch_enable,
   output logic [8:0]  delay [BRANCHES],
+  output logic signed [9:0] delay_negative [BRANCHES],
   output logic [3:0]  delay_write,
   output logic [7:0]  starve_periods,
   output logic [3:0]  events_clear,
@@ -160,8 +161,10 @@ module demod_registers
       hold_field <= 16'd256;
       save_field <= 16'd1024;
       starve_periods <= 8'd8;
-      for (int b = 0; b < BRANCHES; b++)
+      for (int b = 0; b < BRANCHES; b++) begin
         delay[b] <= '0;
+        delay_negative[b] <= '0;
+      end
       tap_branch <= '0;
       tap_index <= '0;
       tap_i <= '0;
@@ -201,9 +204,12 @@ module demod_registers
         starve_periods <= write_data[7:0];
       if (strobe(ADDR_ACQ_LEVEL))
         acq_level <= write_data[9:0];
+      // the sequencer starts a restarted branch from the negated delay, which is kept ready here
       for (int b = 0; b < BRANCHES; b++)
-        if (delay_write[b])
+        if (delay_write[b]) begin
           delay[b] <= delay_written;
+          delay_negative[b] <= -$signed({1'b0, delay_written});
+        end
       if (tap_select_write) begin
         tap_branch <= write_data[1:0];
         tap_index <= write_data[5:2];

@@ -7,6 +7,7 @@ module demod_sequencer
 
   input  logic [3:0]  branch_enable,
   input  logic [8:0]  delay [BRANCHES],
+  input  logic signed [9:0] delay_negative [BRANCHES],
   input  logic [3:0]  delay_write,
   input  logic [7:0]  starve_periods,
   input  logic [3:0]  events_clear,
@@ -130,7 +131,7 @@ module demod_sequencer
   // slack of this cycle, a restarted branch starting from minus its delay
   always_comb begin
     for (int b = 0; b < BRANCHES; b++) begin
-      base[b] = fresh[b] ? -$signed({3'd0, delay[b]}) : 12'(slack_base[b]);
+      base[b] = fresh[b] ? 12'(delay_negative[b]) : 12'(slack_base[b]);
       slack[b] = base[b] + $signed({9'd0, arrival_count[b]});
       slack_taken[b] = base[b] + ($signed({9'd0, arrival_count[b]}) - 12'sd2);
     end

@@ -27,7 +27,7 @@ module demod_tile
   input  logic [11:0]        error_q,
   input  logic [4:0]         step,
   input  logic [3:0]         step_slot,
-  input  logic               add_adapt,
+  input  logic               shift_adapt,
 
   input  logic               write_valid,
   input  logic [3:0]         write_slot,
@@ -137,7 +137,7 @@ module demod_tile
     .error_i (error_i),
     .error_q (error_q),
     .step    (step),
-    .adapt   (add_adapt),
+    .adapt   (shift_adapt),
     .tap     (update_tap),
     .result  (update_result)
   );

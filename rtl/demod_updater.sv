@@ -138,6 +138,7 @@ module demod_updater (
   assign gradient_i = {sum_i + carry_i + 15'(low_carry_i), low_i};
   assign gradient_q = {sum_q + carry_q + 15'(low_carry_q), low_q};
 
+  // A branch that may not adapt steps by zero, which keeps its tap.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       shifted_i <= '0;
@@ -145,34 +146,28 @@ module demod_updater (
       round_i <= 1'b0;
       round_q <= 1'b0;
     end else begin
-      shifted_i <= gradient_i >>> step;
-      shifted_q <= gradient_q >>> step;
-      round_i <= step != 5'd0 && gradient_i[step - 5'd1];
-      round_q <= step != 5'd0 && gradient_q[step - 5'd1];
+      shifted_i <= adapt ? gradient_i >>> step : 23'sd0;
+      shifted_q <= adapt ? gradient_q >>> step : 23'sd0;
+      round_i <= adapt && step != 5'd0 && gradient_i[step - 5'd1];
+      round_q <= adapt && step != 5'd0 && gradient_q[step - 5'd1];
     end
   end
 
   // new tap, saturated and registered
-  // A branch that may not adapt steps by zero, which keeps its tap.
-  logic [22:0] step_i;
-  logic [22:0] step_q;
   logic [15:0] next_i;
   logic [15:0] next_q;
 
-  assign step_i = adapt ? shifted_i : 23'd0;
-  assign step_q = adapt ? shifted_q : 23'd0;
-
   demod_tap_step u_step_i (
     .tap     (tap[31:16]),
-    .shifted (step_i),
-    .round   (adapt && round_i),
+    .shifted (shifted_i),
+    .round   (round_i),
     .result  (next_i)
   );
 
   demod_tap_step u_step_q (
     .tap     (tap[15:0]),
-    .shifted (step_q),
-    .round   (adapt && round_q),
+    .shifted (shifted_q),
+    .round   (round_q),
     .result  (next_q)
   );
 

@@ -96,3 +96,13 @@ Each run that decided something has a record in this folder. WNS and TNS are set
      - none
      - 937,475 (53.1 %)
      - configuration strobe depth into the sequencer
+   * - place-6
+     - (this record's commit)
+     - detailed placement
+     - -0.344
+     - -6.9
+     - none
+     - not routed
+     - none
+     - 945,360 (53.6 %)
+     - strobes from flops, negated delay kept ready

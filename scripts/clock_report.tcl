@@ -1,6 +1,6 @@
 # clock skew and insertion delay at every register and SRAM clock pin, each clock at each corner
-# Run on its own with DEMOD_ODB set (parasitics estimated from placement or global routes), or sourced in a flow
-# session that already holds the design and its constraints.
+# Run on its own with DEMOD_ODB set (parasitics from the extracted SPEF beside it, else estimated from global
+# routes or placement), or sourced in a flow session that already holds the design and its constraints.
 if {[info exists ::env(DEMOD_ODB)]} {
   set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
   set srams $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
@@ -15,7 +15,11 @@ if {[info exists ::env(DEMOD_ODB)]} {
   set ::clock_tree_built 1
   read_sdc constraints/demod_func.sdc
   source $platform/setRC.tcl
-  if {[grt::have_routes]} {
+  # a routed database is read with the parasitics that the final report extracted beside it
+  set spef [file rootname $::env(DEMOD_ODB)].spef
+  if {[file exists $spef]} {
+    read_spef $spef
+  } elseif {[grt::have_routes]} {
     estimate_parasitics -global_routing
   } else {
     estimate_parasitics -placement
