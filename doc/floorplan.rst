@@ -21,9 +21,12 @@ and the height follows from L(H) - 587,022 um2 = 2 A, where A is the placed cell
 
 The plan's estimate of A = 0.61 mm2 gave H = 1,100 um. The first placement of the full RTL at that height placed
 63,119 cells with A = 882,032 um2, which is 75.0 % of its free area of 1,175,676 um2. Solved for A = 882,032 um2,
-the equation gives H = 1,267 um, which is rounded to H = 1,270 um and W = 2,540 um. H is a flow setting
-(``DIE_HEIGHT``) and W follows it as 2H. The floorplan check holds utilization to 50 % within 4 points, so a
-later change of the cell area shows there first.
+the equation gave H = 1,267 um, which was rounded to H = 1,270 um. Pipelining the long paths then raised the cell
+area by 7 %. At RTL freeze the placement of the frozen RTL at H = 1,270 um (place-6) placed 64,744 cells with
+A = 945,360 um2, 53.57 % of its free area. Solved for that area the equation gives H = 1,300.5 um, so the base
+outline is H = 1,300 um and W = 2,600 um, with a free area of 1,888,930 um2 and 50.0 % utilization for the same
+cells. H is a flow setting (``DIE_HEIGHT``) and W follows it as 2H. The floorplan check holds utilization to 50 %
+within 4 points, so a later change of the cell area shows there first.
 
 Macro stacks
 ------------
@@ -77,7 +80,7 @@ East strip
 ----------
 
 The reduced outline removes a strip of width s along the whole east edge. The strip is 7 % of the base free area,
-s = 0.07 x free area / core height, which is about 99 um at H = 1,270 um. No macro lies in the strip, and no north
+s = 0.07 x free area / core height, which is about 103 um at H = 1,300 um. No macro lies in the strip, and no north
 pin lies east of x = W - s - 50 um.
 
 Pins

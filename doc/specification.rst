@@ -312,7 +312,7 @@ With every present branch delivering two samples per 16 cycles, a frame starts e
 Floorplan
 ---------
 
-The block is an L whose bounding box is twice as wide as tall, with the south-west quarter left to the front end's decimation filters. Utilization is the standard-cell area as placed over the free area, which is the L core less the macro footprints, and the target is 50 %. The first placement of the full design measured 0.88 mm2 of cells, so the height is H = 1,270 um and the width 2,540 um, and the reduced outline removes a strip of about 99 um (7 % of the free area) along the east edge. The eight SRAMs stand in two stacks of four, each made of two facing pairs whose pin edges share a channel, in the north-west and south-east quarters. The co-polar inputs enter on the notch's inner edges, the cross-polar inputs, the configuration streams, the steering word and the scan pins on the north edge, and the soft symbols leave on the east edge. The derivation of these sizes, the macro coordinates, the pin positions and the power grid are given in the Quillota-DEMOD floorplan.
+The block is an L whose bounding box is twice as wide as tall, with the south-west quarter left to the front end's decimation filters. Utilization is the standard-cell area as placed over the free area, which is the L core less the macro footprints, and the target is 50 %. The frozen RTL placed 0.945 mm2 of cells, so the height is H = 1,300 um and the width 2,600 um, and the reduced outline removes a strip of about 103 um (7 % of the free area) along the east edge. The eight SRAMs stand in two stacks of four, each made of two facing pairs whose pin edges share a channel, in the north-west and south-east quarters. The co-polar inputs enter on the notch's inner edges, the cross-polar inputs, the configuration streams, the steering word and the scan pins on the north edge, and the soft symbols leave on the east edge. The derivation of these sizes, the macro coordinates, the pin positions and the power grid are given in the Quillota-DEMOD floorplan.
 
 Clocking
 --------

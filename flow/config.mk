@@ -41,7 +41,7 @@ export SYNTH_MEMORY_MAX_BITS = 6144
 override export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 
 # floorplan
-export DIE_HEIGHT ?= 1270
+export DIE_HEIGHT ?= 1300
 export CORE_MARGIN_X = 7.68
 export CORE_MARGIN_Y = 7.56
 OUTLINE = $(PYTHON_EXE) -c 'import sys; h = float(sys.argv[1]); w = 2 * h; x, y = float(sys.argv[2]), float(sys.argv[3]); \
@@ -78,8 +78,8 @@ export TNS_END_PERCENT = 0
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antenna.tcl
-# Timing repair at global route is left out while setup still misses by logic depth, because at that slack it is
-# slow and gains little.
+# Timing repair at global route is left out. Its estimate reads setup about 0.6 ns worse than after the clock tree
+# or after extraction, so it would chase paths that extraction passes, and it is slow at this size.
 export SKIP_INCREMENTAL_REPAIR = 1
 # The stock repair at global route runs without a ratio margin, so flow/antenna.tcl replaces it.
 export SKIP_ANTENNA_REPAIR = 1
