@@ -68,9 +68,9 @@ Runs
    * - ``irregular``
      - irregular arrivals with frame-start gaps on both sides of the 30-cycle boundary of the update delay
    * - ``orders``
-     - every slicer order from 4 to 1024, and rejoins that discard odd and even counts on every branch
+     - every slicer order from 4 to 1024, rejoins that discard odd and even counts on every branch, a delay write to every branch while the frames wait on a short branch and a restarted branch already holds a pair, and delay writes in the frame start at which a restarted branch joins
    * - ``max_delay``
-     - a branch at delay 256 with no drop, a delay write above 256 read back as 256, a delay change in traffic that re-aligns the branch, and restarts of the co-polar diversity branch to smaller delays in the cycle before a sample becomes visible
+     - a branch at delay 256 with no drop, a delay write above 256 read back as 256, a delay change in traffic that re-aligns the branch, restarts of the co-polar diversity branch to smaller delays in the cycle before a sample becomes visible, and a cross-polar branch refilled by a burst that joins with a skip of several samples while its write side is one word short of full
    * - ``starve``
      - a silenced branch that starves and rejoins aligned, an overflow on each of the four branches, a starvation count driven to saturation
    * - ``pause``
@@ -82,11 +82,11 @@ Runs
    * - ``xpol_reset``
      - a ``clk_xpol`` reset alone on a drifting ``clk_xpol``, traffic continuing on the co-polar branches, a sample accepted in the first cycle after the reset
    * - ``config``
-     - back-pressure on ``cfg_out``, long reads, escaped data both ways, bad headers and address words, writes to read-only addresses, an events clear in the cycle of an event
+     - back-pressure on ``cfg_out``, long reads, a read header held back while the output queue is full, escaped data both ways, bad headers and address words, writes to read-only addresses, an events clear in the cycle of an event
    * - ``taps``
      - tap load, capture and read-back, a load against an LMS update, a commanded restore, snapshot save and restore, integrator writes
 
 Known gaps
 ----------
 
-The mutation check draws three mutants that no input can expose: a flipped bit of the constant -2 in the updater's saturation, which only acts where both designs already saturate, and a stuck bit in the low-side saturation of the slicer error, which cannot be reached because decisions lie within plus and minus 1023, and an inverted bit in the cross-polar released pointer's comparison with the new head, which only acts in a cycle where the read pointer already lies behind that head. Five mutants in control logic also survive: two in the read stage of the alignment buffers (an in-flight flag and a take qualifier), the released pointer's comparison reached only by a cross-polar drop at exactly the full boundary, a missing reset of an arrival flag, and the response generator's header source. The cases do not exercise a ``CARRIER_FREQ`` write in cycle c0 + 5, a ``TIMING_INTEG`` write in c0 + 11 or a restore command while in FADE. A slow drift of the sampling phase over many seconds, which the centring term is there to hold, is far beyond any simulated run. The carrier integrator is not part of a snapshot, so after a fade the acquisition starts from the integrator as it was held.
+The mutation check draws three mutants that no input can expose: a flipped bit of the constant -2 in the updater's saturation, which only acts where both designs already saturate, a stuck bit in the low-side saturation of the slicer error, which cannot be reached because decisions lie within plus and minus 1023, and an inverted bit in the cross-polar released pointer's comparison with the new head after a take. With that bit inverted the comparison holds only when the released pointer stands one word past the new head, but a take that moves the read pointer forward finds the released pointer at or behind the old read pointer, and so behind the new head. Three mutants in control logic also survive. The following reasoning, which no proof has checked, shows that none of them can change an output. A missing reset of the co-polar arrival flag is harmless because the input register is held in reset, so the flag clears at the first of the two or more clock edges that every reset spans. A redundant fetch of a newer sample that already stands in the read data register only delays a regular fetch by one cycle, and the sample is still captured from that register. An inverted take qualifier in the capture of the newer sample from the register stage delays the capture by one cycle, which is safe because the fetch that reuses the stage word is issued only after the take, and between frames it only reloads the word already held. The cases do not exercise a ``CARRIER_FREQ`` write in cycle c0 + 5, a ``TIMING_INTEG`` write in c0 + 11 or a restore command while in FADE. A slow drift of the sampling phase over many seconds, which the centring term is there to hold, is far beyond any simulated run. The carrier integrator is not part of a snapshot, so after a fade the acquisition starts from the integrator as it was held.

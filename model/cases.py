@@ -1,6 +1,6 @@
 import cmath
 
-from demod_model import SYNC, ESC, ACQUIRE, TRACK, FADE, TAPS, header_word
+from demod_model import SYNC, ESC, ACQUIRE, TRACK, FADE, TAPS, BRANCHES, FILL, RUN, Demodulator, header_word
 from stimulus import Link, Stimulus, regular_visible, xpol_cycle_for
 
 # four-branch hop: a clean main path, a dispersive diversity path and the
@@ -212,6 +212,24 @@ def irregular():
     return stimulus, False, check
 
 
+def frame_waits(stimulus):
+    """Cycles in which the frames wait on a short branch in RUN while a branch in FILL
+    holds a pair, each with the short and the ready branches."""
+    model = Demodulator(stimulus.core_period, stimulus.xpol_period, stimulus.xpol_offset,
+                        stimulus.core_inputs(), stimulus.xpol_inputs(), stimulus.requests)
+    waits = []
+    for t in range(1, stimulus.core_cycles):
+        model.run(t)
+        if model.core_reset[t] or (model.last_start is not None and t - model.last_start < 16):
+            continue
+        slack = [model.visible(b, t) - model.head[b] - model.delay[b] for b in range(BRANCHES)]
+        short = {b for b in range(BRANCHES) if model.branch_state[b] == RUN and slack[b] < 2}
+        ready = {b for b in range(BRANCHES) if model.branch_state[b] == FILL and slack[b] >= 2}
+        if short and ready:
+            waits.append((t, short, ready))
+    return waits
+
+
 def orders():
     segment = 240
     sequence = [1, 2, 3, 4, 5]
@@ -227,14 +245,10 @@ def orders():
             cycle += pause
         visible.append(cycle)
         cycle += 8
-    stimulus = standard(visible[-1] + 100)
     plan = [(segment * k, segment * (k + 1), bits) for k, bits in enumerate(sequence)]
     plan[0] = (-400, segment, sequence[0])
     link = hop_link(14, symbols + 20, orders=plan)
-    initialize(stimulus, 10, control=ctrl(order=sequence[0]), timing=0x0906)
-    for boundary, bits in zip(boundaries, sequence[1:]):
-        stimulus.write(boundary + 40, 0x04, ctrl(order=bits))
-        stimulus.read(boundary + 60, 0x04, 1)
+
     # Each branch in turn is restarted while another holds back a few samples and
     # then delivers them in one burst. The restarted branch collects samples while the
     # frames wait, so it rejoins with an odd or an even discard, and the frames run
@@ -242,17 +256,56 @@ def orders():
     pairs = ((0, 1), (0, 3), (1, 2), (1, 0), (3, 0), (3, 1), (2, 1), (2, 3), (3, 2), (2, 0))
     counts = (12, 13, 13, 12, 12, 13, 12, 13, 12, 13)
     held = [(branch, other, 40 + 40 * k + (k == 3), counts[k]) for k, (branch, other) in enumerate(pairs)]
-    skipped = set()
-    for branch, other, first, count in held:
-        last = first + count - 1
-        for s in range(first, last + 1):
-            skipped.add((other, s))
-            stimulus.place_one(link, other, s, visible[last] - (last - s), 0)
-    stimulus.place(link, visible, [0, 0, 0, 0], enabled=lambda b, s, when: (b, s) not in skipped)
-    stimulus.link = link
-    for branch, other, first, count in held:
-        stimulus.write(visible[first] - 3, 0x10 + branch, 0)
-    stimulus.requests.sort(key=lambda request: request[0])
+
+    # A third branch is restarted by its delay write as well, in some rounds while the
+    # frames wait on the short branch and the rejoining one already holds a pair, and in
+    # others in the cycle of the frame start that the rejoining branch joins. Every
+    # branch is written once while the frames wait.
+    waiting = {3: 3, 5: 2, 7: 0, 8: 1}
+    joining = {0: 3, 1: 1, 6: 1}
+
+    def build(written):
+        stimulus = standard(visible[-1] + 100)
+        initialize(stimulus, 10, control=ctrl(order=sequence[0]), timing=0x0906)
+        for boundary, bits in zip(boundaries, sequence[1:]):
+            stimulus.write(boundary + 40, 0x04, ctrl(order=bits))
+            stimulus.read(boundary + 60, 0x04, 1)
+        skipped = set()
+        for branch, other, first, count in held:
+            last = first + count - 1
+            for s in range(first, last + 1):
+                skipped.add((other, s))
+                stimulus.place_one(link, other, s, visible[last] - (last - s), 0)
+        stimulus.place(link, visible, [0, 0, 0, 0], enabled=lambda b, s, when: (b, s) not in skipped)
+        stimulus.link = link
+        for branch, other, first, count in held:
+            stimulus.write(visible[first] - 3, 0x10 + branch, 0)
+        # a write is processed three cycles after its header is offered
+        for k, cycle in written.items():
+            stimulus.write(cycle - 3, 0x10 + {**waiting, **joining}[k], 0)
+        stimulus.requests.sort(key=lambda request: request[0])
+        return stimulus
+
+    # the cycles are found round by round, since each write moves the rounds after it
+    from generate import simulate
+    written = {}
+    for k in sorted(set(waiting) | set(joining)):
+        branch, other, first, count = held[k]
+        if k in joining:
+            model = simulate(build(written))
+            written[k] = min(entry[0] for entry in model.log
+                             if entry[1] == 'join' and entry[2] == branch and entry[0] > visible[first])
+        else:
+            third = waiting[k]
+            waits = [t for t, short, ready in frame_waits(build(written))
+                     if visible[first] < t < visible[held[k + 1][2]] and short - {third} and ready - {third}]
+            expect(waits, 'round %d never waits' % k)
+            written[k] = waits[len(waits) // 2]
+    stimulus = build(written)
+    waits = frame_waits(stimulus)
+    for k, third in waiting.items():
+        expect([t for t, short, ready in waits if t == written[k] and short - {third} and ready - {third}],
+               'round %d write not in a wait' % k)
 
     def check(model):
         joins = [entry for entry in model.log if entry[1] == 'join']
@@ -265,6 +318,12 @@ def orders():
         used = [frame.config['order'] for frame in model.history if hasattr(frame, 'config')]
         expect(sorted(set(used)) == sequence, 'orders %s' % sorted(set(used)))
         expect([data[0] >> 5 & 7 for a, data in reads(model) if a == 0x04] == sequence[1:], 'CTRL reads')
+        for k, third in {**waiting, **joining}.items():
+            expect((written[k], 0x10 + third) in model.processed, 'DELAY_%d write moved' % third)
+        for k in joining:
+            joined = [entry for entry in joins if entry[0] == written[k] and entry[2] == held[k][0]]
+            expect(joined, 'round %d join moved' % k)
+        orders.written = written
     return stimulus, False, check
 
 
@@ -280,6 +339,23 @@ def max_delay():
     # sample becomes visible, so the read side restarts on a sample that is kept.
     moves = [(1400, 0), (1480, 6), (1563, 1), (1640, 6), (1720, 2), (1800, 6), (1879, 0)]
 
+    start = 200
+    visible = regular_visible(start, 2 * symbols + 2 * 140)
+
+    # Before that, the cross-polar diversity delay is moved up to 246 and its front end
+    # delivers the backlog in one burst, one sample per cycle. The branch joins with a skip
+    # of several samples while its write side is one word short of full, and the burst runs
+    # on while the released pointer catches up with the jump of the read pointer, so the
+    # write side drops nothing only if the released pointer advances in every cycle of the
+    # catch-up.
+    refill_slot = 600
+    refill_delay = 246
+    burst = [visible[refill_slot] + 11 + k for k in range(261)]
+    burst_end = xpol_cycle_for(burst[-1], stimulus.core_period, stimulus.xpol_period, stimulus.xpol_offset)
+    resume_slot = min(s for s in range(refill_slot, len(visible))
+                      if xpol_cycle_for(visible[s], stimulus.core_period, stimulus.xpol_period,
+                                        stimulus.xpol_offset) > burst_end + 2)
+
     def latency(b, s):
         if b == 2:
             return -256
@@ -289,14 +365,17 @@ def max_delay():
                     return -delay
             if s >= jump_slot:
                 return -jump
+        if b == 3 and s >= resume_slot:
+            return resume_slot - refill_slot - len(burst)
         return 0
     initialize(stimulus, 10, timing=0x0A02)
     stimulus.write(10, 0x12, 300)
     stimulus.read(10, 0x12, 1)
-    start = 200
-    visible = regular_visible(start, 2 * symbols + 2 * 140)
 
-    stimulus.place(link, visible, latency)
+    stimulus.place(link, visible, latency, enabled=lambda b, s, when: not (b == 3 and refill_slot <= s < resume_slot))
+    for k, when in enumerate(burst):
+        stimulus.place_one(link, 3, refill_slot + k, when, 0)
+    stimulus.write(visible[refill_slot] - 4, 0x13, refill_delay)
     stimulus.link = link
     # the diversity path is rerouted and the controller moves its delay
     stimulus.write(visible[jump_slot] + 40, 0x11, jump)
@@ -322,6 +401,16 @@ def max_delay():
         restarts = [cycle for cycle, address in model.processed if address == 0x11][1:]
         expect(restarts == [visible[slot] - 1 for slot, delay in moves], 'DELAY_1 writes at %s' % restarts)
         expect(model.history[-1].present == [True] * 4, 'not all present')
+        refill = [entry for entry in joins if entry[2] == 3 and entry[0] > visible[refill_slot]]
+        expect(refill and refill[0][3] >= 3, 'xp_div refill join %s' % refill[:1])
+        writer = model.writers[1]
+        fill = 0
+        for index, time in enumerate(writer.write_times):
+            if time > visible[refill_slot] * stimulus.core_period:
+                edge = (time - stimulus.xpol_offset) // stimulus.xpol_period
+                synced = model.released_at(3, stimulus.xpol_offset + (edge - 2) * stimulus.xpol_period)
+                fill = max(fill, index - synced)
+        expect(fill == 255, 'xp_div write side at %d words' % fill)
     return stimulus, False, check
 
 
@@ -609,8 +698,12 @@ def config():
         stimulus.ready[t] = int(rng.random() < 0.4)
     for t in range(2600, 2700):
         stimulus.ready[t] = 0
-    for k in range(4):
+    # three long reads and a write acknowledge fill the output queue, so the header of the
+    # read after them waits in the generator until the queue drains
+    for k in range(3):
         stimulus.read(2600, 0x00, 8)
+    stimulus.write(2600, 0x05, 12)
+    stimulus.read(2600, 0x00, 8)
 
     # reads of LEN 8, address wrap, SYNC and ESC as data both ways
     stimulus.read(300, 0x00, 8)
