@@ -68,3 +68,29 @@ Outlines
 The block is an L whose bounding box is twice as wide as tall, with its south-west quarter left to the front end's decimation filters. The abstract marks the notch as outside the block. The co-polar inputs enter on the two inner edges of the notch, the cross-polar inputs, both configuration streams, the steering word and the scan pins on the north edge, and the soft symbols leave on the east edge beside the LDPC decoder.
 
 The reduced outline removes a strip along the whole east edge for a larger LDPC decoder. Every pin off the east edge keeps its coordinates in both outlines, and the east pins keep their order and their y coordinates on the new edge.
+
+Views
+-----
+
+``make views`` writes the hand-off views of the base outline into ``build/views``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``demod.gds``
+     - layout with the SRAM layouts merged
+   * - ``demod.lef``
+     - abstract, with the occupied layers blocked over the whole L
+   * - ``demod_slow.lib``, ``demod_fast.lib``
+     - timing models, each written in a session with only its own corner loaded
+   * - ``demod.v``, ``demod.spef``
+     - final netlist and its extracted parasitics
+   * - ``demod_func.sdc``, ``demod_shift.sdc``, ``demod_common.sdc``
+     - constraints of both modes
+   * - ``demod_pins.csv``
+     - name, layer and centre of every signal pin
+
+The timing models are written from the flow's constraints, which set a driving cell on every input, so each input
+arc includes that cell's delay.

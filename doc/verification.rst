@@ -86,6 +86,29 @@ Runs
    * - ``taps``
      - tap load, capture and read-back, a load against an LMS update, a commanded restore, snapshot save and restore, integrator writes
 
+Sign-off and project checks
+---------------------------
+
+Sign-off is the machine's ``signoff`` command with ``signoff/demod.toml``, which includes the specification's limits. It runs the testbench on the RTL and on the synthesized and final netlists, coverage and mutants, equivalence, the clock-domain crossings, timing in both modes at the slow and fast corners with extracted parasitics, the layout checks, power and static IR drop, DRC and LVS. The design is one flat level, so flat timing is the command's own timing check and the project has no timing script of its own. Checks that fail on the current database stand in ``signoff/pending`` with their figures.
+
+The project's own checks cover what the command does not measure. Each has a ``test-`` target that runs it on a spoiled input and fails unless the check fails there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - check
+   * - ``make check-floorplan``
+     - placed database against the floorplan: outline, utilization over the L, macro places and orientations, channel keep-outs, pin count and sides, routing layers, scan flops and chains
+   * - ``make check-xprop``
+     - four-state simulation of the RTL in Icarus, in which no control output is unknown after either reset
+   * - ``make check-scan``
+     - shift simulation through every scan chain of a database's netlist in Verilator, which fails on a broken or misordered chain
+   * - ``make clock-report``
+     - skew and insertion delay of each clock at each corner over every register and SRAM clock pin (a report, with no pass or fail)
+
+``make signoff`` rebuilds the level from a clean checkout to GDS, the timing ECO included, runs the command in full and then the project's checks on the final database.
+
 Known gaps
 ----------
 

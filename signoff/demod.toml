@@ -1,10 +1,14 @@
 include = "signoff/demod.limits.toml"
 design = "design.json"
 
+# The final database is the timing ECO's. A run with -D variant=base judges the routed database before it.
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/demod/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/demod/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/demod/base/6_final.gds"
+odb = "build/flow/results/ihp-sg13g2/demod/$variant/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/demod/$variant/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
