@@ -97,7 +97,7 @@ Each run that decided something has a record in this folder. WNS and TNS are set
      - 937,475 (53.1 %)
      - configuration strobe depth into the sequencer
    * - place-6
-     - (this record's commit)
+     - 70a3600
      - detailed placement
      - -0.344
      - -6.9
@@ -106,3 +106,13 @@ Each run that decided something has a record in this folder. WNS and TNS are set
      - none
      - 945,360 (53.6 %)
      - strobes from flops, negated delay kept ready
+   * - route-3
+     - 5d950f2
+     - detailed routing, stopped in iteration 13
+     - -0.551
+     - -8.7
+     - 0.03
+     - 0 (Metal2 0.5, Metal3 0.4, above 0.1)
+     - 22 router violations
+     - 937,475 as placed (53.1 %)
+     - first full pass; updater adapt path after the tree
