@@ -19,6 +19,7 @@ FLOORPLAN_INPUTS = $(addprefix flow/,outline.tcl floorplan.tcl macros.tcl scan.t
 PLACE_INPUTS = flow/scan_stitch.tcl flow/check_place.tcl flow/check_grid.tcl
 CTS_INPUTS = flow/cts_sram.tcl flow/cts.tcl scripts/clock_report.tcl $(wildcard constraints/*.sdc)
 ROUTE_INPUTS = flow/global_route.tcl flow/antenna.tcl
+FINISH_INPUTS = flow/final_report.tcl
 FINAL = $(RESULTS)/6_final.odb
 
 .PHONY: synth floorplan place cts route gds ci-flow check-floorplan test-check-floorplan early image clock-report route-image clean-flow FORCE
@@ -52,7 +53,11 @@ $(STAMPS)/cts.sum: $(STAMPS)/place.sum FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(STAMPS)/route.sum: $(STAMPS)/cts.sum FORCE
-	@{ cat $<; sed -n '/^# routing$$/,$$p' flow/config.mk; sha256sum $(ROUTE_INPUTS); } | sha256sum >$@.new
+	@{ cat $<; sed -n '/^# routing$$/,/^# finishing$$/p' flow/config.mk; sha256sum $(ROUTE_INPUTS); } | sha256sum >$@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(STAMPS)/gds.sum: $(STAMPS)/route.sum FORCE
+	@{ cat $<; sed -n '/^# finishing$$/,$$p' flow/config.mk; sha256sum $(FINISH_INPUTS); } | sha256sum >$@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # stages
@@ -86,7 +91,7 @@ $(STAMPS)/route.done: $(STAMPS)/route.sum $(STAMPS)/cts.done
 	touch $@
 
 # final report, then the GDS with the SRAM layouts merged
-$(STAMPS)/gds.done: $(STAMPS)/route.done
+$(STAMPS)/gds.done: $(STAMPS)/gds.sum $(STAMPS)/route.done
 	$(ORFS) do-finish do-gds
 	touch $@
 

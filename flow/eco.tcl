@@ -96,7 +96,7 @@ foreach net [dict values $nets] {
 }
 puts "[dict size $nets] nets routed again"
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 
 filler_placement $::env(FILL_CELLS)
 global_connect
