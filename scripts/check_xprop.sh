@@ -46,6 +46,8 @@ patch -d $build -p1 --quiet <tests/xprop/icarus_updater.patch ||
   fail "tests/xprop/icarus_updater.patch no longer applies to rtl/demod_updater.sv"
 patch -d $build -p1 --quiet <tests/xprop/icarus_carry_save.patch ||
   fail "tests/xprop/icarus_carry_save.patch no longer applies to the carry-save trees"
+patch -d $build -p1 --quiet <tests/xprop/icarus_align_read.patch ||
+  fail "tests/xprop/icarus_align_read.patch no longer applies to rtl/demod_align_read.sv"
 
 # compile
 # The kit's SRAM models need FUNCTIONAL, or their ports pass through timing-check nets that Icarus leaves
