@@ -95,34 +95,6 @@ $(STAMPS)/gds.done: $(STAMPS)/gds.sum $(STAMPS)/route.done
 	$(ORFS) do-finish do-gds
 	touch $@
 
-# timing ECO
-# Repairs the last setup and hold misses on the routed database in a flow variant of its own, then writes the
-# final report and the GDS there. Sign-off reads that variant's database.
-ECO_RESULTS = $(BUILD)/results/ihp-sg13g2/demod/eco
-ECO_FINAL = $(ECO_RESULTS)/6_final.odb
-ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(BUILD) FLOW_VARIANT=eco \
-  NUM_CORES=$(NUM_CORES) DESIGN_JSON=$(abspath $(DESIGN_JSON)) $(if $(DIE_HEIGHT),DIE_HEIGHT=$(DIE_HEIGHT))
-
-$(STAMPS)/eco.sum: $(STAMPS)/route.sum FORCE
-	@{ cat $<; sha256sum flow/eco.tcl; } | sha256sum >$@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-$(STAMPS)/eco.done: $(STAMPS)/eco.sum $(STAMPS)/gds.done
-	rm -rf $(ECO_RESULTS)
-	mkdir -p $(ECO_RESULTS)
-	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/eco_start.odb
-	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/eco_start.sdc
-	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
-	cp $(BUILD)/reports/ihp-sg13g2/demod/base/5_route_drc.rpt $(ECO_RESULTS)/eco_start_drc.rpt
-	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
-	test -f $(ECO_RESULTS)/6_1_fill.odb
-	$(ORFS_ECO) do-6_final.sdc do-6_report do-gds
-	touch $@
-
-.PHONY: eco
-eco: $(STAMPS)/eco.done
-
 # checks
 OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
 BAD_LOG = $(BUILD)/floorplan_bad.log
@@ -216,32 +188,32 @@ test-check-scan:
 	@echo "scan check failed the swapped chains as expected"
 
 # full sign-off
-# Rebuilds the level to GDS and through the timing ECO where their inputs changed, runs every check of the sign-off
-# command, then the project's own checks on the final database. Every step runs even when an earlier one fails,
+# Rebuilds the level to GDS where its inputs changed, runs every check of the sign-off command, then the project's
+# own checks on the final database. Every step runs even when an earlier one fails,
 # and the target fails if any of them did.
 .PHONY: signoff
-signoff: eco
+signoff: gds
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff_full || status=1; \
-	$(MAKE) --no-print-directory check-scan SCAN_ODB=$(ECO_FINAL) || status=1; \
+	$(MAKE) --no-print-directory check-scan SCAN_ODB=$(FINAL) || status=1; \
 	$(MAKE) --no-print-directory check-xprop || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
-	DEMOD_ODB=$(ECO_FINAL) $(OPENROAD) scripts/clock_report.tcl >$(BUILD)/clock_report_final.txt 2>&1 || status=1; \
+	DEMOD_ODB=$(FINAL) $(OPENROAD) scripts/clock_report.tcl >$(BUILD)/clock_report_final.txt 2>&1 || status=1; \
 	exit $$status
 
 # hand-off views
-# They come from the ECO's final database. Each timing view is written in a session of its own, because with both
-# corners loaded the fast view would take the slow corner's clock-to-output delays.
+# Each timing view is written in a session of its own, because with both corners loaded the fast view would take the
+# slow corner's clock-to-output delays.
 VIEWS = build/views
 .PHONY: views
-views: eco
-	$(ORFS_ECO) do-generate_abstract CORNERS=slow
-	$(ORFS_ECO) do-generate_abstract CORNERS=fast
+views: gds
+	$(ORFS) do-generate_abstract CORNERS=slow
+	$(ORFS) do-generate_abstract CORNERS=fast
 	mkdir -p $(VIEWS)
-	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/demod.gds
-	cp $(ECO_RESULTS)/demod.lef $(VIEWS)/demod.lef
-	cp $(ECO_RESULTS)/demod_slow.lib $(ECO_RESULTS)/demod_fast.lib $(VIEWS)/
-	cp $(ECO_RESULTS)/6_final.v $(VIEWS)/demod.v
-	cp $(ECO_RESULTS)/6_final.spef $(VIEWS)/demod.spef
+	cp $(RESULTS)/6_final.gds $(VIEWS)/demod.gds
+	cp $(RESULTS)/demod.lef $(VIEWS)/demod.lef
+	cp $(RESULTS)/demod_slow.lib $(RESULTS)/demod_fast.lib $(VIEWS)/
+	cp $(RESULTS)/6_final.v $(VIEWS)/demod.v
+	cp $(RESULTS)/6_final.spef $(VIEWS)/demod.spef
 	cp constraints/demod_func.sdc constraints/demod_shift.sdc constraints/demod_common.sdc $(VIEWS)/
-	DEMOD_ODB=$(ECO_FINAL) DEMOD_PINS=$(VIEWS)/demod_pins.csv $(OPENROAD) scripts/pin_table.tcl
+	DEMOD_ODB=$(FINAL) DEMOD_PINS=$(VIEWS)/demod_pins.csv $(OPENROAD) scripts/pin_table.tcl

@@ -43,8 +43,15 @@ carries about 3.1 routes per micron of its width, so 80 um takes about 245 nets 
 about 150.
 
 A stack is 2 x 136.97 + 2 x 64.36 + 2 x 80 + 10 = 572.66 um tall. It is centred in its quarter of H/2 with its top
-on a row boundary, which leaves about 31 um at each end at H = 1,270 um. The floorplan stops if less than a halo
-and a row (8.78 um) would remain, which happens below H = 1,181 um. The coordinates below are for H = 1,270 um.
+on a row boundary, which leaves about 38 um at each end at H = 1,300 um. The floorplan stops if less than a halo
+and a row (8.78 um) would remain, which happens below H = 1,181 um.
+
+Only Metal5 crosses the macros, and it runs east to west, so a net from a channel of the south stack to the north
+half of the block rises either in the column between the notch edge and the stack or beyond the stack's east end.
+With a 40 um column most of the channels' nets went round the east end, about 2 mm each (route-4). The column is
+therefore 200 um wide, which at the routing reserves gives about 500 vertical tracks on Metal2 and Metal4 for the
+channels' 321 signal nets and the co-polar diversity pins. It is measured from x = H, the notch edge of the base
+outline, so the reduced outline leaves the macros where they are. The coordinates below are for H = 1,300 um.
 
 .. list-table::
    :header-rows: 1
@@ -58,7 +65,7 @@ and a row (8.78 um) would remain, which happens below H = 1,181 um. The coordina
      - ``u_align_xp_main`` (R0), ``u_align_xp_div`` (MX), ``u_snap_0`` (R0), ``u_snap_1`` (MX)
      - ``clk_xpol`` write logic, pointers and read registers, then the snapshot registers of branches 0 and 1
    * - south, south-east quarter
-     - 1,309.92
+     - 1,500.00
      - ``u_align_cp_main`` (R0), ``u_align_cp_div`` (MX), ``u_snap_2`` (R0), ``u_snap_3`` (MX)
      - co-polar write and read logic, then the snapshot registers of branches 2 and 3
 

@@ -83,9 +83,8 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antenna.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 # The stock repair at global route runs without a ratio margin, so flow/antenna.tcl replaces it.
 export SKIP_ANTENNA_REPAIR = 1
-# Detailed routing brings the violations to about ten within five iterations. The later iterations, at up to 11
-# minutes each, left about twenty in route-3, so routing stops after ten and the ECO stage routes the nets that
-# keep a violation again.
+# Detailed routing brings the violations to about ten within five iterations. The later iterations took up to
+# 11 minutes each in route-3, and route-4 reached none in its eighth, so routing stops after ten.
 export DETAILED_ROUTE_END_ITERATION = 10
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 

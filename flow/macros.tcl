@@ -32,7 +32,10 @@ foreach {side stack} [outline::stacks] {
     set x [expr {$outline::stack_x}]
     set top [expr {$die_height - $spare}]
   } else {
-    set x [expr {$die_width / 2.0 + $outline::stack_x}]
+    # Only Metal5 crosses the macros, and it runs east to west, so every net from the south stack's channels to the
+    # north leaves through the column between the notch and the stack. The column's width follows from those nets.
+    # It counts from the base outline's notch edge (x = H), so that the reduced outline keeps the macros in place.
+    set x [expr {$die_height + $outline::south_column}]
     set top [expr {$quarter_height - $spare}]
   }
   set x [outline::snap $x $site_width]
@@ -209,7 +212,9 @@ foreach inst [outline::macros] {
     set x [expr {max($x, $cursor)}]
     set cursor [expr {$x + $width}]
     set tie [odb::dbInst_create $block $master "sram_tie_$tie_count"]
-    set net [odb::dbNet_create $block "sram_tie_$tie_count"]
+    # The net takes a name of its own, because a SPEF node "sram_tie_N:1" would name a pin of an instance of the
+    # same name.
+    set net [odb::dbNet_create $block "sram_tie_net_$tie_count"]
     $tie setOrient [$row getOrient]
     $tie setLocation $x [$row_box yMin]
     $tie setPlacementStatus FIRM

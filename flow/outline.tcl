@@ -5,6 +5,7 @@ namespace eval outline {
   variable channel 80.0
   variable back_gap 10.0
   variable stack_x 40.0
+  variable south_column 200.0
   variable strip_share 0.07
   variable halo 5.0
 }

@@ -75,8 +75,7 @@ the tree's non-default rule::
         srcs: net:u_engine.g_tile\[0\].u_tile.g_tap\[4\].value\[13\] net:clknet_0_u_engine.g_tile\[0\].u_tile.g_tap\[3\].gated_clk
         bbox = (987.4600, 776.4800) - (987.7400, 776.9350) on Layer Metal2
 
-The timing ECO stage (``flow/eco.tcl``) therefore also routes again the nets that detailed routing leaves with
-violations, with the non-default rule taken off any clock net among them.
+Late iterations gained little for their time, so detailed routing is capped at ten iterations from route-4 on.
 
 .. image:: route-3.png
    :width: 900

@@ -116,3 +116,23 @@ Each run that decided something has a record in this folder. WNS and TNS are set
      - 22 router violations
      - 937,475 as placed (53.1 %)
      - first full pass; updater adapt path after the tree
+   * - route-4
+     - 4d7f480
+     - GDS and full sign-off (SIGNOFF FAIL)
+     - -6.676
+     - -1,844 (755 endpoints)
+     - -0.304
+     - 0
+     - 0 router violations; DRC and LVS pass
+     - 946,494 as placed (50.4 %)
+     - frozen RTL; detours round the south stack
+   * - place-7
+     - (this record's commit)
+     - global routing
+     - -0.523 at global routing
+     - -54.9
+     - 0.05 after the clock tree
+     - 0
+     - not routed
+     - 942,051 (50.1 %)
+     - 200 um column beside the south stack

@@ -2,29 +2,29 @@
 
 Quillota-DEMOD is the four-branch, space-diversity, cross-polar-canceling QAM demodulator of one polarization of a licensed-band microwave modem. Two co-polar and two cross-polar branches of T/2 samples are aligned, equalized by fractionally spaced LMS equalizers and summed into one symbol, which is derotated by a decision-directed carrier loop, sliced for square QAM of 4 to 1024 points and sent to the LDPC decoder as a 24-bit soft symbol, one every 16 cycles. A Mueller and Muller timing loop drives the sampling-clock steering word, and configuration travels as framed packets on 16-bit streams. The block is one flat level, `demod`, in IHP SG13G2 at 133 MHz with eight kit SRAMs in an L-shaped outline.
 
-![placed layout](runs/place-5.png)
+![routed layout](runs/route-4.png)
 
 ## Status
 
-The design is not signed off. The RTL, the reference model and the testbench are complete at full size and agree bit for bit and cycle for cycle on twelve runs. The layout has been placed on the L floorplan with scan flops, and the flow's clock tree, global routing and detailed routing run as scripted stages; placed timing still misses by 0.42 ns, detailed routing does not converge yet, and no database has been routed, streamed and taken through the full `signoff` run. The figures come from the runs recorded in `runs/`, each of which names its commit; the table was written at the commit that adds this sentence, with place-5 (commit given in its record) as the latest placement.
+The design is not signed off. The RTL is frozen and complete at full size, and it agrees with the reference model bit for bit and cycle for cycle on twelve testbench runs. The frozen RTL has been placed, clock-tree synthesized, routed and streamed in the base outline (route-4), and `signoff run signoff/demod.toml` has run on it in full: DRC, LVS, routing, antennas, the power grid, the bench, coverage and mutants pass, while timing, electrical limits and the checks that read the final netlist fail. Each miss stands in `signoff/pending` with its figure and cause. The main cause is the floorplan: the nets of the south SRAM stack's channels detour round the stack, because the column between the notch and the stack is too narrow, and the next run widens it from 40 um to 200 um (place-7 judges the change at global routing). The reduced outline has not been built. The figures below come from the run records in `runs/`, each naming its commit, and the table was written at the commit that adds this sentence.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput | 16 cycles per symbol or fewer | 16.0 (`bench_cycles_per_symbol`) | bench, `workload` case |
-| `clk_core` setup | 7.518 ns at slow, 1.08 V, 125 C, 5 % OCV, 0.2 ns uncertainty | placed WNS -0.418 ns, TNS -30.8 ns, before timing repair | place-5 |
-| hold | 0.05 ns uncertainty, slow and fast | +0.05 ns at fast after the clock tree (earlier RTL) | route-1 |
-| cells | about 31,000 as placed | 64,363 placed at `TAPS` = 4 (41,030 in the sizing synthesis) | place-5, synth-1 |
-| utilization | 50 % over the L free area | 53.12 % (57.12 % in the reduced outline) | place-5 |
-| outline | L, twice as wide as tall | 2,540 x 1,270 um bounding box | place-5 |
-| pins | 183 on their planned edges | 183, floorplan check passes | place-5 |
-| routing | Metal1 to Metal5, no overflow, no violation | global route without overflow; detailed routing 20,254 violations after its first pass | route-2 |
-| static IR drop | 2.5 % per rail | not measured | |
-| coverage | 90 % of lines and branches | 97.8 % lines, 95.7 % branches | `signoff --only coverage` |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 15 of 20 | `signoff --only mutants` |
-| scan | eight chains, lockup latch at the clock change | 8 chains of 739 and 740 flops flushed by `make check-scan` | route-1 database |
+| `clk_core` setup | 7.518 ns at slow, 1.08 V, 125 C, 5 % OCV, 0.2 ns uncertainty | -6.676 ns after routing (755 endpoints); -0.082 ns after the clock tree; placed WNS -0.704 ns at H = 1,300 um (recovery checks on the placer's reset buffers; -0.559 ns on data paths), -0.344 ns at H = 1,270 um | route-4, place-6 |
+| hold | 0.05 ns uncertainty, slow and fast | -0.304 ns at fast after routing (35 endpoints) | route-4 |
+| cells | about 31,000 as placed | 64,903 placed at `TAPS` = 4 (41,030 in the sizing synthesis) | route-4, synth-1 |
+| utilization | 50 % over the L free area | 50.37 % at H = 1,300 um | route-4 |
+| outline | L, twice as wide as tall | 2,600 x 1,300 um bounding box | route-4 |
+| pins | 183 on their planned edges | 183, floorplan check passes | route-4 |
+| routing | Metal1 to Metal5, no violation | no overflow, no router violation, DRC and LVS pass | route-4 |
+| static IR drop | 2.5 % per rail | not measured (the power run did not read the final netlist) | route-4 |
+| coverage | 90 % of lines and branches | 98.2 % lines, 96.1 % branches | `signoff --only coverage` |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | `signoff --only mutants` |
+| scan | eight chains, lockup latch at the clock change | flush not run on route-4's netlist (tie cell names); 8 chains of 739 and 740 flops flushed on route-1's | route-4, route-1 |
 | reset | no control output unknown after reset | `make check-xprop` passes (Icarus, 500 cycles) | |
 
-The open items, with their causes, are in the run records and in the known gaps of the verification document.
+The open items, with their causes, are in `signoff/pending`, in the run records and in the known gaps of the verification document.
 
 ## Tools
 
@@ -40,8 +40,7 @@ The project needs the machine's sign-off command `signoff`, which is its only si
 | `make synth`, `make floorplan`, `make place` | flow stages; each reruns only when the content of its inputs changes |
 | `make slack` | worst setup slack by register group of the placed design |
 | `make cts`, `make route`, `make gds` | later flow stages (scan stitching comes with placement) |
-| `make eco` | timing ECO on the routed database, with its own final report and GDS |
-| `make signoff` | rebuilds the level to the ECO's GDS, runs `signoff run signoff/demod.toml` in full, then the scan, reset and floorplan checks and the clock report on the final database |
+| `make signoff` | rebuilds the level to GDS, runs `signoff run signoff/demod.toml` in full, then the scan, reset and floorplan checks and the clock report on the final database |
 | `make views` | hand-off views (GDS, LEF, Liberty at both corners, netlist, SPEF, SDC, pin table) in `build/views` |
 | `make check-xprop`, `make check-scan` | the four-state reset check and the scan flush, with `test-` targets that run them on spoiled inputs |
 
