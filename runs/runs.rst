@@ -127,7 +127,7 @@ Each run that decided something has a record in this folder. WNS and TNS are set
      - 946,494 as placed (50.4 %)
      - frozen RTL; detours round the south stack
    * - place-7
-     - (this record's commit)
+     - e7c9e77
      - global routing
      - -0.523 at global routing
      - -54.9
