@@ -59,6 +59,9 @@ DRC (main and extra rules), LVS, routing and antennas passed, so the layout itse
 corner missed by 0.668 ns on 63 endpoints, hold missed at every corner. The rows of ``signoff/pending`` carry these
 figures. The project's scan flush did not run on the final netlist either (Verilator: ``Instance has the same name
 as variable: 'sram_tie_141'``). The four-state check passed after the Icarus patch of the read stage.
+The steps of ``make signoff`` were run one by one on this database (the sign-off command with
+``-D variant=base``, the scan flush, the four-state check, the floorplan check on its placement and the clock
+report), not through the target, which was written in the same session and rebuilds from a changed floorplan.
 
 
 Cause of the timing misses

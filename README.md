@@ -41,7 +41,7 @@ The project needs the machine's sign-off command `signoff`, which is its only si
 | `make slack` | worst setup slack by register group of the placed design |
 | `make cts`, `make route`, `make gds` | later flow stages (scan stitching comes with placement) |
 | `make signoff` | rebuilds the level to GDS, runs `signoff run signoff/demod.toml` in full, then the scan, reset and floorplan checks and the clock report on the final database |
-| `make views` | hand-off views (GDS, LEF, Liberty at both corners, netlist, SPEF, SDC, pin table) in `build/views` |
+| `make views` | hand-off views (GDS, LEF, Liberty at both corners, netlist, SPEF, SDC, pin table) in `build/views`; not yet run on a routed database |
 | `make check-xprop`, `make check-scan` | the four-state reset check and the scan flush, with `test-` targets that run them on spoiled inputs |
 
 `build/` holds every result and is made anew by `make`.
