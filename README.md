@@ -28,7 +28,7 @@ The open items, with their causes, are in `signoff/pending`, in the run records 
 
 ## Tools
 
-The project needs the machine's sign-off command `signoff`, which is its only sign-off: a design is signed off only when `signoff run signoff/demod.toml` ends in SIGNOFF PASS. Besides it: OpenROAD-flow-scripts with OpenROAD and Yosys (with `read_slang`), Verilator, KLayout with its Python module, Python 3 with NumPy, GNU make, and the IHP SG13G2 PDK in `$PDK_ROOT`. `.ci/run` installs what is missing from Debian's packages.
+The project needs the machine's sign-off command `signoff`, which is its only sign-off: a design is signed off only when `signoff run signoff/demod.toml` ends in SIGNOFF PASS. Besides it: OpenROAD-flow-scripts with OpenROAD and Yosys (with `read_slang`), Verilator, Icarus Verilog (for the four-state check), KLayout with its Python module, Python 3 with NumPy, GNU make, and the IHP SG13G2 PDK in `$PDK_ROOT`. `.ci/run` installs what is missing from Debian's packages.
 
 ## Use
 
@@ -56,6 +56,6 @@ The project needs the machine's sign-off command `signoff`, which is its only si
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | flow settings and Tcl hooks: outline, macros, pins, scan, power grid, checks |
 | `scripts/` | project checks and tools (floorplan check, sizing, slack by group, the NCO table generator) |
-| `signoff/` | sign-off configuration and the locked limits |
+| `signoff/` | sign-off configuration, the locked limits and the open sign-off items (`pending`) |
 | `doc/` | specification, interface, floorplan, verification, integration notes, design review |
 | `runs/` | run table and records with layout pictures |
