@@ -92,5 +92,16 @@ the column. The west stack's channels open east into the core.
 The fix, judged in place-7 before the next full run, widens the column to 200 um. The column counts from the base
 outline's notch edge (x = H), so that the reduced outline also keeps the macros in place.
 
+A timing ECO stage on this routed database (remove fillers, ``global_route -start_incremental``, ``repair_timing``
+on the flow's own extraction, legalization of the changed cells, rerouting of their nets) was written and tried,
+and it stopped at its first repair::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin '_157443_/Y' and net '_070094_' at grid
+    (1645200, 1141200): found route to 1 pins, expected 3
+
+The incremental global router holds no routes for nets that detailed routing had already wired, so the resizer
+could not estimate them. The stage was taken out of the flow again, since it cannot run as written, and the
+detours it would have had to buffer are removed at their cause instead.
+
 The parasitics check failed on 308 tie nets of the SRAMs: each net carried the name of its tie cell
 (``sram_tie_N``), so the SPEF node ``sram_tie_N:8`` named a pin of that cell. The nets are now ``sram_tie_net_N``.
