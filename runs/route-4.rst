@@ -99,8 +99,8 @@ and it stopped at its first repair::
     [ERROR RSZ-0074] Failed to build tree from global routes for pin '_157443_/Y' and net '_070094_' at grid
     (1645200, 1141200): found route to 1 pins, expected 3
 
-The incremental global router holds no routes for nets that detailed routing had already wired, so the resizer
-could not estimate them. The stage was taken out of the flow again, since it cannot run as written, and the
+The message suggests that the incremental global router held no complete routes for nets that detailed routing
+had already wired, which was not investigated further. The stage was taken out of the flow again, since it cannot run as written, and the
 detours it would have had to buffer are removed at their cause instead.
 
 The parasitics check failed on 308 tie nets of the SRAMs: each net carried the name of its tie cell
