@@ -165,8 +165,14 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   foreach inst $members {
     set scan_input [$inst findITerm SCD]
     if {$previous eq ""} {
+      # The port drives its chain through a buffer beside the pin, because the flow buffers ports before the
+      # chains exist.
+      set port [$block findBTerm "scan_in\[$chain\]"]
+      set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] "scan_in_buffer_$chain"]
+      place_beside $buffer $port
+      [$buffer findITerm A] connect [$port getNet]
       $scan_input disconnect
-      $scan_input connect [[$block findBTerm "scan_in\[$chain\]"] getNet]
+      $scan_input connect [output_net $buffer X]
     } elseif {$previous eq $last_xpol} {
       link $lockup Q $inst SCD
       puts $order "$chain $position [$lockup getName] clk_xpol"

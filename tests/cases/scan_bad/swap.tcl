@@ -2,6 +2,12 @@
 # are swapped, so each of the two chains ends on the other one's output.
 proc chain_flop {chain position} {
   set net [[[ord::get_db_block] findBTerm "scan_in\[$chain\]"] getNet]
+  # the port reaches its chain through a buffer
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "A"} {
+      set net [[[$iterm getInst] findITerm X] getNet]
+    }
+  }
   for {set count 0} {$count <= $position} {incr count} {
     set flop {}
     foreach iterm [$net getITerms] {
