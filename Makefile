@@ -4,31 +4,46 @@ NUM_CORES ?= 8
 DESIGN_JSON ?= design.json
 SIGNOFF_CONFIG ?= signoff/demod.toml
 
+# layouts
+# The base outline is built from the RTL. The reduced outline places and routes the base outline's netlist again,
+# with the base outline's scan chains, in a die that is DIE_STRIP um narrower (Floorplan, East strip).
+VARIANT ?= base
 BUILD = build/flow
-RESULTS = $(BUILD)/results/ihp-sg13g2/demod/base
-STAMPS = $(BUILD)/stamps
+RESULTS_HOME = $(BUILD)/results/ihp-sg13g2/demod
+RESULTS = $(RESULTS_HOME)/$(VARIANT)
+BASE_RESULTS = $(RESULTS_HOME)/base
+STAMPS = $(BUILD)/stamps/$(VARIANT)
+BASE_STAMPS = $(BUILD)/stamps/base
 PLACED = $(RESULTS)/3_place.odb
+ifeq ($(VARIANT),reduced)
+DIE_STRIP = 102.72
+VARIANT_SETTINGS = DIE_STRIP=$(DIE_STRIP) DEMOD_SCAN_ORDER=$(abspath $(BASE_RESULTS)/scan_chains.txt)
+else ifneq ($(VARIANT),base)
+$(error VARIANT is base or reduced)
+endif
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(BUILD) FLOW_VARIANT=base \
-  NUM_CORES=$(NUM_CORES) DESIGN_JSON=$(abspath $(DESIGN_JSON)) $(if $(DIE_HEIGHT),DIE_HEIGHT=$(DIE_HEIGHT))
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(BUILD) FLOW_VARIANT=$(VARIANT) \
+  NUM_CORES=$(NUM_CORES) DESIGN_JSON=$(abspath $(DESIGN_JSON)) $(if $(DIE_HEIGHT),DIE_HEIGHT=$(DIE_HEIGHT)) $(VARIANT_SETTINGS)
 
 RTL = $(addprefix $(dir $(DESIGN_JSON)),$(shell $(PYTHON_EXE) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON)))
 SYNTH_INPUTS = $(DESIGN_JSON) $(RTL) $(wildcard constraints/*.sdc)
 FLOORPLAN_INPUTS = $(addprefix flow/,outline.tcl floorplan.tcl macros.tcl scan.tcl io.tcl tracks.tcl fastroute.tcl pdn.tcl check_grid.tcl)
-PLACE_INPUTS = flow/scan_stitch.tcl flow/check_place.tcl flow/check_grid.tcl
+PLACE_INPUTS = flow/scan_stitch.tcl flow/place_repair.tcl flow/check_place.tcl flow/check_grid.tcl
 CTS_INPUTS = flow/cts_sram.tcl flow/cts.tcl scripts/clock_report.tcl $(wildcard constraints/*.sdc)
 ROUTE_INPUTS = flow/global_route.tcl flow/antenna.tcl
+ECO_INPUTS = flow/eco.tcl
 FINISH_INPUTS = flow/final_report.tcl
 FINAL = $(RESULTS)/6_final.odb
 
-.PHONY: synth floorplan place cts route gds ci-flow check-floorplan test-check-floorplan early image clock-report route-image clean-flow FORCE
+.PHONY: synth floorplan place cts route eco gds ci-flow check-floorplan test-check-floorplan early image clock-report route-image clean-flow FORCE
 
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
 place: $(STAMPS)/place.done
 cts: $(STAMPS)/cts.done
 route: $(STAMPS)/route.done
+eco: $(STAMPS)/eco.done
 gds: $(STAMPS)/gds.done
 
 # content stamps
@@ -41,7 +56,7 @@ $(STAMPS)/synth.sum: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(STAMPS)/floorplan.sum: $(STAMPS)/synth.sum FORCE
-	@{ cat $<; echo "DIE_HEIGHT=$(DIE_HEIGHT)"; sed -n '/^# floorplan$$/,/^# placement$$/p' flow/config.mk; sha256sum $(FLOORPLAN_INPUTS); } | sha256sum >$@.new
+	@{ cat $<; echo "DIE_HEIGHT=$(DIE_HEIGHT) DIE_STRIP=$(DIE_STRIP)"; sed -n '/^# floorplan$$/,/^# placement$$/p' flow/config.mk; sha256sum $(FLOORPLAN_INPUTS); } | sha256sum >$@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(STAMPS)/place.sum: $(STAMPS)/floorplan.sum FORCE
@@ -56,15 +71,34 @@ $(STAMPS)/route.sum: $(STAMPS)/cts.sum FORCE
 	@{ cat $<; sed -n '/^# routing$$/,/^# finishing$$/p' flow/config.mk; sha256sum $(ROUTE_INPUTS); } | sha256sum >$@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(STAMPS)/gds.sum: $(STAMPS)/route.sum FORCE
+$(STAMPS)/eco.sum: $(STAMPS)/route.sum FORCE
+	@{ cat $<; sha256sum $(ECO_INPUTS); } | sha256sum >$@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(STAMPS)/gds.sum: $(STAMPS)/eco.sum FORCE
 	@{ cat $<; sed -n '/^# finishing$$/,$$p' flow/config.mk; sha256sum $(FINISH_INPUTS); } | sha256sum >$@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # stages
+ifeq ($(VARIANT),base)
 $(STAMPS)/synth.done: $(STAMPS)/synth.sum
 	rm -f $(STAMPS)/floorplan.done $(STAMPS)/place.done
 	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
 	touch $@
+else
+# the base outline's netlist
+$(STAMPS)/synth.done: $(STAMPS)/synth.sum $(BASE_STAMPS)/synth.done
+	rm -f $(STAMPS)/floorplan.done $(STAMPS)/place.done
+	mkdir -p $(RESULTS)
+	cp $(addprefix $(BASE_RESULTS)/,1_2_yosys.v 1_2_yosys.sdc 1_synth.sdc 1_synth.odb) $(RESULTS)/
+	touch $@
+
+# The chains follow the base outline's order, so its placement comes first.
+$(STAMPS)/place.done: $(BASE_STAMPS)/place.done
+
+$(BASE_STAMPS)/synth.done $(BASE_STAMPS)/place.done: FORCE
+	$(MAKE) --no-print-directory VARIANT=base $(basename $(notdir $@))
+endif
 
 # The floorplan hook places every macro, so the stock macro placer is left out.
 $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.sum $(STAMPS)/synth.done
@@ -86,13 +120,19 @@ $(STAMPS)/cts.done: $(STAMPS)/cts.sum $(STAMPS)/place.done
 
 # Global routing stops on overflow, so a congested placement ends the stage there.
 $(STAMPS)/route.done: $(STAMPS)/route.sum $(STAMPS)/cts.done
-	rm -f $(STAMPS)/gds.done
+	rm -f $(STAMPS)/eco.done $(STAMPS)/gds.done
 	$(ORFS) do-route
 	touch $@
 
-# final report, then the GDS with the SRAM layouts merged
-$(STAMPS)/gds.done: $(STAMPS)/gds.sum $(STAMPS)/route.done
-	$(ORFS) do-finish do-gds
+# timing and electrical repair on the routed database, written as the filled database of the finishing stage
+$(STAMPS)/eco.done: $(STAMPS)/eco.sum $(STAMPS)/route.done
+	rm -f $(STAMPS)/gds.done
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	touch $@
+
+# final report on the repaired database, then the GDS with the SRAM layouts merged
+$(STAMPS)/gds.done: $(STAMPS)/gds.sum $(STAMPS)/eco.done
+	$(ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	touch $@
 
 # checks
@@ -187,6 +227,37 @@ test-check-scan:
 	grep 'SCAN FAIL 2 of 8 chains, chain 1 delivers no pattern' $(SCAN_BUILD)/bad.log
 	@echo "scan check failed the swapped chains as expected"
 
+# pin placement
+PIN_STAGE ?= 6_final
+PIN_BAD = $(BUILD)/pins_bad
+
+.PHONY: pins compare-pins test-compare-pins
+
+pins:
+	DEMOD_ODB=$(RESULTS)/$(PIN_STAGE).odb DEMOD_PINS=$(RESULTS)/$(PIN_STAGE)_pins.csv $(OPENROAD) scripts/pin_table.tcl
+
+# Every pin off the east edge keeps its place in the reduced outline, and the east pins keep their y and order.
+compare-pins:
+	$(MAKE) --no-print-directory pins VARIANT=base
+	$(MAKE) --no-print-directory pins VARIANT=reduced
+	$(PYTHON_EXE) scripts/compare_pins.py $(BASE_RESULTS)/$(PIN_STAGE)_pins.csv $(RESULTS_HOME)/reduced/$(PIN_STAGE)_pins.csv
+
+# one north pin moved by a track must fail
+test-compare-pins:
+	mkdir -p $(PIN_BAD)
+	awk -F, 'BEGIN {OFS = ","} $$2 == "north" && !moved {$$4 = sprintf("%.3f", $$4 + 0.48); moved = 1} {print}' \
+	  $(RESULTS_HOME)/reduced/$(PIN_STAGE)_pins.csv >$(PIN_BAD)/reduced.csv
+	if $(PYTHON_EXE) scripts/compare_pins.py $(BASE_RESULTS)/$(PIN_STAGE)_pins.csv $(PIN_BAD)/reduced.csv >$(PIN_BAD)/bad.log; then \
+	  echo "pin comparison passed a moved pin"; exit 1; fi
+	grep 'PIN FAIL .* moved from' $(PIN_BAD)/bad.log
+	@echo "pin comparison failed the moved pin as expected"
+
+# supply feed points of the static drop analysis, generated for the sign-off configuration
+.PHONY: power-sources
+power-sources: floorplan
+	{ echo "# generated by scripts/power_sources.tcl (make power-sources VARIANT=$(VARIANT)) from the $(VARIANT) floorplan"; \
+	  DEMOD_ODB=$(RESULTS)/2_floorplan.odb $(OPENROAD) scripts/power_sources.tcl | sed -n '/^\[power\]/,$$p'; } >signoff/power_$(VARIANT).toml
+
 # full sign-off
 # Rebuilds the level to GDS where its inputs changed, runs every check of the sign-off command, then the project's
 # own checks on the final database. Every step runs even when an earlier one fails,
@@ -194,17 +265,17 @@ test-check-scan:
 .PHONY: signoff
 signoff: gds
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff_full || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) --out build/signoff_$(VARIANT) || status=1; \
 	$(MAKE) --no-print-directory check-scan SCAN_ODB=$(FINAL) || status=1; \
 	$(MAKE) --no-print-directory check-xprop || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
-	DEMOD_ODB=$(FINAL) $(OPENROAD) scripts/clock_report.tcl >$(BUILD)/clock_report_final.txt 2>&1 || status=1; \
+	DEMOD_ODB=$(FINAL) $(OPENROAD) scripts/clock_report.tcl >$(RESULTS)/clock_report_final.txt 2>&1 || status=1; \
 	exit $$status
 
 # hand-off views
 # Each timing view is written in a session of its own, because with both corners loaded the fast view would take the
 # slow corner's clock-to-output delays.
-VIEWS = build/views
+VIEWS = build/views/$(VARIANT)
 .PHONY: views
 views: gds
 	$(ORFS) do-generate_abstract CORNERS=slow

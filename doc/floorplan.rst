@@ -87,8 +87,16 @@ East strip
 ----------
 
 The reduced outline removes a strip of width s along the whole east edge. The strip is 7 % of the base free area,
-s = 0.07 x free area / core height, which is about 103 um at H = 1,300 um. No macro lies in the strip, and no north
-pin lies east of x = W - s - 50 um.
+s = 0.07 x free area / core height, which is 0.07 x 1,888,930 / 1,284.88 = 102.91 um at H = 1,300 um. It is rounded
+down to the 0.48 um site, s = 102.72 um (``DIE_STRIP``), so the reduced die is 2,497.28 by 1,300 um and the same
+cells fill about 54 % of its free area. The floorplan check takes the free area from the rows as placed, which gives
+s = 102.65 um, and allows one site of difference. No macro lies in the strip, and no north pin lies east of x = W - s - 50 um.
+
+The reduced layout is built from the base layout's synthesized netlist and takes the base layout's scan chains in
+the same order (``DEMOD_SCAN_ORDER``), so that only buffering and sizing differ between the two. The notch and both
+macro stacks are measured from x = H and keep their coordinates, and the power grid keeps its stripes, less those in
+the strip. ``make compare-pins`` compares the pin tables of the two final layouts and fails if a pin off the east
+edge has moved, or if an east pin has changed its y or its place in the order.
 
 Pins
 ----

@@ -44,10 +44,12 @@ override export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 export DIE_HEIGHT ?= 1300
 export CORE_MARGIN_X = 7.68
 export CORE_MARGIN_Y = 7.56
-OUTLINE = $(PYTHON_EXE) -c 'import sys; h = float(sys.argv[1]); w = 2 * h; x, y = float(sys.argv[2]), float(sys.argv[3]); \
-  print(" ".join(f"{v:g}" for v in (w / 2 + x, y, w - x, y, w - x, h - y, x, h - y, x, h / 2 + y, w / 2 + x, h / 2 + y)))'
-export DIE_AREA := $(shell $(OUTLINE) $(DIE_HEIGHT) 0 0)
-export CORE_AREA := $(shell $(OUTLINE) $(DIE_HEIGHT) $(CORE_MARGIN_X) $(CORE_MARGIN_Y))
+# The reduced outline takes a strip of DIE_STRIP um off the east edge and keeps the notch at x = H.
+export DIE_STRIP ?= 0
+OUTLINE = $(PYTHON_EXE) -c 'import sys; h, s = float(sys.argv[1]), float(sys.argv[2]); w = 2 * h - s; x, y = float(sys.argv[3]), float(sys.argv[4]); \
+  print(" ".join(f"{v:g}" for v in (h + x, y, w - x, y, w - x, h - y, x, h - y, x, h / 2 + y, h + x, h / 2 + y)))'
+export DIE_AREA := $(shell $(OUTLINE) $(DIE_HEIGHT) $(DIE_STRIP) 0 0)
+export CORE_AREA := $(shell $(OUTLINE) $(DIE_HEIGHT) $(DIE_STRIP) $(CORE_MARGIN_X) $(CORE_MARGIN_Y))
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
@@ -60,6 +62,7 @@ export MAX_ROUTING_LAYER = Metal5
 # placement
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/check_grid.tcl
 
 # clock tree

@@ -1,11 +1,11 @@
 set flow_dir [file dirname [info script]]
 source [file join $flow_dir outline.tcl]
 set block [ord::get_db_block]
-lassign [outline::die] die_width die_height
+set die_height [lindex [outline::die] 1]
 
 # notch
 # The die is drawn as an L, which leaves the notch without rows. The obstructions keep routing and the grid out of it too.
-set notch [list 0 0 [outline::dbu [expr {$die_width / 2.0}]] [outline::dbu [expr {$die_height / 2.0}]]]
+set notch [list 0 0 [outline::dbu $die_height] [outline::dbu [expr {$die_height / 2.0}]]]
 odb::dbBlockage_create $block {*}$notch
 foreach layer [[[ord::get_db] getTech] getLayers] {
   if {[$layer getType] eq "ROUTING"} {

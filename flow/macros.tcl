@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] outline.tcl]
 
 set block [ord::get_db_block]
-lassign [outline::die] die_width die_height
+set die_height [lindex [outline::die] 1]
 set quarter_height [expr {$die_height / 2.0}]
 set site_width 0.48
 set row_height 3.78
@@ -69,7 +69,7 @@ foreach {side stack} [outline::stacks] {
 # legality
 # Every macro must lie inside the L core, clear of the notch and of every other macro, halos included.
 set core [$block getCoreArea]
-set notch_x [outline::dbu [expr {$die_width / 2.0}]]
+set notch_x [outline::dbu $die_height]
 set notch_y [outline::dbu $quarter_height]
 set halo [outline::dbu $outline::halo]
 set placed [outline::macros]

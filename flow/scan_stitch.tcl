@@ -97,42 +97,79 @@ if {[llength $xpol_flops] + [llength $core_flops] != $scan_total} {
   error "[llength $xpol_flops] clk_xpol and [llength $core_flops] clk_core flops of $scan_total scan flops"
 }
 
+# chains of another layout
+# The reduced outline takes the base outline's chains, so that both layouts have one netlist.
+proc read_chains {path chain_count} {
+  set chains [lrepeat $chain_count {}]
+  set file [open $path]
+  while {[gets $file line] >= 0} {
+    if {[string match "#*" $line]} {
+      continue
+    }
+    if {![regexp {^(\d+) (\d+) (\S+) (clk_xpol|clk_core)$} $line -> chain position name clock]} {
+      error "unreadable scan order line: $line"
+    }
+    if {$name eq "scan_lockup_xpol"} {
+      continue
+    }
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+      error "scan order names $name, which the netlist lacks"
+    }
+    lset chains $chain [concat [lindex $chains $chain] [list $inst]]
+  }
+  close $file
+  return $chains
+}
+
 # chain contents
 # Chain 0 starts with every clk_xpol flop, so that only one lockup latch is needed. The clk_core flops follow
 # the serpentine order from the north-west corner, cut so that all chains differ by one flop at most.
 set chain_count 8
 set band_height [expr {10 * 3.78}]
-set xpol_order [serpentine $xpol_flops $band_height]
-set core_order [serpentine $core_flops $band_height]
-set chains {}
-set start 0
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set length [expr {$scan_total / $chain_count + ($chain < $scan_total % $chain_count)}]
-  if {$chain == 0} {
-    set length [expr {$length - [llength $xpol_flops]}]
+if {[info exists ::env(DEMOD_SCAN_ORDER)]} {
+  set chains [read_chains $::env(DEMOD_SCAN_ORDER) $chain_count]
+  set listed [concat {*}$chains]
+  if {[llength $listed] != $scan_total || [llength [lsort -unique $listed]] != $scan_total} {
+    error "scan order lists [llength $listed] flops, [llength [lsort -unique $listed]] distinct, of $scan_total"
   }
-  set members [lrange $core_order $start [expr {$start + $length - 1}]]
-  set start [expr {$start + $length}]
+  set xpol_order [lrange [lindex $chains 0] 0 [expr {[llength $xpol_flops] - 1}]]
+  if {[lsort $xpol_order] ne [lsort $xpol_flops]} {
+    error "scan order does not start chain 0 with the clk_xpol flops"
+  }
+} else {
+  set xpol_order [serpentine $xpol_flops $band_height]
+  set core_order [serpentine $core_flops $band_height]
+  set chains {}
+  set start 0
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set length [expr {$scan_total / $chain_count + ($chain < $scan_total % $chain_count)}]
+    if {$chain == 0} {
+      set length [expr {$length - [llength $xpol_flops]}]
+    }
+    set members [lrange $core_order $start [expr {$start + $length - 1}]]
+    set start [expr {$start + $length}]
 
-  # A chain must not end on a synchronizer's first stage, whose output would then also drive a port.
-  set last [expr {[llength $members] - 1}]
-  set swap $last
-  while {$swap >= 0 && [is_sync_first_stage [lindex $members $swap]]} {
-    incr swap -1
-  }
-  if {$swap < 0} {
-    error "chain $chain holds only synchronizer first stages"
-  }
-  if {$swap != $last} {
-    set tail [lindex $members $last]
-    lset members $last [lindex $members $swap]
-    lset members $swap $tail
-  }
+    # A chain must not end on a synchronizer's first stage, whose output would then also drive a port.
+    set last [expr {[llength $members] - 1}]
+    set swap $last
+    while {$swap >= 0 && [is_sync_first_stage [lindex $members $swap]]} {
+      incr swap -1
+    }
+    if {$swap < 0} {
+      error "chain $chain holds only synchronizer first stages"
+    }
+    if {$swap != $last} {
+      set tail [lindex $members $last]
+      lset members $last [lindex $members $swap]
+      lset members $swap $tail
+    }
 
-  if {$chain == 0} {
-    set members [concat $xpol_order $members]
+    if {$chain == 0} {
+      set members [concat $xpol_order $members]
+    }
+    lappend chains $members
   }
-  lappend chains $members
 }
 
 # lockup latch

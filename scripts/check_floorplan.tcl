@@ -31,7 +31,10 @@ set block [ord::get_db_block]
 set die [$block getDieArea]
 set die_width [microns [$die xMax]]
 set die_height [microns [$die yMax]]
-set corner_x [expr {$die_width / 2.0}]
+# The base outline is twice as wide as tall. The reduced one is narrower by the east strip, with the notch in place.
+set base_width [expr {2.0 * $die_height}]
+set reduced [expr {$die_width < $base_width - 0.01}]
+set corner_x $die_height
 set corner_y [expr {$die_height / 2.0}]
 figure die_width_um $die_width
 figure die_height_um $die_height
@@ -47,8 +50,8 @@ for {set index 0} {$index < [$vertices size]} {incr index} {
   }
 }
 figure die_vertices [llength $points]
-if {abs($die_width - 2 * $die_height) > 0.01} {
-  fault "bounding box is $die_width by $die_height um, not twice as wide as tall"
+if {$die_width > $base_width + 0.01} {
+  fault "bounding box is $die_width by $die_height um, wider than twice its height"
 }
 foreach expected [list [list $corner_x 0.0] [list $corner_x $corner_y] [list 0.0 $corner_y]] {
   set found 0
@@ -101,19 +104,29 @@ foreach inst [$block getInsts] {
   }
 }
 set free_area [expr {$core_area - $macro_area}]
-set utilization [expr {100.0 * $cell_area / $free_area}]
 set core_height [microns [[$block getCoreArea] dy]]
-set strip [expr {$strip_share * $free_area / $core_height}]
+set base_free_area [expr {$free_area + ($base_width - $die_width) * $core_height}]
+set utilization [expr {100.0 * $cell_area / $free_area}]
+set base_utilization [expr {100.0 * $cell_area / $base_free_area}]
+set strip [expr {$strip_share * $base_free_area / $core_height}]
 figure core_area_um2 [format %.0f $core_area]
 figure macro_area_um2 [format %.0f $macro_area]
 figure free_area_um2 [format %.0f $free_area]
 figure placed_cells $cells
 figure cell_area_um2 [format %.0f $cell_area]
 figure utilization_pct [format %.2f $utilization]
-figure reduced_utilization_pct [format %.2f [expr {$utilization / (1.0 - $strip_share)}]]
-figure strip_width_um [format %.1f $strip]
-if {abs($utilization - $utilization_target) > $utilization_window} {
-  fault [format "utilization %.2f%% is outside %.0f%% +/- %.0f" $utilization $utilization_target $utilization_window]
+figure base_utilization_pct [format %.2f $base_utilization]
+figure reduced_utilization_pct [format %.2f [expr {$base_utilization / (1.0 - $strip_share)}]]
+figure strip_width_um [format %.2f $strip]
+if {abs($base_utilization - $utilization_target) > $utilization_window} {
+  fault [format "utilization %.2f%% of the base free area is outside %.0f%% +/- %.0f" $base_utilization \
+    $utilization_target $utilization_window]
+}
+if {$reduced} {
+  figure removed_strip_um [format %.2f [expr {$base_width - $die_width}]]
+  if {abs($base_width - $die_width - $strip) > 0.48} {
+    fault [format "the reduced outline removes %.2f um, not the strip of %.2f um" [expr {$base_width - $die_width}] $strip]
+  }
 }
 
 # notch
@@ -166,7 +179,7 @@ dict for {pattern expected} $plan {
   if {!$inside} {
     fault "[$inst getName] lies outside the $quarter stack's quarter"
   }
-  if {$x_high > $die_width - $strip} {
+  if {$x_high > $base_width - $strip} {
     fault "[$inst getName] reaches into the east strip"
   }
   dict lappend stacks $quarter [list $y_low $y_high $x_low $x_high [$inst getName]]
@@ -287,7 +300,7 @@ foreach bterm [$block getBTerms] {
   if {$layer ne $planned_layer} {
     fault "port $name is on $layer, planned $planned_layer"
   }
-  if {$edge eq "north" && $x > $die_width - $strip - 50.0} {
+  if {$edge eq "north" && $x > $base_width - $strip - 50.0} {
     fault [format "port %s at x = %.2f lies east of the strip's margin" $name $x]
   }
   if {$edge eq "notch_north" && $x < $corner_x - 150.0} {

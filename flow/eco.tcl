@@ -1,0 +1,153 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+
+proc read_extraction {name} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef [file join $::env(OBJECTS_DIR) $name.spef]
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+# The fanout count crashes in a session whose fanout checks have not run yet, so the worst fanout slack is asked
+# for first.
+proc figures {} {
+  set slow [sta::find_scene slow]
+  set fast [sta::find_scene fast]
+  sta::max_fanout_check_slack
+  return [list \
+    [expr {[sta::worst_slack_scene $slow max] * 1e9}] \
+    [expr {[sta::total_negative_slack_scene_cmd $slow max] * 1e9}] \
+    [expr {[sta::worst_slack_scene $fast min] * 1e9}] \
+    [expr {[sta::total_negative_slack_scene_cmd $fast min] * 1e9}] \
+    [sta::max_slew_violation_count] \
+    [sta::max_capacitance_violation_count] \
+    [sta::max_fanout_violation_count]]
+}
+
+# timing before the change
+# Placement estimates are made first and the extraction is read over them, so the nets that the resizer edits get
+# placement estimates and every other net keeps its extracted parasitics.
+define_process_corner -ext_model_index 0 X
+estimate_parasitics -placement
+read_extraction 6_eco_before
+set before [figures]
+lassign $before setup_wns setup_tns hold_wns hold_tns slew_count cap_count fanout_count
+set clean [expr {$setup_wns >= 0 && $hold_wns >= 0 && $slew_count + $cap_count + $fanout_count == 0}]
+
+# A routed database without violations is taken as it is.
+if {$clean} {
+  puts "ECO: no violations, the routed database is kept"
+  file copy -force [file join $::env(RESULTS_DIR) 5_route.odb] [file join $::env(RESULTS_DIR) 6_1_fill.odb]
+  file copy -force [file join $::env(RESULTS_DIR) 5_route.sdc] [file join $::env(RESULTS_DIR) 6_1_fill.sdc]
+  exit
+}
+
+foreach inst [$block getInsts] {
+  set master([$inst getName]) [[$inst getMaster] getName]
+}
+
+# repair
+if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
+  source $::env(FASTROUTE_TCL)
+}
+remove_fillers
+global_route -start_incremental
+
+# On a routed design repair_timing takes its parasitics and buffer trees from global routes, which are rebuilt
+# from the guides of the last global route. Those miss every pin added since, such as the router's antenna
+# diodes, and the resizer then stops with RSZ-0074. The routed check is therefore masked during repair.
+rename design_is_routed design_is_routed_checked
+proc design_is_routed {args} {
+  return 0
+}
+repair_design -verbose
+repair_timing -setup -skip_buffer_removal -verbose -repair_tns 100
+set hold_margin [expr {[env_var_exists_and_non_empty HOLD_SLACK_MARGIN] ? $::env(HOLD_SLACK_MARGIN) : 0.03}]
+repair_timing -hold -hold_margin $hold_margin -verbose
+rename design_is_routed {}
+rename design_is_routed_checked design_is_routed
+
+# legalization of new and resized cells only
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists master($name)] && $master($name) eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# signal wires
+# Every signal wire is removed and the guides are kept. With only the changed nets and the nets of the block's pins
+# stripped, the router began at about 1,500 violations and ended with DRT-0206 (pins left unconnected), and on the
+# wires that it left at the block's pins it stops with DRT-1010 (non-orthogonal wire).
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
+# routing
+global_route -end_incremental -congestion_report_file [file join $::env(REPORTS_DIR) congestion_eco.rpt]
+
+set route_args {}
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+lappend route_args -output_drc [file join $::env(REPORTS_DIR) 6_eco_drc.rpt] -verbose 1
+detailed_route {*}$route_args
+
+# antennas
+for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
+  repair_antennas
+  detailed_route {*}$route_args
+}
+if {[check_antennas] > 0} {
+  error "ECO: antenna violations remain after repair"
+}
+if {[drt::detailed_route_num_drvs] > 0} {
+  error "ECO: detailed routing left [drt::detailed_route_num_drvs] violations"
+}
+if {![design_is_routed -verbose]} {
+  error "ECO: the design has unrouted nets"
+}
+
+# fill and supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+orfs_write_db [file join $::env(RESULTS_DIR) 6_1_fill.odb]
+file copy -force [file join $::env(RESULTS_DIR) 5_route.sdc] [file join $::env(RESULTS_DIR) 6_1_fill.sdc]
+
+# timing after the change, from a new extraction
+read_extraction 6_eco_after
+set after [figures]
+puts "ECO results"
+puts [format "%-28s %12s %12s" "" before after]
+foreach label {
+  "setup WNS slow (ns)" "setup TNS slow (ns)" "hold WNS fast (ns)" "hold TNS fast (ns)"
+  "max slew violations" "max capacitance violations" "max fanout violations"
+} old $before new $after {
+  if {[string is integer $old]} {
+    puts [format "%-28s %12d %12d" $label $old $new]
+  } else {
+    puts [format "%-28s %12.3f %12.3f" $label $old $new]
+  }
+}
