@@ -74,9 +74,6 @@ export PRE_CTS_TCL = $(FLOW_DIR)/cts_sram.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
-# Setup repair follows the worst endpoints only. The failing groups are logic depth that the RTL removes, and a
-# full repair of them takes longer than the rest of the flow.
-export TNS_END_PERCENT = 0
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl

@@ -89,11 +89,16 @@ estimate_parasitics -placement
 # scan enable and shift paths in repair
 # The functional constraints hold scan_en low, so placement left its net of some 5,800 loads unbuffered and the
 # chain links untimed. Releasing it here buffers that net and lets hold repair cover the links, which the shift
-# mode checks at the same edges.
+# mode checks at the same edges. Setup is repaired with scan_en held low, because at the functional period its
+# buffered net fails on some 4,600 scan enable pins that the shift mode times at 20 ns.
 unset_case_analysis [get_ports scan_en]
 repair_design_helper
 
-repair_timing_helper
+set_case_analysis 0 [get_ports scan_en]
+repair_timing_helper -setup
+unset_case_analysis [get_ports scan_en]
+repair_timing_helper -hold
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose
 global_connect

@@ -118,6 +118,10 @@ for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
   repair_antennas
   detailed_route {*}$route_args
 }
+if {[info exists ::env(DEMOD_ECO_CASE)] && $::env(DEMOD_ECO_CASE) ne ""} {
+  puts "applying [file tail $::env(DEMOD_ECO_CASE)]"
+  source $::env(DEMOD_ECO_CASE)
+}
 if {[check_antennas] > 0} {
   error "ECO: antenna violations remain after repair"
 }

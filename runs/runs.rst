@@ -136,3 +136,13 @@ Each run that decided something has a record in this folder. WNS and TNS are set
      - not routed
      - 942,051 (50.1 %)
      - 200 um column beside the south stack
+   * - place-8
+     - 7919f19
+     - clock tree (continued as route-5)
+     - -0.029 placed, +0.008 after the clock tree
+     - -0.395 placed, 0 after the clock tree
+     - 0.05 after the clock tree
+     - not routed
+     - not routed
+     - 942,245 (50.1 %)
+     - setup repair after placement; scan enable held in the tree's setup repair
