@@ -58,6 +58,51 @@ if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
 remove_fillers
 global_route -start_incremental
 
+# rebuffer chains
+# The setup repair of the clock tree stage can string dozens of single-load buffers along one net of a long path
+# and then stop on that path. Chains of four or more are removed, so that the repair below starts from the plain net.
+proc single_load {inst} {
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]]} {
+    return ""
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  return [expr {[llength $loads] == 1 ? [lindex $loads 0] : ""}]
+}
+
+set next [dict create]
+foreach inst [$block getInsts] {
+  if {[string match rebuffer* [$inst getName]]} {
+    set load [single_load $inst]
+    if {$load ne "" && [string match rebuffer* [$load getName]]} {
+      dict set next [$inst getName] [$load getName]
+    }
+  }
+}
+set followers [dict values $next]
+set chained {}
+dict for {head following} $next {
+  if {$head in $followers} {
+    continue
+  }
+  set chain [list $head]
+  while {[dict exists $next [lindex $chain end]]} {
+    lappend chain [dict get $next [lindex $chain end]]
+  }
+  if {[llength $chain] >= 4} {
+    lappend chained {*}$chain
+  }
+}
+puts "ECO: [llength $chained] buffers in rebuffer chains of four or more"
+if {[llength $chained]} {
+  remove_buffers {*}$chained
+}
+
 # On a routed design repair_timing takes its parasitics and buffer trees from global routes, which are rebuilt
 # from the guides of the last global route. Those miss every pin added since, such as the router's antenna
 # diodes, and the resizer then stops with RSZ-0074. The routed check is therefore masked during repair.
@@ -65,7 +110,9 @@ rename design_is_routed design_is_routed_checked
 proc design_is_routed {args} {
   return 0
 }
-repair_design -verbose
+# Nets are repaired to half the library's slew limit. A long net behind a weak gate, such as the 1.9 ns edge of
+# a sequencer gate on a 1.5 mm net in the reduced outline, then gets its buffer, which setup repair did not insert.
+repair_design -slew_margin 50 -verbose
 repair_timing -setup -skip_buffer_removal -verbose -repair_tns 100
 set hold_margin [expr {[env_var_exists_and_non_empty HOLD_SLACK_MARGIN] ? $::env(HOLD_SLACK_MARGIN) : 0.03}]
 repair_timing -hold -hold_margin $hold_margin -verbose
