@@ -104,8 +104,15 @@ The project's own checks cover what the command does not measure. Each has a ``t
      - four-state simulation of the RTL in Icarus, in which no control output is unknown after either reset
    * - ``make check-scan``
      - shift simulation through every scan chain of a database's netlist in Verilator, which fails on a broken or misordered chain
+   * - ``make compare-pins``
+     - pin tables of the base and reduced layouts, which fail if a pin off the east edge has moved or if an east pin has changed its y or its place in the order
    * - ``make clock-report``
      - skew and insertion delay of each clock at each corner over every register and SRAM clock pin (a report, with no pass or fail)
+
+The timing ECO stage (``flow/eco.tcl``) stops with an error if antenna violations remain after three rounds of
+repair, if detailed routing leaves violations, or if a net is left unrouted. The last of these was seen to fail on
+a routed database of the flow's example design with ``tests/cases/eco_bad/unroute.tcl``, which removes one net's
+wire after routing. The other two have not been seen to fail, since no spoiled input was made for them.
 
 ``make signoff`` rebuilds the level from a clean checkout to GDS, runs the command in full and then the project's checks on the final database.
 

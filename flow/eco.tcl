@@ -4,11 +4,17 @@ set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
+# The extraction rules are nominal only. Sign-off takes 1.12 times their capacitance at the slow corner and 0.88
+# times at the fast one, so each corner reads its own scaled copy.
 proc read_extraction {name} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef [file join $::env(OBJECTS_DIR) $name.spef]
-  write_spef $spef
+  set factors {slow 1.12 fast 0.88}
   foreach corner $::env(CORNERS) {
+    # adjust_rc scales the extracted values, not the last adjusted ones
+    set factor [dict get $factors $corner]
+    adjust_rc -cc_factor $factor -gndc_factor $factor
+    set spef [file join $::env(OBJECTS_DIR) ${name}_$corner.spef]
+    write_spef $spef
     read_spef -corner $corner $spef
   }
 }
@@ -110,10 +116,15 @@ rename design_is_routed design_is_routed_checked
 proc design_is_routed {args} {
   return 0
 }
+# Clock nets whose wires run several hundred microns, such as upper tree nets that reach the snapshot
+# registers in the south stack's channels, gave 300 ps clock edges at the typical corner. They are cut into
+# wires of 200 um at most.
+repair_clock_nets -max_wire_length 200
+
 # Nets are repaired to half the library's slew limit. A long net behind a weak gate, such as the 1.9 ns edge of
 # a sequencer gate on a 1.5 mm net in the reduced outline, then gets its buffer, which setup repair did not insert.
-repair_design -slew_margin 50 -verbose
-repair_timing -setup -skip_buffer_removal -verbose -repair_tns 100
+repair_design -slew_margin 50 -cap_margin 20 -verbose
+repair_timing -setup -setup_margin 0.05 -skip_buffer_removal -verbose -repair_tns 100
 set hold_margin [expr {[env_var_exists_and_non_empty HOLD_SLACK_MARGIN] ? $::env(HOLD_SLACK_MARGIN) : 0.03}]
 repair_timing -hold -hold_margin $hold_margin -verbose
 rename design_is_routed {}

@@ -38,8 +38,8 @@ reason = "lockup latch of scan chain 0 between its clk_xpol and clk_core flops, 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_frontend.u_xp_main.write_gray", "u_frontend.u_xp_div.write_gray"]
-reason = "Gray write pointers of the cross-polar buffers, from clk_xpol into clk_core"
+from = ["u_frontend.u_xp_main.write_gray", "u_frontend.u_xp_div.write_gray", "u_frontend.u_xp_main.write_pointer[8]", "u_frontend.u_xp_div.write_pointer[8]"]
+reason = "Gray write pointers of the cross-polar buffers, from clk_xpol into clk_core. Synthesis merges the top bit of each Gray pointer with the equal top bit of the binary write pointer."
 
 [[crossing]]
 scheme = "synchroniser"
