@@ -260,12 +260,12 @@ power-sources: floorplan
 
 # full sign-off
 # Rebuilds the level to GDS where its inputs changed, runs every check of the sign-off command, then the project's
-# own checks on the final database. Every step runs even when an earlier one fails,
-# and the target fails if any of them did.
+# own checks on the final database. Every step runs even when an earlier one fails, and the target fails if any of
+# them did. SIGNOFF_FLAGS=--record renews the layout's row of runs/signoff.csv.
 .PHONY: signoff
 signoff: gds
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) --out build/signoff_$(VARIANT) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) --out build/signoff_$(VARIANT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory check-scan SCAN_ODB=$(FINAL) || status=1; \
 	$(MAKE) --no-print-directory check-xprop || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \

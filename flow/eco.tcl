@@ -62,7 +62,16 @@ if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
   source $::env(FASTROUTE_TCL)
 }
 remove_fillers
-global_route -start_incremental
+
+# Every net is routed again below, globally and in detail, so the repair works on placement estimates for the nets
+# it changes and on the extraction for the rest. On a routed design the resizer would take its buffer trees from
+# global routes rebuilt from the last guides, which miss every pin added since (such as the router's antenna
+# diodes), and stop with RSZ-0074. The routed check is therefore masked during repair. With incremental global
+# routing open, removing buffers stopped with GRT-0703.
+rename design_is_routed design_is_routed_checked
+proc design_is_routed {args} {
+  return 0
+}
 
 # rebuffer chains
 # The setup repair of the clock tree stage can string dozens of single-load buffers along one net of a long path
@@ -109,13 +118,6 @@ if {[llength $chained]} {
   remove_buffers {*}$chained
 }
 
-# On a routed design repair_timing takes its parasitics and buffer trees from global routes, which are rebuilt
-# from the guides of the last global route. Those miss every pin added since, such as the router's antenna
-# diodes, and the resizer then stops with RSZ-0074. The routed check is therefore masked during repair.
-rename design_is_routed design_is_routed_checked
-proc design_is_routed {args} {
-  return 0
-}
 # Clock nets whose wires run several hundred microns, such as upper tree nets that reach the snapshot
 # registers in the south stack's channels, gave 300 ps clock edges at the typical corner. They are cut into
 # wires of 200 um at most.
@@ -147,9 +149,9 @@ foreach inst $locked {
 check_placement -verbose
 
 # signal wires
-# Every signal wire is removed and the guides are kept. With only the changed nets and the nets of the block's pins
-# stripped, the router began at about 1,500 violations and ended with DRT-0206 (pins left unconnected), and on the
-# wires that it left at the block's pins it stops with DRT-1010 (non-orthogonal wire).
+# Every signal wire is removed. With only the changed nets and the nets of the block's pins stripped, the router
+# began at about 1,500 violations and ended with DRT-0206 (pins left unconnected), and on the wires that it left at
+# the block's pins it stops with DRT-1010 (non-orthogonal wire).
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -157,7 +159,12 @@ foreach net [$block getNets] {
 }
 
 # routing
-global_route -end_incremental -congestion_report_file [file join $::env(REPORTS_DIR) congestion_eco.rpt]
+set access_args {}
+append_env_var access_args dbProcessNode -db_process_node 1
+append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+pin_access {*}$access_args
+global_route -congestion_report_file [file join $::env(REPORTS_DIR) congestion_eco.rpt] {*}$::env(GLOBAL_ROUTE_ARGS)
 
 set route_args {}
 append_env_var route_args dbProcessNode -db_process_node 1
