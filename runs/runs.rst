@@ -146,3 +146,23 @@ Each run that decided something has a record in this folder. WNS and TNS are set
      - not routed
      - 942,245 (50.1 %)
      - setup repair after placement; scan enable held in the tree's setup repair
+   * - route-5
+     - 7919f19 to f76a044
+     - GDS after the ECO, full sign-off (SIGNOFF FAIL)
+     - -0.217 (recovery -0.834)
+     - -2.28 (40 endpoints)
+     - -0.097 at fast, -0.398 at slow
+     - 0
+     - 0 router violations
+     - 942,245 as placed (50.1 %)
+     - 200 um column; ECO with a full reroute; skew 1.73 ns after its clock wire repair
+   * - reduced-1
+     - 7919f19 to 4fc23ea
+     - ECO (reduced outline, base netlist and scan chains)
+     - -0.79 placed, -1.40 after the clock tree
+     - not recorded
+     - not recorded
+     - 0
+     - 0 router violations before the ECO
+     - not recorded
+     - rebuffer chains and a 1.5 mm sequencer net; sign-off not run

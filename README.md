@@ -2,26 +2,28 @@
 
 Quillota-DEMOD is the four-branch, space-diversity, cross-polar-canceling QAM demodulator of one polarization of a licensed-band microwave modem. Two co-polar and two cross-polar branches of T/2 samples are aligned, equalized by fractionally spaced LMS equalizers and summed into one symbol, which is derotated by a decision-directed carrier loop, sliced for square QAM of 4 to 1024 points and sent to the LDPC decoder as a 24-bit soft symbol, one every 16 cycles. A Mueller and Muller timing loop drives the sampling-clock steering word, and configuration travels as framed packets on 16-bit streams. The block is one flat level, `demod`, in IHP SG13G2 at 133 MHz with eight kit SRAMs in an L-shaped outline.
 
-![routed layout](runs/route-4.png)
+![routed layout](runs/route-5.png)
 
 ## Status
 
-The design is not signed off. The RTL is frozen and complete at full size, and it agrees with the reference model bit for bit and cycle for cycle on twelve testbench runs. The frozen RTL has been placed, clock-tree synthesized, routed and streamed in the base outline (route-4), and `signoff run signoff/demod.toml` has run on it in full: DRC, LVS, routing, antennas, the power grid, the bench, coverage and mutants pass, while timing, electrical limits and the checks that read the final netlist fail. Each miss stands in `signoff/pending` with its figure and cause. The main cause is the floorplan: the nets of the south SRAM stack's channels detour round the stack, because the column between the notch and the stack is too narrow, and the next run widens it from 40 um to 200 um (place-7 judges the change at global routing). The reduced outline has not been built. The figures below come from the run records in `runs/`, each naming its commit, and the table was written at the commit that adds this sentence.
+The design is not signed off. The RTL is frozen and complete at full size, and it agrees with the reference model bit for bit and cycle for cycle on twelve testbench runs. The base outline has been placed, clock-tree synthesized, routed, repaired by a timing ECO on the routed database and streamed (route-5), and `signoff run signoff/demod.toml -D variant=base` has run on it in full. The bench, coverage, mutants, equivalence, gate-level simulation, crossings, structure, clocks, power and the layout checks listed below pass. Setup, recovery and hold miss on a few dozen endpoints, and some SRAM pins exceed their slew and capacitance limits, because the ECO's clock wire repair raised the skew of `clk_core` and the ECO routed every net again after repairing on the old wires. One SRAM tie net reads as two pieces in the extraction. Each miss stands in `signoff/pending` with its figure and cause. The reduced outline is built from the base netlist and scan chains as a flow variant, has been placed, clock-tree synthesized and routed (reduced-1), and has not been signed off. The figures below come from the run records in `runs/`, each naming its commits, and the table was written at the commit that adds this sentence.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput | 16 cycles per symbol or fewer | 16.0 (`bench_cycles_per_symbol`) | bench, `workload` case |
-| `clk_core` setup | 7.518 ns at slow, 1.08 V, 125 C, 5 % OCV, 0.2 ns uncertainty | -6.676 ns after routing (755 endpoints); -0.082 ns after the clock tree; placed WNS -0.704 ns at H = 1,300 um (recovery checks on the placer's reset buffers; -0.559 ns on data paths), -0.344 ns at H = 1,270 um | route-4, place-6 |
-| hold | 0.05 ns uncertainty, slow and fast | -0.304 ns at fast after routing (35 endpoints) | route-4 |
-| cells | about 31,000 as placed | 64,903 placed at `TAPS` = 4 (41,030 in the sizing synthesis) | route-4, synth-1 |
-| utilization | 50 % over the L free area | 50.37 % at H = 1,300 um | route-4 |
-| outline | L, twice as wide as tall | 2,600 x 1,300 um bounding box | route-4 |
-| pins | 183 on their planned edges | 183, floorplan check passes | route-4 |
-| routing | Metal1 to Metal5, no violation | no overflow, no router violation, DRC and LVS pass | route-4 |
-| static IR drop | 2.5 % per rail | not measured (the power run did not read the final netlist) | route-4 |
-| coverage | 90 % of lines and branches | 98.2 % lines, 96.1 % branches | `signoff --only coverage` |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | `signoff --only mutants` |
-| scan | eight chains, lockup latch at the clock change | flush not run on route-4's netlist (tie cell names); 8 chains of 739 and 740 flops flushed on route-1's | route-4, route-1 |
+| `clk_core` setup | 7.518 ns at slow, 1.08 V, 125 C, 5 % OCV, 0.2 ns uncertainty | -0.217 ns after routing and the ECO (40 endpoints), recovery -0.834 ns (7 endpoints); +0.008 ns after the clock tree; placed WNS -0.029 ns | route-5, place-8 |
+| hold | 0.05 ns uncertainty, slow and fast | -0.097 ns at fast (23 endpoints), -0.398 ns at slow (22 endpoints) after the ECO; +0.05 ns after the clock tree | route-5, place-8 |
+| clock skew | | `clk_core` 0.596 ns at slow after the tree, 1.726 ns after the ECO | place-8, route-5 |
+| cells | about 31,000 as placed | 64,477 placed at `TAPS` = 4 (41,030 in the sizing synthesis) | place-8, synth-1 |
+| utilization | 50 % over the L free area | 50.14 % at H = 1,300 um; the reduced outline 54.10 % of its own free area | place-8, reduced-1 |
+| outline | L, twice as wide as tall | 2,600 x 1,300 um bounding box, `die_area_um2` 3,380,000; reduced 2,497.28 x 1,300 um | route-5, reduced-1 |
+| pins | 183 on their planned edges; none off the east edge moved in the reduced outline | 183, floorplan check passes; 158 pins in place and 25 east pins in order between the two floorplans | route-5, reduced-1 |
+| routing | Metal1 to Metal5, no violation | no overflow, no router violation | route-5 |
+| static IR drop | 2.5 % per rail | 0.20 % (sign-off on the routed database before the ECO) | route-5 |
+| power | | 86.2 mW (sign-off workload, before the ECO) | route-5 |
+| coverage | 90 % of lines and branches | passes (98.2 % lines, 96.1 % branches in the last recorded reading) | `signoff --only coverage` |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | route-5 sign-off |
+| scan | eight chains, lockup latch at the clock change | 8 chains of 812 and 811 flops flushed in 1,068 cycles on the final netlist | route-5 |
 | reset | no control output unknown after reset | `make check-xprop` passes (Icarus, 500 cycles) | |
 
 The open items, with their causes, are in `signoff/pending`, in the run records and in the known gaps of the verification document.
