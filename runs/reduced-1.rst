@@ -20,7 +20,8 @@ free area gives. The pin tables of the two floorplans
     FIGURE pins_east 25
     PIN COMPARISON PASSED: 158 pins off the east edge in place, 25 east pins in order
 
-and the comparison failed on a copy with one north pin moved by a track (``make test-compare-pins``)::
+and the same on the two final databases after the ECO (``make compare-pins``). The comparison failed on a copy
+with one north pin moved by a track (``make test-compare-pins``)::
 
     PIN FAIL cfg_in_data[0] moved from 1611.840 1299.640 to 1612.320 1299.640
 
@@ -53,8 +54,25 @@ last), and hold from -0.451 ns on 432 endpoints to +0.05 ns with 300 hold buffer
 then went 9,642, 3,983, 3,713, 129, 23, 22, 22, 0 violations, and the first antenna round's reroute 2,414, 367,
 306, 5, 0.
 
-At the time of writing the second ECO attempt was in its antenna repair.
+Two more antenna rounds (117 nets, then 3) ended without violations, and the stage wrote its database. Its own
+figures, from its extraction before the repair and again after routing, show that the round made timing worse::
 
-The reduced layout has not been signed off. Its setup misses are expected to stay, because their cause is the
-placement of the sequencer's registers next to the branches they serve, which no repair on the routed database
-moves.
+    ECO results                        before        after
+    setup WNS slow (ns)                -1.866       -2.295
+    setup TNS slow (ns)              -303.301    -1153.118
+    hold WNS fast (ns)                 -0.074       -0.404
+    hold TNS fast (ns)                 -0.413      -46.513
+    max slew violations                    25           12
+    max capacitance violations             54           33
+    max fanout violations                   5           11
+
+The repair was computed on the wires of the first routing and on placement estimates for the nets it changed, and
+``repair_clock_nets`` delayed the clock sinks behind the wires it cut. Every net was then routed again, so neither
+held. The base layout shows the same effect in its clock skew (route-5).
+
+The reduced layout has not been signed off, and no pending rows are written for it. Besides the ECO's own damage,
+part of its setup miss comes from the placement of sequencer registers next to the branches they serve, which no
+repair on the routed database moves.
+
+.. image:: reduced-1.png
+   :width: 900

@@ -158,11 +158,11 @@ Each run that decided something has a record in this folder. WNS and TNS are set
      - 200 um column; ECO with a full reroute; skew 1.73 ns after its clock wire repair
    * - reduced-1
      - 7919f19 to 4fc23ea
-     - ECO (reduced outline, base netlist and scan chains)
-     - -0.79 placed, -1.40 after the clock tree
-     - not recorded
-     - not recorded
+     - GDS after the ECO (reduced outline, base netlist and scan chains); not signed off
+     - -0.79 placed, -1.40 after the clock tree, -2.295 after the ECO (its own extraction)
+     - -1,153 after the ECO
+     - -0.404 at fast after the ECO
      - 0
-     - 0 router violations before the ECO
-     - not recorded
-     - rebuffer chains and a 1.5 mm sequencer net; sign-off not run
+     - 0 router violations
+     - 64,767 placed (54.1 %)
+     - rebuffer chains, a 1.5 mm sequencer net; the ECO made timing worse
