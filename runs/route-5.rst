@@ -106,7 +106,12 @@ Sign-off after the ECO
     OPEN  parasitics   1 of 67931 loaded nets have no or partial parasitics: sram_tie_net_123
     PASS  clocks       (the 300 ps clock edges are gone)
 
-The remaining checks of the run (routing, RTL comparison, static IR drop, LVS, DRC, goals, record) were still running when this section was written.
+Lock, design, bench, coverage, mutants, placement, size, grid, antennas, macros, corners, exceptions, constraints,
+SDC, routing and LVS passed. Structure, crossings, equivalence, gate-level simulation, clocks, power, RTL comparison
+and static IR drop passed every item of their own and were reported as FAIL only because their rows in
+``signoff/pending`` still described route-4 (``nothing fails under the pending row ... remove the row``); those
+rows are removed. DRC, goals and the record check were still running when this record was written, so the verdict
+of the run is not given here.
 
 The clock report of the project on the final database reads a skew of 1.726 ns for ``clk_core`` at the slow corner
 (insertion delay 1.944 to 3.670 ns), against 0.596 ns after the tree. The ECO's ``repair_clock_nets`` cleared the

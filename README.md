@@ -6,7 +6,7 @@ Quillota-DEMOD is the four-branch, space-diversity, cross-polar-canceling QAM de
 
 ## Status
 
-The design is not signed off. The RTL is frozen and complete at full size, and it agrees with the reference model bit for bit and cycle for cycle on twelve testbench runs. The base outline has been placed, clock-tree synthesized, routed, repaired by a timing ECO on the routed database and streamed (route-5), and `signoff run signoff/demod.toml -D variant=base` has run on it in full. The bench, coverage, mutants, equivalence, gate-level simulation, crossings, structure, clocks, power and the layout checks listed below pass. Setup, recovery and hold miss on a few dozen endpoints, and some SRAM pins exceed their slew and capacitance limits, because the ECO's clock wire repair raised the skew of `clk_core` and the ECO routed every net again after repairing on the old wires. One SRAM tie net reads as two pieces in the extraction. Each miss stands in `signoff/pending` with its figure and cause. The reduced outline is built from the base netlist and scan chains as a flow variant and has been placed, clock-tree synthesized, routed, repaired and streamed (reduced-1), with every pin off the east edge in place. Its ECO left timing worse than before it (setup -2.295 ns by the stage's own extraction), and it has not been signed off. The figures below come from the run records in `runs/`, each naming its commits, and the table was written at the commit that adds this sentence.
+The design is not signed off. The RTL is frozen and complete at full size, and it agrees with the reference model bit for bit and cycle for cycle on twelve testbench runs. The base outline has been placed, clock-tree synthesized, routed, repaired by a timing ECO on the routed database and streamed (route-5), and `signoff run signoff/demod.toml -D variant=base` has run on it in full. The bench, coverage, mutants, equivalence, gate-level simulation, crossings, structure, clocks, power, static IR drop, routing, antennas and LVS pass; DRC was still running when this was written. Setup, recovery and hold miss on a few dozen endpoints, and some SRAM pins exceed their slew and capacitance limits, because the ECO's clock wire repair raised the skew of `clk_core` and the ECO routed every net again after repairing on the old wires. One SRAM tie net reads as two pieces in the extraction. Each miss stands in `signoff/pending` with its figure and cause. The reduced outline is built from the base netlist and scan chains as a flow variant and has been placed, clock-tree synthesized, routed, repaired and streamed (reduced-1), with every pin off the east edge in place. Its ECO left timing worse than before it (setup -2.295 ns by the stage's own extraction), and it has not been signed off. The figures below come from the run records in `runs/`, each naming its commits, and the table was written at the commit that adds this sentence.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -18,7 +18,7 @@ The design is not signed off. The RTL is frozen and complete at full size, and i
 | utilization | 50 % over the L free area | 50.14 % at H = 1,300 um; the reduced outline 54.10 % of its own free area | place-8, reduced-1 |
 | outline | L, twice as wide as tall | 2,600 x 1,300 um bounding box, `die_area_um2` 3,380,000; reduced 2,497.28 x 1,300 um | route-5, reduced-1 |
 | pins | 183 on their planned edges; none off the east edge moved in the reduced outline | 183, floorplan check passes; 158 pins in place and 25 east pins in order between the two final layouts (`make compare-pins`) | route-5, reduced-1 |
-| routing | Metal1 to Metal5, no violation | no overflow, no router violation | route-5 |
+| routing | Metal1 to Metal5, no violation | no overflow, no router violation, routing and LVS checks pass | route-5 |
 | static IR drop | 2.5 % per rail | 0.20 % (sign-off on the routed database before the ECO) | route-5 |
 | power | | 86.2 mW (sign-off workload, before the ECO) | route-5 |
 | coverage | 90 % of lines and branches | passes (98.2 % lines, 96.1 % branches in the last recorded reading) | `signoff --only coverage` |
