@@ -21,7 +21,7 @@ The design is not signed off. The RTL is frozen and complete at full size, and i
 | routing | Metal1 to Metal5, no violation | no overflow, no router violation, routing and LVS checks pass | route-5 |
 | static IR drop | 2.5 % per rail | 0.20 % (sign-off on the routed database before the ECO) | route-5 |
 | power | | 86.2 mW (sign-off workload, before the ECO) | route-5 |
-| coverage | 90 % of lines and branches | passes (98.2 % lines, 96.1 % branches in the last recorded reading) | `signoff --only coverage` |
+| coverage | 90 % of lines and branches | passes; 98.2 % of lines and 96.1 % of branches when last read out (commit 3049795) | route-5 sign-off |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | route-5 sign-off |
 | scan | eight chains, lockup latch at the clock change | 8 chains of 812 and 811 flops flushed in 1,068 cycles on the final netlist | route-5 |
 | reset | no control output unknown after reset | `make check-xprop` passes (Icarus, 500 cycles) | |
