@@ -118,17 +118,180 @@ if {[llength $chained]} {
   remove_buffers {*}$chained
 }
 
-# Clock nets whose wires run several hundred microns, such as upper tree nets that reach the snapshot
-# registers in the south stack's channels, gave 300 ps clock edges at the typical corner. They are cut into
-# wires of 200 um at most.
-repair_clock_nets -max_wire_length 200
+# buffers at the SRAM pins
+# The SRAM pins lie on one long edge of each macro, facing a channel, while the registers and gates that they talk
+# to are often placed on the far side of the macro. Such a net runs round the macro's end: the first routing gave
+# SRAM inputs edges of up to 2.1 ns (0.6 ns allowed) and SRAM outputs loads of up to 290 fF (64 fF allowed), and
+# an SRAM clock pin an edge of 0.48 ns behind a 300 fF branch, for a hold time of 1.13 ns. The resizer does not
+# see the detour, because it estimates a new net straight across the macro. Each SRAM pin whose net reaches more
+# than 100 um away therefore gets a buffer of its own in the first row beyond the halo, in front of the pin, so
+# that the detour is driven by a standard cell and the SRAM pin sees a short stub. Tie nets are left alone.
+proc pin_distance {iterm other} {
+  lassign [$iterm getAvgXY] found x y
+  lassign [$other getAvgXY] found other_x other_y
+  return [expr {abs($x - $other_x) + abs($y - $other_y)}]
+}
+
+proc beside_edge {inst iterm offset} {
+  set box [$inst getBBox]
+  lassign [$iterm getAvgXY] found x y
+  set gaps [list \
+    [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $offset}]] \
+    [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $offset}]] \
+    [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $offset}] $y] \
+    [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $offset}] $y]]
+  return [lrange [lindex [lsort -real -index 0 $gaps] 0] 1 2]
+}
+
+# A buffer is made with the database's own calls, which the timing graph follows. A changed net keeps its
+# extracted wires until it is routed again: the buffer stands where the SRAM pin or the far sinks were, so the
+# old wire still describes the net up to the buffer, and the new stub is short.
+proc new_buffer {master_name name location} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  lassign $location x y
+  set master [$buffer getMaster]
+  $buffer setLocation [expr {int($x - [$master getWidth] / 2)}] [expr {int($y - [$master getHeight] / 2)}]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_net]
+  return [list $buffer $net]
+}
+
+# the loads move behind a new buffer
+proc buffer_loads {net iterms master_name name location} {
+  lassign [new_buffer $master_name $name $location] buffer new_net
+  if {[$net getSigType] eq "CLOCK"} {
+    $new_net setSigType CLOCK
+  }
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $new_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $new_net
+}
+
+# the driver moves ahead of a new buffer, which then drives the net
+proc buffer_driver {net iterm master_name name location} {
+  lassign [new_buffer $master_name $name $location] buffer new_net
+  $iterm disconnect
+  $iterm connect $new_net
+  [$buffer findITerm A] connect $new_net
+  [$buffer findITerm X] connect $net
+}
+
+set units [$block getDbUnitsPerMicron]
+set reach [expr {100 * $units}]
+set offset [expr {round(8 * $units)}]
+set pin_buffers 0
+foreach inst [$block getInsts] {
+  if {![$inst isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set tied 0
+    set far 0
+    foreach other [$net getITerms] {
+      if {$other eq $iterm} {
+        continue
+      }
+      if {[string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
+        set tied 1
+      }
+      set far [expr {max($far, [pin_distance $iterm $other])}]
+    }
+    if {$tied || [llength [$net getBTerms]] || $far <= $reach} {
+      continue
+    }
+    set location [beside_edge $inst $iterm $offset]
+    set name sram_pin_buffer_$pin_buffers
+    if {[regexp {_CLK$} [[$iterm getMTerm] getName]]} {
+      buffer_loads $net [list $iterm] sg13g2_buf_16 $name $location
+    } elseif {[$iterm isOutputSignal]} {
+      buffer_driver $net $iterm sg13g2_buf_4 $name $location
+    } else {
+      buffer_loads $net [list $iterm] sg13g2_buf_4 $name $location
+    }
+    incr pin_buffers
+  }
+}
+puts "ECO: $pin_buffers buffers at SRAM pins"
+
+# far clock sinks
+# A few tree nets above the south stack reach registers and leaf buffers in its channels 300 to 500 um away, round
+# the macros, which gave those registers 300 ps clock edges at the typical corner (150 ps allowed). Cutting every
+# clock wire at 200 um instead (repair_clock_nets) put 114 buffers into 59 nets, moved the arrivals of whole
+# subtrees and raised the skew from 0.6 to 1.7 ns. Only the sinks more than 200 um from their driver now get a
+# buffer, one for each net, at their centre, and only on nets that clock registers: the trunk nets above them,
+# which drive tree buffers alone, keep their balance. The SRAM clock branches have their buffers at the pins
+# already.
+set clock_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} {
+    continue
+  }
+  set driver ""
+  set skip 0
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[string match sram_pin_buffer_* [[$iterm getInst] getName]] || [[$iterm getInst] isBlock]} {
+      set skip 1
+    } elseif {![regexp {^sg13g2_(buf|inv)_} [[[$iterm getInst] getMaster] getName]]} {
+      set registers 1
+    }
+  }
+  if {$driver eq "" || $skip || !$registers} {
+    continue
+  }
+  set far {}
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $driver && [pin_distance $driver $iterm] > 2 * $reach} {
+      lassign [$iterm getAvgXY] found x y
+      lappend far $iterm
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+  }
+  if {![llength $far]} {
+    continue
+  }
+  set location [list [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]]
+  set name far_clock_buffer_$clock_buffers
+  buffer_loads $net $far sg13g2_buf_16 $name $location
+  puts "ECO: [llength $far] far sinks of [$net getName] behind $name"
+  incr clock_buffers
+}
+puts "ECO: $clock_buffers buffers for far clock sinks"
+
+# The resizer refuses to work on parasitics that the edits above left stale (EST-0104), so the placement
+# estimates and the extraction are made again: the changed nets keep their old wires up to the new buffers.
+estimate_parasitics -placement
+read_extraction 6_eco_edited
+puts "ECO: after the buffers, setup WNS and TNS, hold WNS and TNS, slew, capacitance and fanout violations: [figures]"
 
 # Nets are repaired to half the library's slew limit. A long net behind a weak gate, such as the 1.9 ns edge of
 # a sequencer gate on a 1.5 mm net in the reduced outline, then gets its buffer, which setup repair did not insert.
 repair_design -slew_margin 50 -cap_margin 20 -verbose
-repair_timing -setup -setup_margin 0.05 -skip_buffer_removal -verbose -repair_tns 100
-set hold_margin [expr {[env_var_exists_and_non_empty HOLD_SLACK_MARGIN] ? $::env(HOLD_SLACK_MARGIN) : 0.03}]
+# Every net is routed again after the repair, so its figures move. On the first routing the repair ended at +0.055 ns
+# of setup slack, and sign-off read -0.217 ns on the new wires; with the buffers above, a repair that ended at
+# +0.053 ns of hold slack read -0.15 ns at the SRAM data pins of the snapshot stack once globally routed. Setup is
+# therefore repaired to 0.1 ns and hold to 0.15 ns.
+repair_timing -setup -setup_margin 0.1 -skip_buffer_removal -verbose -repair_tns 100
+set hold_margin 0.15
+# The routed constraints hold scan_en low, as the clock tree stage left them, which hides the scan links from hold
+# repair; both modes check them (the first routing ended with 23 scan link hold misses at the fast corner). Hold is
+# therefore repaired with scan_en free, as in the clock tree stage.
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin -verbose
+set_case_analysis 0 [get_ports scan_en]
 rename design_is_routed {}
 rename design_is_routed_checked design_is_routed
 
