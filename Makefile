@@ -227,6 +227,21 @@ test-check-scan:
 	grep 'SCAN FAIL 2 of 8 chains, chain 1 delivers no pattern' $(SCAN_BUILD)/bad.log
 	@echo "scan check failed the swapped chains as expected"
 
+# Every signal net's pins must be joined by its own wire shapes on the final database. This stands in where the
+# sign-off extraction reads a routed net as partly extracted (signoff/pending).
+JOINS_BAD = $(BUILD)/joins_bad.log
+.PHONY: check-joins test-check-joins
+check-joins:
+	DEMOD_ODB=$(FINAL) DEMOD_NETS='*' openroad -no_init -threads 1 -python -exit scripts/check_net_joins.py
+
+# the SRAM tie nets with the first shape of each wire removed must fail
+test-check-joins:
+	if DEMOD_ODB=$(FINAL) DEMOD_NETS='sram_tie_net_*' DEMOD_DROP_SEGMENT=0 \
+	  openroad -no_init -threads 1 -python -exit scripts/check_net_joins.py >$(JOINS_BAD) 2>&1; then \
+	  echo "net join check passed wires with a shape removed"; exit 1; fi
+	grep -m 3 'JOINS FAIL sram_tie_net_.* pieces' $(JOINS_BAD)
+	@echo "net join check failed the cut wires as expected"
+
 # pin placement
 PIN_STAGE ?= 6_final
 PIN_BAD = $(BUILD)/pins_bad
@@ -269,6 +284,7 @@ signoff: gds
 	$(MAKE) --no-print-directory check-scan SCAN_ODB=$(FINAL) || status=1; \
 	$(MAKE) --no-print-directory check-xprop || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(MAKE) --no-print-directory check-joins || status=1; \
 	DEMOD_ODB=$(FINAL) $(OPENROAD) scripts/clock_report.tcl >$(RESULTS)/clock_report_final.txt 2>&1 || status=1; \
 	exit $$status
 
