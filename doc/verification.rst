@@ -106,6 +106,8 @@ The project's own checks cover what the command does not measure. Each has a ``t
      - shift simulation through every scan chain of a database's netlist in Verilator, which fails on a broken or misordered chain
    * - ``make compare-pins``
      - pin tables of the base and reduced layouts, which fail if a pin off the east edge has moved or if an east pin has changed its y or its place in the order
+   * - ``make check-joins``
+     - every signal net of the final database, whose pins must all be joined by the net's own wire and via shapes where they touch on one layer; it stands in for the sign-off extraction on a net that the extraction reads as partly extracted (see ``signoff/pending``). Its ``test-`` target removes the first shape of each SRAM tie net's wire. It does not look for shorts, which LVS judges
    * - ``make clock-report``
      - skew and insertion delay of each clock at each corner over every register and SRAM clock pin (a report, with no pass or fail)
 
@@ -114,7 +116,7 @@ repair, if detailed routing leaves violations, or if a net is left unrouted. The
 a routed database of the flow's example design with ``tests/cases/eco_bad/unroute.tcl``, which removes one net's
 wire after routing. The other two have not been seen to fail, since no spoiled input was made for them.
 
-``make signoff`` rebuilds the level from a clean checkout to GDS, runs the command in full and then the project's checks on the final database.
+``make signoff`` rebuilds the level from a clean checkout to GDS, runs the command in full and then the project's checks on the final database: the scan flush, the four-state check, the floorplan check, the net join check and the clock report. The ``test-`` targets are not part of it.
 
 Known gaps
 ----------

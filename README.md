@@ -45,9 +45,9 @@ The project needs the machine's sign-off command `signoff`, which is its only si
 | `VARIANT=reduced` | builds the reduced outline from the base outline's netlist and scan chains, in `build/flow/results/ihp-sg13g2/demod/reduced` |
 | `make compare-pins` | compares the pin tables of both final layouts; every pin off the east edge must keep its place |
 | `make power-sources` | regenerates the supply feed points of the static drop analysis in `signoff/power_VARIANT.toml` |
-| `make signoff` | rebuilds the level to GDS, runs `signoff run signoff/demod.toml -D variant=VARIANT` in full, then the scan, reset and floorplan checks and the clock report on the final database |
+| `make signoff` | rebuilds the level to GDS, runs `signoff run signoff/demod.toml -D variant=VARIANT` in full, then the scan, reset, floorplan and net join checks and the clock report on the final database |
 | `make views` | hand-off views (GDS, LEF, Liberty at both corners, netlist, SPEF, SDC, pin table) in `build/views/VARIANT` |
-| `make check-xprop`, `make check-scan` | the four-state reset check and the scan flush, with `test-` targets that run them on spoiled inputs |
+| `make check-xprop`, `make check-scan`, `make check-joins` | the four-state reset check, the scan flush and the geometric join check of every routed net, with `test-` targets that run them on spoiled inputs |
 
 `build/` holds every result and is made anew by `make`.
 
