@@ -33,11 +33,10 @@ PLACE_INPUTS = flow/scan_stitch.tcl flow/place_repair.tcl flow/check_place.tcl f
 CTS_INPUTS = flow/cts_sram.tcl flow/cts.tcl scripts/clock_report.tcl $(wildcard constraints/*.sdc)
 ROUTE_INPUTS = flow/global_route.tcl flow/antenna.tcl
 ECO_INPUTS = flow/eco.tcl
-TOUCH_INPUTS = flow/eco_touch.tcl flow/eco_lib.tcl
 FINISH_INPUTS = flow/final_report.tcl
 FINAL = $(RESULTS)/6_final.odb
 
-.PHONY: synth floorplan place cts route eco touch gds ci-flow check-floorplan test-check-floorplan early image clock-report route-image clean-flow FORCE
+.PHONY: synth floorplan place cts route eco gds ci-flow check-floorplan test-check-floorplan early image clock-report route-image clean-flow FORCE
 
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
@@ -45,7 +44,6 @@ place: $(STAMPS)/place.done
 cts: $(STAMPS)/cts.done
 route: $(STAMPS)/route.done
 eco: $(STAMPS)/eco.done
-touch: $(STAMPS)/touch.done
 gds: $(STAMPS)/gds.done
 
 # content stamps
@@ -77,11 +75,7 @@ $(STAMPS)/eco.sum: $(STAMPS)/route.sum FORCE
 	@{ cat $<; sha256sum $(ECO_INPUTS); } | sha256sum >$@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(STAMPS)/touch.sum: $(STAMPS)/eco.sum FORCE
-	@{ cat $<; sha256sum $(TOUCH_INPUTS); } | sha256sum >$@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-$(STAMPS)/gds.sum: $(STAMPS)/touch.sum FORCE
+$(STAMPS)/gds.sum: $(STAMPS)/eco.sum FORCE
 	@{ cat $<; sed -n '/^# finishing$$/,$$p' flow/config.mk; sha256sum $(FINISH_INPUTS); } | sha256sum >$@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
@@ -126,27 +120,18 @@ $(STAMPS)/cts.done: $(STAMPS)/cts.sum $(STAMPS)/place.done
 
 # Global routing stops on overflow, so a congested placement ends the stage there.
 $(STAMPS)/route.done: $(STAMPS)/route.sum $(STAMPS)/cts.done
-	rm -f $(STAMPS)/eco.done $(STAMPS)/touch.done $(STAMPS)/gds.done
+	rm -f $(STAMPS)/eco.done $(STAMPS)/gds.done
 	$(ORFS) do-route
 	touch $@
 
-# timing and electrical repair on the routed database, with every net routed again; its database is kept as
-# 6_eco.odb for the second round
+# timing and electrical repair on the routed database, written as the filled database of the finishing stage
 $(STAMPS)/eco.done: $(STAMPS)/eco.sum $(STAMPS)/route.done
-	rm -f $(STAMPS)/touch.done $(STAMPS)/gds.done
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco
-	cp $(RESULTS)/6_1_fill.odb $(RESULTS)/6_eco.odb
-	touch $@
-
-# second round on the new wires, with only the changed nets routed again, written as the filled database of the
-# finishing stage
-$(STAMPS)/touch.done: $(STAMPS)/touch.sum $(STAMPS)/eco.done
 	rm -f $(STAMPS)/gds.done
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_touch.tcl RUN_LOG_NAME_STEM=6_touch
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco
 	touch $@
 
 # final report on the repaired database, then the GDS with the SRAM layouts merged
-$(STAMPS)/gds.done: $(STAMPS)/gds.sum $(STAMPS)/touch.done
+$(STAMPS)/gds.done: $(STAMPS)/gds.sum $(STAMPS)/eco.done
 	$(ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	touch $@
 
