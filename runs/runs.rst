@@ -166,3 +166,13 @@ Each run that decided something has a record in this folder. WNS and TNS are set
      - 0 router violations
      - 64,767 placed (54.1 %)
      - rebuffer chains, a 1.5 mm sequencer net; the ECO made timing worse
+   * - eco-2
+     - 2f182b7
+     - second ECO on route-5's routing, GDS, ``make signoff`` (SIGNOFF FAIL, on a stale pending row and two open items)
+     - -0.625 (10 endpoints)
+     - -4.0
+     - +0.017 at fast, +0.087 at slow
+     - 0
+     - 0 router violations, DRC passes
+     - 1,032,192 final (48.9 % of the core by sign-off's count)
+     - buffers at far SRAM pins; a 40-buffer rebuffer chain left by the ECO's setup repair

@@ -1,0 +1,15 @@
+name,figure,value
+demod-base,bench_cycles_per_symbol,16
+demod-base,cell_area_um2,1.03219e+06
+demod-base,core_area_um2,3.3116e+06
+demod-base,die_area_um2,3.38e+06
+demod-base,excepted_endpoints,230
+demod-base,exceptions,11
+demod-base,hold_slack_ns,0.016814
+demod-base,max_delays_ns,7.5
+demod-base,period_ns,7.518
+demod-base,power_mw,86.903
+demod-base,setup_slack_ns,-0.62475
+demod-base,synth_cells,120423
+demod-base,timed_endpoints,33258
+demod-base,wire_length_um,3.8207e+06

@@ -2,28 +2,29 @@
 
 Quillota-DEMOD is the four-branch, space-diversity, cross-polar-canceling QAM demodulator of one polarization of a licensed-band microwave modem. Two co-polar and two cross-polar branches of T/2 samples are aligned, equalized by fractionally spaced LMS equalizers and summed into one symbol, which is derotated by a decision-directed carrier loop, sliced for square QAM of 4 to 1024 points and sent to the LDPC decoder as a 24-bit soft symbol, one every 16 cycles. A Mueller and Muller timing loop drives the sampling-clock steering word, and configuration travels as framed packets on 16-bit streams. The block is one flat level, `demod`, in IHP SG13G2 at 133 MHz with eight kit SRAMs in an L-shaped outline.
 
-![routed layout](runs/route-5.png)
+![routed layout](runs/eco-2.png)
 
 ## Status
 
-The design is not signed off. The RTL is frozen and complete at full size, and it agrees with the reference model bit for bit and cycle for cycle on twelve testbench runs. The base outline has been placed, clock-tree synthesized, routed, repaired by a timing ECO on the routed database and streamed (route-5), and `signoff run signoff/demod.toml -D variant=base` has run on it in full. The bench, coverage, mutants, equivalence, gate-level simulation, crossings, structure, clocks, power, static IR drop, routing, antennas and LVS pass; DRC was still running when this was written. Setup, recovery and hold miss on a few dozen endpoints, and some SRAM pins exceed their slew and capacitance limits, because the ECO's clock wire repair raised the skew of `clk_core` and the ECO routed every net again after repairing on the old wires. One SRAM tie net reads as two pieces in the extraction. Each miss stands in `signoff/pending` with its figure and cause. The reduced outline is built from the base netlist and scan chains as a flow variant and has been placed, clock-tree synthesized, routed, repaired and streamed (reduced-1), with every pin off the east edge in place. Its ECO left timing worse than before it (setup -2.295 ns by the stage's own extraction), and it has not been signed off. The figures below come from the run records in `runs/`, each naming its commits, and the table was written at the commit that adds this sentence.
+The design is not signed off. The RTL is frozen and complete at full size, and it agrees with the reference model bit for bit and cycle for cycle on twelve testbench runs. The base outline has been placed, clock-tree synthesized and routed (route-5), then repaired by a timing ECO on the routed database that buffers SRAM pins and clock sinks far from their drivers and routes every net again, and streamed (eco-2). `make signoff` has run on it as a target: the sign-off command in full, then the project's scan, four-state and floorplan checks and the clock report. DRC, LVS, routing, antennas, crossings, clocks, equivalence, gate-level simulation, power and static IR drop pass, as do hold, recovery and removal at every corner in both modes and every SRAM pin's slew and capacitance. Two items stay open in `signoff/pending`: setup misses by 0.625 ns on 10 endpoints of one tap updater, behind a chain of 40 buffers that the ECO's own setup repair strung, and three register outputs exceed their capacitance limit by up to 25 fF. That run ended in SIGNOFF FAIL only because a pending row for an SRAM tie net, which now extracts whole, was still listed; the row is removed. The reduced outline, built from the base netlist and scan chains as a flow variant (reduced-1), has been through the same ECO and streamed again; its sign-off had not finished when this was written, and it has no rows in `signoff/pending`. The figures below come from the run records in `runs/`, each naming its commits, and the table was written at the commit that adds this sentence.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput | 16 cycles per symbol or fewer | 16.0 (`bench_cycles_per_symbol`) | bench, `workload` case |
-| `clk_core` setup | 7.518 ns at slow, 1.08 V, 125 C, 5 % OCV, 0.2 ns uncertainty | -0.217 ns after routing and the ECO (40 endpoints), recovery -0.834 ns (7 endpoints); +0.008 ns after the clock tree; placed WNS -0.029 ns | route-5, place-8 |
-| hold | 0.05 ns uncertainty, slow and fast | -0.097 ns at fast (23 endpoints), -0.398 ns at slow (22 endpoints) after the ECO; +0.05 ns after the clock tree | route-5, place-8 |
-| clock skew | | `clk_core` 0.596 ns at slow after the tree, 1.726 ns after the ECO | place-8, route-5 |
-| cells | about 31,000 as placed | 64,477 placed at `TAPS` = 4 (41,030 in the sizing synthesis) | place-8, synth-1 |
+| `clk_core` setup | 7.518 ns at slow, 1.08 V, 125 C, 5 % OCV, 0.2 ns uncertainty | -0.625 ns after routing and the ECO (10 endpoints, TNS -4.0 ns), recovery +0.173 ns; +0.008 ns after the clock tree; placed WNS -0.029 ns | eco-2, place-8 |
+| hold | 0.05 ns uncertainty, slow and fast | +0.017 ns at fast, +0.087 ns at slow, both modes, after the ECO; +0.05 ns after the clock tree | eco-2, place-8 |
+| clock skew | | `clk_core` 0.596 ns at slow after the tree, 0.535 ns after the ECO (project clock report over registers); SRAM clock pins 0.18 to 0.44 ns ahead of their clock's mean at slow (0.5 ns planned) | place-8, eco-2 |
+| cells | about 31,000 as placed | 64,477 placed at `TAPS` = 4, 68,523 in the final layout (41,030 in the sizing synthesis) | place-8, eco-2, synth-1 |
 | utilization | 50 % over the L free area | 50.14 % at H = 1,300 um; the reduced outline 54.10 % of its own free area | place-8, reduced-1 |
 | outline | L, twice as wide as tall | 2,600 x 1,300 um bounding box, `die_area_um2` 3,380,000; reduced 2,497.28 x 1,300 um | route-5, reduced-1 |
 | pins | 183 on their planned edges; none off the east edge moved in the reduced outline | 183, floorplan check passes; 158 pins in place and 25 east pins in order between the two final layouts (`make compare-pins`) | route-5, reduced-1 |
-| routing | Metal1 to Metal5, no violation | no overflow, no router violation, routing and LVS checks pass | route-5 |
-| static IR drop | 2.5 % per rail | 0.20 % (sign-off on the routed database before the ECO) | route-5 |
-| power | | 86.2 mW (sign-off workload, before the ECO) | route-5 |
-| coverage | 90 % of lines and branches | passes; 98.2 % of lines and 96.1 % of branches when last read out (commit 3049795) | route-5 sign-off |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | route-5 sign-off |
-| scan | eight chains, lockup latch at the clock change | 8 chains of 812 and 811 flops flushed in 1,068 cycles on the final netlist | route-5 |
+| routing | Metal1 to Metal5, no violation | no overflow, no router violation; routing, antenna, DRC and LVS checks pass | eco-2 |
+| electrical | Liberty and SRAM slew, capacitance and fanout limits | every SRAM pin within its limits; 3 register outputs over 300 fF (up to 325.1 fF) | eco-2 |
+| static IR drop | 2.5 % per rail | 0.21 % (VSS), 0.17 % (VDD) | eco-2 |
+| power | | 86.9 mW (sign-off workload) | eco-2 |
+| coverage | 90 % of lines and branches | 98.2 % of lines and 96.1 % of branches | eco-2 sign-off |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | eco-2 sign-off |
+| scan | eight chains, lockup latch at the clock change | 8 chains of 812 and 811 flops flushed in 1,068 cycles on the final netlist | eco-2 |
 | reset | no control output unknown after reset | `make check-xprop` passes (Icarus, 500 cycles) | |
 
 The open items, with their causes, are in `signoff/pending`, in the run records and in the known gaps of the verification document.
