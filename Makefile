@@ -227,8 +227,8 @@ test-check-scan:
 	grep 'SCAN FAIL 2 of 8 chains, chain 1 delivers no pattern' $(SCAN_BUILD)/bad.log
 	@echo "scan check failed the swapped chains as expected"
 
-# Every signal net's pins must be joined by its own wire shapes on the final database. This stands in where the
-# sign-off extraction reads a routed net as partly extracted (signoff/pending).
+# Every signal net's pins must be joined by its own wire shapes on the final database, a geometric open check that
+# does not depend on the extraction.
 JOINS_BAD = $(BUILD)/joins_bad.log
 .PHONY: check-joins test-check-joins
 check-joins:

@@ -6,8 +6,9 @@ that starts with it). DEMOD_DROP_SEGMENT=N removes the N-th wire shape of each n
 spoiled case.
 
 Each net's wire shapes, via cut and metal boxes included, and the shapes of its pins are joined where they touch on
-one layer. The check passes when every pin of each net lies in one piece, and prints one line per net. It stands in
-for the sign-off extraction where that reads a net as partly extracted (see signoff/pending).
+one layer. The check passes when every pin of each net lies in one piece; it prints a line for each net that fails,
+and for every net when there are 20 or fewer. It does not depend on the extraction, which once read a routed SRAM
+tie net as two pieces whose pins this check found joined.
 """
 import os
 import sys
