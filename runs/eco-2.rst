@@ -91,6 +91,14 @@ is removed; the two open items have new rows:
   Removing chains is the first step of the stage, but it runs before the repair, not after it.
 - The three register outputs drive snapshot SRAM nets that run round a macro of their stack.
 
+With the renewed rows, ``signoff run signoff/demod.toml -D variant=base --only slack,electrical,parasitics --out
+build/signoff_base_pending`` on the same database gave::
+
+    OPEN  electrical   17 of 19 items passed
+    PASS  parasitics   3 of 3 items passed
+    OPEN  slack        35 of 36 items passed
+    SIGNOFF PARTIAL demod-base (not signed off): 1 passed; open: slack, electrical; not run: ...
+
 ``runs/signoff.csv`` holds the run's figures (``--record``). The project's checks in ``make signoff``::
 
     SCAN PASS 8 chains flushed in 1068 cycles, lengths 812 811 811 811 811 811 811 811
