@@ -90,29 +90,34 @@ proc single_load {inst} {
   return [expr {[llength $loads] == 1 ? [lindex $loads 0] : ""}]
 }
 
-set next [dict create]
-foreach inst [$block getInsts] {
-  if {[string match rebuffer* [$inst getName]]} {
-    set load [single_load $inst]
-    if {$load ne "" && [string match rebuffer* [$load getName]]} {
-      dict set next [$inst getName] [$load getName]
+proc rebuffer_chains {} {
+  set next [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match rebuffer* [$inst getName]]} {
+      set load [single_load $inst]
+      if {$load ne "" && [string match rebuffer* [$load getName]]} {
+        dict set next [$inst getName] [$load getName]
+      }
     }
   }
+  set followers [dict values $next]
+  set chained {}
+  dict for {head following} $next {
+    if {$head in $followers} {
+      continue
+    }
+    set chain [list $head]
+    while {[dict exists $next [lindex $chain end]]} {
+      lappend chain [dict get $next [lindex $chain end]]
+    }
+    if {[llength $chain] >= 4} {
+      lappend chained {*}$chain
+    }
+  }
+  return $chained
 }
-set followers [dict values $next]
-set chained {}
-dict for {head following} $next {
-  if {$head in $followers} {
-    continue
-  }
-  set chain [list $head]
-  while {[dict exists $next [lindex $chain end]]} {
-    lappend chain [dict get $next [lindex $chain end]]
-  }
-  if {[llength $chain] >= 4} {
-    lappend chained {*}$chain
-  }
-}
+
+set chained [rebuffer_chains]
 puts "ECO: [llength $chained] buffers in rebuffer chains of four or more"
 if {[llength $chained]} {
   remove_buffers {*}$chained
@@ -285,6 +290,15 @@ repair_design -slew_margin 50 -cap_margin 20 -verbose
 # +0.053 ns of hold slack read -0.15 ns at the SRAM data pins of the snapshot stack once globally routed. Setup is
 # therefore repaired to 0.1 ns and hold to 0.15 ns.
 repair_timing -setup -setup_margin 0.1 -skip_buffer_removal -verbose -repair_tns 100
+# The repair itself can string such a chain: in eco-2 it left 40 buffers on one path of the tap updater, which the
+# new wires made 0.6 ns slower than the repair had seen. A new chain is removed and the repair runs again without
+# buffering.
+set chained [rebuffer_chains]
+if {[llength $chained]} {
+  puts "ECO: [llength $chained] buffers in rebuffer chains that the repair strung, removed"
+  remove_buffers {*}$chained
+  repair_timing -setup -setup_margin 0.1 -skip_buffer_removal -skip_buffering -verbose -repair_tns 100
+}
 set hold_margin 0.15
 # The routed constraints hold scan_en low, as the clock tree stage left them, which hides the scan links from hold
 # repair; both modes check them (the first routing ended with 23 scan link hold misses at the fast corner). Hold is
