@@ -176,3 +176,13 @@ Each run that decided something has a record in this folder. WNS and TNS are set
      - 0 router violations, DRC passes
      - 1,032,192 final (48.9 % of the core by sign-off's count)
      - buffers at far SRAM pins; a 40-buffer rebuffer chain left by the ECO's setup repair
+   * - reduced-2
+     - 2f182b7 (ECO), c0157b8 (sign-off)
+     - ECO on reduced-1's routing, GDS, ``make signoff VARIANT=reduced`` (SIGNOFF FAIL on slack and electrical, which had no pending rows)
+     - -0.289 (132 endpoints)
+     - -12.8
+     - -0.033 at fast (5 endpoints)
+     - 0
+     - 0 router violations, DRC passes
+     - 1,042,001 final (51.2 % of the core by sign-off's count)
+     - sequencer registers beside the branches they serve; hold at one snapshot SRAM's data pins

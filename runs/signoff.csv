@@ -13,3 +13,17 @@ demod-base,setup_slack_ns,-0.62475
 demod-base,synth_cells,120423
 demod-base,timed_endpoints,33258
 demod-base,wire_length_um,3.8207e+06
+demod-reduced,bench_cycles_per_symbol,16
+demod-reduced,cell_area_um2,1.042e+06
+demod-reduced,core_area_um2,3.17997e+06
+demod-reduced,die_area_um2,3.24646e+06
+demod-reduced,excepted_endpoints,230
+demod-reduced,exceptions,11
+demod-reduced,hold_slack_ns,-0.033177
+demod-reduced,max_delays_ns,7.5
+demod-reduced,period_ns,7.518
+demod-reduced,power_mw,87.2994
+demod-reduced,setup_slack_ns,-0.288683
+demod-reduced,synth_cells,120423
+demod-reduced,timed_endpoints,33258
+demod-reduced,wire_length_um,3.92866e+06

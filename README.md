@@ -6,7 +6,7 @@ Quillota-DEMOD is the four-branch, space-diversity, cross-polar-canceling QAM de
 
 ## Status
 
-The design is not signed off. The RTL is frozen and complete at full size, and it agrees with the reference model bit for bit and cycle for cycle on twelve testbench runs. The base outline has been placed, clock-tree synthesized and routed (route-5), then repaired by a timing ECO on the routed database that buffers SRAM pins and clock sinks far from their drivers and routes every net again, and streamed (eco-2). `make signoff` has run on it as a target: the sign-off command in full, then the project's scan, four-state and floorplan checks and the clock report. DRC, LVS, routing, antennas, crossings, clocks, equivalence, gate-level simulation, power and static IR drop pass, as do hold, recovery and removal at every corner in both modes and every SRAM pin's slew and capacitance. Two items stay open in `signoff/pending`: setup misses by 0.625 ns on 10 endpoints of one tap updater, behind a chain of 40 buffers that the ECO's own setup repair strung, and three register outputs exceed their capacitance limit by up to 25 fF. That run ended in SIGNOFF FAIL only because a pending row for an SRAM tie net, which now extracts whole, was still listed; the row is removed. The reduced outline, built from the base netlist and scan chains as a flow variant (reduced-1), has been through the same ECO and streamed again; its sign-off had not finished when this was written, and it has no rows in `signoff/pending`. The figures below come from the run records in `runs/`, each naming its commits, and the table was written at the commit that adds this sentence.
+The design is not signed off. The RTL is frozen and complete at full size, and it agrees with the reference model bit for bit and cycle for cycle on twelve testbench runs. The base outline has been placed, clock-tree synthesized and routed (route-5), then repaired by a timing ECO on the routed database that buffers SRAM pins and clock sinks far from their drivers and routes every net again, and streamed (eco-2). `make signoff` has run on it as a target: the sign-off command in full, then the project's scan, four-state and floorplan checks and the clock report. DRC, LVS, routing, antennas, crossings, clocks, equivalence, gate-level simulation, power and static IR drop pass, as do hold, recovery and removal at every corner in both modes and every SRAM pin's slew and capacitance. Two items stay open in `signoff/pending`: setup misses by 0.625 ns on 10 endpoints of one tap updater, behind a chain of 40 buffers that the ECO's own setup repair strung, and three register outputs exceed their capacitance limit by up to 25 fF. That run ended in SIGNOFF FAIL only because a pending row for an SRAM tie net, which now extracts whole, was still listed; the row is removed. The reduced outline, built from the base netlist and scan chains as a flow variant on reduced-1's placement and routing, has been through the same ECO and `make signoff` (reduced-2): DRC, LVS, the frozen netlist and pin order against the base layout, the die area goal and every check but two pass. Setup misses by 0.289 ns on 132 endpoints, sequencer registers first, hold by 0.033 ns on 5 SRAM data pins, and two slews and one load exceed their limits by under 2 %; that run failed on them because the reduced outline had no pending rows yet, and they now stand in `signoff/pending`. At the current commit the ECO stage also removes any rebuffer chain that its own setup repair strings and repairs again without buffering; that has been run only up to the repair on a scratch copy, so `make` now runs the ECO again and the figures below are those of the ECO of commit 2f182b7. The figures below come from the run records in `runs/`, each naming its commits, and the table was written at the commit that adds this sentence.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -15,9 +15,9 @@ The design is not signed off. The RTL is frozen and complete at full size, and i
 | hold | 0.05 ns uncertainty, slow and fast | +0.017 ns at fast, +0.087 ns at slow, both modes, after the ECO; +0.05 ns after the clock tree | eco-2, place-8 |
 | clock skew | | `clk_core` 0.596 ns at slow after the tree, 0.535 ns after the ECO (project clock report over registers); SRAM clock pins 0.18 to 0.44 ns ahead of their clock's mean at slow (0.5 ns planned) | place-8, eco-2 |
 | cells | about 31,000 as placed | 64,477 placed at `TAPS` = 4, 68,523 in the final layout (41,030 in the sizing synthesis) | place-8, eco-2, synth-1 |
-| utilization | 50 % over the L free area | 50.14 % at H = 1,300 um; the reduced outline 54.10 % of its own free area | place-8, reduced-1 |
-| outline | L, twice as wide as tall | 2,600 x 1,300 um bounding box, `die_area_um2` 3,380,000; reduced 2,497.28 x 1,300 um | route-5, reduced-1 |
-| pins | 183 on their planned edges; none off the east edge moved in the reduced outline | 183, floorplan check passes; 158 pins in place and 25 east pins in order between the two final layouts (`make compare-pins`) | route-5, reduced-1 |
+| utilization | 50 % over the L free area | 50.14 % at H = 1,300 um; the reduced outline 54.10 % of its own free area, as placed | place-8, reduced-1 |
+| outline | L, twice as wide as tall | 2,600 x 1,300 um bounding box, `die_area_um2` 3,380,000; reduced 2,497.28 x 1,300 um, 3,246,464; both goals pass | eco-2, reduced-2 |
+| pins | 183 on their planned edges; none off the east edge moved in the reduced outline | 183, floorplan check passes; 158 pins in place and 25 east pins in order between the two final layouts (`make compare-pins`); sign-off's frozen pin order passes | eco-2, reduced-2 |
 | routing | Metal1 to Metal5, no violation | no overflow, no router violation; routing, antenna, DRC and LVS checks pass | eco-2 |
 | electrical | Liberty and SRAM slew, capacitance and fanout limits | every SRAM pin within its limits; 3 register outputs over 300 fF (up to 325.1 fF) | eco-2 |
 | static IR drop | 2.5 % per rail | 0.21 % (VSS), 0.17 % (VDD) | eco-2 |
@@ -25,6 +25,7 @@ The design is not signed off. The RTL is frozen and complete at full size, and i
 | coverage | 90 % of lines and branches | 98.2 % of lines and 96.1 % of branches | eco-2 sign-off |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | eco-2 sign-off |
 | scan | eight chains, lockup latch at the clock change | 8 chains of 812 and 811 flops flushed in 1,068 cycles on the final netlist | eco-2 |
+| reduced outline | the same limits | setup -0.289 ns (132 endpoints), hold -0.033 ns at fast (5 endpoints), 3 pins over electrical limits by under 2 %; DRC, LVS and the frozen checks pass; 87.3 mW, IR 0.16 % | reduced-2 |
 | reset | no control output unknown after reset | `make check-xprop` passes (Icarus, 500 cycles) | |
 
 The open items, with their causes, are in `signoff/pending`, in the run records and in the known gaps of the verification document.
