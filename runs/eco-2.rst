@@ -125,3 +125,9 @@ out of the flow (commit c0157b8). The reduced outline's round, started at the sa
 
 .. image:: eco-2.png
    :width: 900
+
+Routing congestion of the final layout, from the flow's final report (``final_congestion.webp.png``, scaled to
+1,000 pixels with ImageMagick's ``convert -resize 1000x -colors 128``); the macros and the notch read as full:
+
+.. image:: eco-2-congestion.png
+   :width: 900

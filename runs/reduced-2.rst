@@ -93,3 +93,9 @@ failure, because the sign-off command did.
 
 .. image:: reduced-2.png
    :width: 900
+
+Routing congestion of the final layout, from the flow's final report (``final_congestion.webp.png``, scaled to
+1,000 pixels with ImageMagick's ``convert -resize 1000x -colors 128``); the macros and the notch read as full:
+
+.. image:: reduced-2-congestion.png
+   :width: 900
