@@ -6,7 +6,7 @@ Quillota-DEMOD is the four-branch, space-diversity, cross-polar-canceling QAM de
 
 ## Status
 
-The design is not signed off. The RTL is frozen and complete at full size, and it agrees with the reference model bit for bit and cycle for cycle on twelve testbench runs. The base outline has been placed, clock-tree synthesized and routed (route-5), then repaired by a timing ECO on the routed database that buffers SRAM pins and clock sinks far from their drivers and routes every net again, and streamed (eco-2). `make signoff` has run on it as a target: the sign-off command in full, then the project's scan, four-state and floorplan checks and the clock report. DRC, LVS, routing, antennas, crossings, clocks, equivalence, gate-level simulation, power and static IR drop pass, as do hold, recovery and removal at every corner in both modes and every SRAM pin's slew and capacitance. Two items stay open in `signoff/pending`: setup misses by 0.625 ns on 10 endpoints of one tap updater, behind a chain of 40 buffers that the ECO's own setup repair strung, and three register outputs exceed their capacitance limit by up to 25 fF. That run ended in SIGNOFF FAIL only because a pending row for an SRAM tie net, which now extracts whole, was still listed; the row is removed. The reduced outline, built from the base netlist and scan chains as a flow variant on reduced-1's placement and routing, has been through the same ECO and `make signoff` (reduced-2): DRC, LVS, the frozen netlist and pin order against the base layout, the die area goal and every check but two pass. Setup misses by 0.289 ns on 132 endpoints, sequencer registers first, hold by 0.033 ns on 5 SRAM data pins, and two slews and one load exceed their limits by under 2 %; that run failed on them because the reduced outline had no pending rows yet, and they now stand in `signoff/pending`. At the current commit the ECO stage also removes any rebuffer chain that its own setup repair strings and repairs again without buffering; that has been run only up to the repair on a scratch copy, so `make` now runs the ECO again and the figures below are those of the ECO of commit 2f182b7. The figures below come from the run records in `runs/`, each naming its commits, and the table was written at the commit that adds this sentence.
+The design is not signed off. The RTL is frozen and complete at full size, and it agrees with the reference model bit for bit and cycle for cycle on twelve testbench runs. The base outline has been placed, clock-tree synthesized and routed (route-5), then repaired by a timing ECO on the routed database that buffers SRAM pins and clock sinks far from their drivers and routes every net again, and streamed (eco-2). `make signoff` has run on it as a target: the sign-off command in full, then the project's scan, four-state and floorplan checks and the clock report. DRC, LVS, routing, antennas, crossings, clocks, equivalence, gate-level simulation, power and static IR drop pass, as do hold, recovery and removal at every corner in both modes and every SRAM pin's slew and capacitance. Two items stay open in `signoff/pending`: setup misses by 0.625 ns on 10 endpoints of one tap updater, behind a chain of 40 buffers that the ECO's own setup repair strung, and three register outputs exceed their capacitance limit by up to 25 fF. That run ended in SIGNOFF FAIL only because a pending row for an SRAM tie net, which now extracts whole, was still listed; the row is removed. The reduced outline, built from the base netlist and scan chains as a flow variant on reduced-1's placement and routing, has been through the same ECO and `make signoff` (reduced-2): DRC, LVS, the frozen netlist and pin order against the base layout and the die area goal pass, and of the other checks only two fail. Setup misses by 0.289 ns on 132 endpoints, sequencer registers first, hold by 0.033 ns on 5 SRAM data pins, and two slews and one load exceed their limits by under 2 %; that run failed on them because the reduced outline had no pending rows yet, and they now stand in `signoff/pending`. At the current commit the ECO stage also removes any rebuffer chain that its own setup repair strings and repairs again without buffering; that has been run only up to the repair on a scratch copy, so `make` now runs the ECO again and the figures below are those of the ECO of commit 2f182b7. The figures below come from the run records in `runs/`, each naming its commits, and the table was written at the commit that adds this sentence.
 
 | target | specification | measured | run |
 |---|---|---|---|
