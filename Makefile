@@ -286,14 +286,21 @@ power-sources: floorplan
 # A level is rebuilt to GDS where its inputs changed, then every check of the sign-off command and the project's
 # own checks run on its final database. Every step runs even when an earlier one fails, and the target fails if any
 # of them did. SIGNOFF_FLAGS=--record renews the layout's row of runs/signoff.csv. Without VARIANT on the command
-# line, both layouts are signed off in turn, the reduced one against the base layout's final database, and then
-# their pin tables are compared.
+# line, both layouts are signed off, the reduced one against the base layout's final database, and then their pin
+# tables are compared.
 .PHONY: signoff signoff-level
 ifeq ($(origin VARIANT),file)
+# The reduced outline follows the base outline's netlist and scan order, so it starts once the base outline is placed,
+# and the two are then built and signed off side by side, NUM_CORES threads each. The reduced outline's log is shown
+# when both have ended.
+SIGNOFF_REDUCED_LOG = build/signoff_reduced.log
 signoff:
+	$(MAKE) --no-print-directory place VARIANT=base
 	status=0; \
+	$(MAKE) --no-print-directory signoff-level VARIANT=reduced >$(SIGNOFF_REDUCED_LOG) 2>&1 & reduced_pid=$$!; \
 	$(MAKE) --no-print-directory signoff-level VARIANT=base || status=1; \
-	$(MAKE) --no-print-directory signoff-level VARIANT=reduced || status=1; \
+	wait $$reduced_pid || status=1; \
+	cat $(SIGNOFF_REDUCED_LOG); \
 	$(MAKE) --no-print-directory compare-pins || status=1; \
 	$(MAKE) --no-print-directory test-compare-pins || status=1; \
 	exit $$status

@@ -58,6 +58,11 @@ export IO_CONSTRAINTS = $(FLOW_DIR)/io.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/check_grid.tcl
 export MAX_ROUTING_LAYER = Metal5
+# The flops at the SRAM pins are left to the placer (flow/held_cells.tcl is not run). Held in front of their pins
+# through global placement in eco-4, they moved each macro's detour from the SRAM side to the logic side of their
+# nets, which the placement estimates do not see (setup -1.648 ns at sign-off, against -0.026 ns unheld in eco-3),
+# and in reduced-3 they crowded the channels beside the south stack until global routing overflowed.
+export DEMOD_HOLD_SRAM_FLOPS = 0
 
 # placement
 export PLACE_DENSITY = 0.60

@@ -15,4 +15,7 @@ foreach layer [[[ord::get_db] getTech] getLayers] {
 
 source [file join $flow_dir macros.tcl]
 source [file join $flow_dir scan.tcl]
-source [file join $flow_dir held_cells.tcl]
+# SRAM pin flops held through global placement, where the flow settings ask for it
+if {[info exists ::env(DEMOD_HOLD_SRAM_FLOPS)] && $::env(DEMOD_HOLD_SRAM_FLOPS)} {
+  source [file join $flow_dir held_cells.tcl]
+}
