@@ -112,7 +112,7 @@ in the flow, the row says so.
      - The clock tree stage's log, one line for each SRAM clock pin.
    * - With the flops held in the channels, the reduced outline's global routing does not remove its overflow beside the south stack (4,614 after five iterations, reduced-3). With four taps only snapshot bits 0 to 31 are used, whose pins lie within 360 um of the macros' west ends, so those flops crowd the west mouth.
      - high
-     - Not yet in the flow. To be judged at global routing: release the read-data flops, whose path has about 2.4 ns of slack, or hold flops at the channel's mouth rather than at the pins.
+     - The flow holds no flops since 21a7319 (``DEMOD_HOLD_SRAM_FLOPS`` = 0), because in the base outline too the held flops cost more than they gained (eco-4). Holding at the channel's mouth was not tried.
      - reduced-3's global routing.
    * - The documents gave the ``clk_xpol`` SRAM clocks only about 0.4 ns of lead and a read as 5.15 ns, but after the tree the clock report gives a ``clk_xpol`` mean of 1.41 ns (base) and 1.39 ns (reduced) with leads of 0.63 to 0.76 ns, and the two-port SRAMs read in 5.25 to 5.57 ns at slow.
      - low

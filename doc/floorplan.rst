@@ -76,16 +76,18 @@ the stack's width, because a cell there could reach the rest of the block only a
 placed by query of master and instance name, fixed, and their coordinates are on the 0.48 um site grid in x and on
 the manufacturing grid in y.
 
-The flops at the SRAM pins are placed by the floorplan. Global placement measures a net straight across a macro,
-so when these flops were left to it, many of them were placed beyond the macro (about 300 SRAM pins had their
-nearest cell more than 100 um away in place-8) and their nets ran round the macro's end. Every flop wired to a
-macro's signal pins is therefore put on the nearest free sites in front of the mean of those pins, two rows into
-the channel beyond the tie cells, and held there through global placement. It is released before legalization. A
-flop wired to the pins of two channels is left free. Gates on those nets are left to the placer, because holding
-them as well pulled the read logic's address paths apart (setup repair started at -3.40 ns in place-9). The
-sequencer's registers were also held, around the point halfway between the two stacks' alignment buffers, but
-setup repair then started at -2.67 ns on the sequencer (place-9), against -0.59 ns when they were left to the
-placer, so they are left to it.
+The flops at the SRAM pins are left to the placer. Global placement measures a net straight across a macro, so
+many of them are placed beyond the macro (about 300 SRAM pins had their nearest cell more than 100 um away in
+place-8) and their nets run round the macro's end. The floorplan can hold every flop wired to a macro's signal pins
+on the nearest free sites in front of the mean of those pins, two rows into the channel beyond the tie cells,
+through global placement (``flow/held_cells.tcl``, run when the flow setting ``DEMOD_HOLD_SRAM_FLOPS`` is 1). Held
+there in eco-4, the flops moved each detour from the SRAM side of the net to the logic side, where the placement
+estimates do not see it either: setup at sign-off was -1.648 ns, against -0.026 ns for eco-3 with the flops left
+to the placer. In reduced-3 the held flops crowded the channel mouths beside the south stack until global routing
+overflowed. The setting is therefore 0. Gates on those nets were never held, because holding them as well pulled
+the read logic's address paths apart (setup repair started at -3.40 ns in place-9). The sequencer's registers were
+also held in one trial, around the point halfway between the two stacks' alignment buffers, but setup repair then
+started at -2.67 ns on the sequencer (place-9), against -0.59 ns when they were left to the placer.
 
 Of the 2,728 connected SRAM pins, 2,008 are tied off: the BIST ports, the byte masks and delay selects, the unused
 inputs of each two-port macro and the upper data bits of the snapshot macros. The floorplan's fanout repair gives

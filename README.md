@@ -33,7 +33,7 @@ The design is not signed off. The RTL is complete at full size and agrees with t
 | scan | eight chains, lockup latch at the clock change | 8 chains of 812 and 811 flops flushed in 1,068 cycles on the final netlist | eco-3 |
 | reduced outline | the same limits | setup -0.289 ns (132 endpoints), hold -0.033 ns at fast (5 endpoints), 3 pins over electrical limits by under 2 %; DRC, LVS and the frozen checks pass; 87.3 mW, IR 0.16 % | reduced-2 |
 | reset | no control output unknown after reset | `make check-xprop` passes (Icarus, 500 cycles) | |
-| CI | about 20 minutes | 1,626 s at `NUM_CORES=3` on a machine busy with two flow runs (commit 532bfa0); not timed on an idle machine | |
+| CI | about 20 minutes | 1,192 s in the CI service at `NUM_CORES=8` (`.ci/run`'s default) for commit a90e606, whose test code is that of 532bfa0; 1,626 s at `NUM_CORES=3` on this machine beside two flow runs (532bfa0); not timed on an idle machine here | |
 
 The open items, with their causes, are in `signoff/pending`, in the run records and in the known gaps of the verification document.
 
