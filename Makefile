@@ -17,7 +17,11 @@ BASE_STAMPS = $(BUILD)/stamps/base
 PLACED = $(RESULTS)/3_place.odb
 ifeq ($(VARIANT),reduced)
 DIE_STRIP = 102.72
-VARIANT_SETTINGS = DIE_STRIP=$(DIE_STRIP) DEMOD_SCAN_ORDER=$(abspath $(BASE_RESULTS)/scan_chains.txt)
+# It routes with smaller reserves on Metal3 and above (flow/global_route_reduced.tcl), in the route stage and when
+# the ECO routes again, which takes its reserves from FASTROUTE_TCL.
+VARIANT_SETTINGS = DIE_STRIP=$(DIE_STRIP) DEMOD_SCAN_ORDER=$(abspath $(BASE_RESULTS)/scan_chains.txt) \
+  PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/global_route_reduced.tcl
+ECO_SETTINGS = FASTROUTE_TCL=$(CURDIR)/flow/global_route_reduced.tcl
 else ifneq ($(VARIANT),base)
 $(error VARIANT is base or reduced)
 endif
@@ -33,6 +37,10 @@ PLACE_INPUTS = flow/global_place.tcl flow/scan_stitch.tcl flow/place_repair.tcl 
 CTS_INPUTS = flow/cts_sram.tcl flow/cts.tcl scripts/clock_report.tcl $(wildcard constraints/*.sdc)
 ROUTE_INPUTS = flow/global_route.tcl flow/antenna.tcl
 ECO_INPUTS = flow/eco.tcl
+ifeq ($(VARIANT),reduced)
+ROUTE_INPUTS += flow/global_route_reduced.tcl
+ECO_INPUTS += flow/global_route_reduced.tcl
+endif
 FINISH_INPUTS = flow/final_report.tcl
 FINAL = $(RESULTS)/6_final.odb
 
@@ -127,7 +135,7 @@ $(STAMPS)/route.done: $(STAMPS)/route.sum $(STAMPS)/cts.done
 # timing and electrical repair on the routed database, written as the filled database of the finishing stage
 $(STAMPS)/eco.done: $(STAMPS)/eco.sum $(STAMPS)/route.done
 	rm -f $(STAMPS)/gds.done
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco $(ECO_SETTINGS)
 	touch $@
 
 # final report on the repaired database, then the GDS with the SRAM layouts merged
