@@ -111,6 +111,12 @@ macro stacks are measured from x = H and keep their coordinates, and the power g
 the strip. ``make compare-pins`` compares the pin tables of the two final layouts and fails if a pin off the east
 edge has moved, or if an east pin has changed its y or its place in the order.
 
+The reduced layout needs more routing than the base layout on less area: its global routing at the base layout's
+reserves (Metal2 0.65, Metal3 0.5, Metal4 and Metal5 0.15) ended with 76 overflowing tiles at the west end of the
+south stack, where the snapshot read data leave the channels (release-1). It therefore routes, in the route stage
+and in the ECO, with Metal3 at 0.35 and Metal4 and Metal5 at 0.10 (``flow/global_route_reduced.tcl``), which
+routed its clock tree database without overflow at 43.4 % usage. The base layout keeps its reserves.
+
 Pins
 ----
 
