@@ -316,6 +316,27 @@ else
 signoff: signoff-level
 endif
 
+# release
+# The sign-off command compares a release with runs/signoff.csv and refuses to record in the same run, so the
+# record comes first, from the checks that give its figures, and then the release bars run in full on each layout.
+RECORD_CHECKS = bench,size,placement,routing,power,slack,constrained,exceptions
+.PHONY: release release-level
+ifeq ($(origin VARIANT),file)
+release:
+	status=0; \
+	$(MAKE) --no-print-directory release-level VARIANT=base || status=1; \
+	$(MAKE) --no-print-directory release-level VARIANT=reduced || status=1; \
+	exit $$status
+else
+release: release-level
+endif
+
+release-level: gds
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) --only $(RECORD_CHECKS) --record --out build/signoff_$(VARIANT)_record || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) --release --out build/signoff_$(VARIANT) || status=1; \
+	exit $$status
+
 signoff-level: gds
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) --out build/signoff_$(VARIANT) $(SIGNOFF_FLAGS) || status=1; \
