@@ -256,3 +256,15 @@ Each run that decided something has a record in this folder. WNS and TNS are set
      - 0 router violations
      - 943,559 as placed (50.2 %)
      - held SRAM pin flops drive the detours round the macros; the ECO's closing table now equals sign-off
+   * - release-1
+     - 21a7319 (base), 62fdba9 (reduced routing)
+     - base: GDS, sign-off record and release bars, views (SIGNOFF FAIL on parasitics, slack, electrical); reduced:
+       global routing failed at 21a7319 (76 overflowing cells), passed at 62fdba9, stopped in detailed routing when
+       the machine was replaced
+     - base -0.307 (27 endpoints); reduced -0.142 after the clock tree
+     - base -3.88
+     - base +0.081 at fast
+     - base 0; reduced 76, then 0
+     - base 0 router violations, sign-off DRC passes
+     - base 1,041,057 final
+     - base: single-drive cells on long routed nets that the ECO sized on placement estimates; no release tagged
