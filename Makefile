@@ -36,7 +36,7 @@ FLOORPLAN_INPUTS = $(addprefix flow/,outline.tcl floorplan.tcl macros.tcl scan.t
 PLACE_INPUTS = flow/global_place.tcl flow/scan_stitch.tcl flow/place_repair.tcl flow/check_place.tcl flow/check_grid.tcl
 CTS_INPUTS = flow/cts_sram.tcl flow/cts.tcl scripts/clock_report.tcl $(wildcard constraints/*.sdc)
 ROUTE_INPUTS = flow/global_route.tcl flow/antenna.tcl
-ECO_INPUTS = flow/eco.tcl
+ECO_INPUTS = flow/eco.tcl flow/wire_rc.tcl
 ifeq ($(VARIANT),reduced)
 ROUTE_INPUTS += flow/global_route_reduced.tcl
 ECO_INPUTS += flow/global_route_reduced.tcl

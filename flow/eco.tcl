@@ -4,6 +4,13 @@ set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
+# The platform's wire values are fitted on other designs. On this layout the placement estimate read setup 0.29 ns
+# better than extraction and gave the 30 longest nets' drivers 0.80 times their extracted delay, so the nets that the
+# repair below edits are estimated with the values fitted on a routed database of this design (correlation-1).
+# They read those drivers at 0.93 times, and setup about 0.3 ns worse than extraction, the side that a repair
+# followed by new wires can live with.
+source [file join [file dirname [info script]] wire_rc.tcl]
+
 # The extraction rules are nominal only. Sign-off takes 1.12 times their capacitance at the slow corner and 0.88
 # times at the fast one, so each corner reads its own scaled copy.
 proc read_extraction {name} {
@@ -316,20 +323,25 @@ rename design_is_routed {}
 rename design_is_routed_checked design_is_routed
 
 # legalization of new and resized cells only
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[info exists master($name)] && $master($name) eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+proc legalize_changed {masters_name} {
+  upvar $masters_name master
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[info exists master($name)] && $master($name) eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+
+legalize_changed master
 
 # signal wires
 # Every signal wire is removed. With only the changed nets and the nets of the block's pins stripped, the router
@@ -348,6 +360,23 @@ append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 pin_access {*}$access_args
 global_route -congestion_report_file [file join $::env(REPORTS_DIR) congestion_eco.rpt] {*}$::env(GLOBAL_ROUTE_ARGS)
+
+# electrical repair on the global routes
+# A placement estimate draws a net straight across a macro, where its route runs round the macro's end. In
+# release-1 the slew and capacitance misses left after the ECO were such nets (u_snap_2.macro_enable at 337 fF,
+# the scan enable of u_snap_3's control flops at 2.66 ns), so slew and capacitance are repaired once more on the
+# global routes, whose fitted layer values read the 30 longest nets' capacitance at 1.08 times extraction.
+estimate_parasitics -global_routing
+puts "ECO: at global routing, setup WNS and TNS, hold WNS and TNS, slew, capacitance and fanout violations: [figures]"
+foreach inst [$block getInsts] {
+  set master([$inst getName]) [[$inst getMaster] getName]
+}
+repair_design -slew_margin 50 -cap_margin 40 -verbose
+global_route -start_incremental
+legalize_changed master
+global_route -end_incremental -congestion_report_file [file join $::env(REPORTS_DIR) congestion_eco_repair.rpt]
+estimate_parasitics -global_routing
+puts "ECO: after repair on global routes: [figures]"
 
 set route_args {}
 append_env_var route_args dbProcessNode -db_process_node 1
