@@ -7,12 +7,12 @@ of scan chains. The base outline is 2,600 um wide. The reduced outline gives a s
 east edge to the LDPC decoder and keeps every pin off the east edge where it was. This note gives what the chip
 level must provide to the block and what it can rely on, for both outlines.
 
-The views described here are those of run views-1: the base layout as the ECO stage of commit 6ac18f3 built it,
-and the reduced layout of reduced-2. Neither layout is signed off. With sign-off's extraction corners the base
-layout misses setup by 0.026 ns at the slow corner, on a path from a configuration input, and hold by 0.037 ns at
-the fast corner. The reduced layout misses setup by 0.289 ns on 132 endpoints inside the block and hold by
-0.033 ns at the fast corner on 5 SRAM data pins. Apart from the base layout's configuration inputs, every port
-group of both layouts has positive slack at both corners.
+The base layout described here is that of run release-2 (ECO stage of commit 6572ebd), and the reduced layout that
+of reduced-2 (ECO stage of commit 2f182b7), the last reduced layout that reached a final database. Neither is
+signed off. With sign-off's extraction corners the base layout misses setup by 0.059 ns at the slow corner on 4
+endpoints inside tile 0, and meets hold with 0.098 ns at the fast corner. The reduced layout misses setup by
+0.289 ns on 132 endpoints inside the block and hold by 0.033 ns at the fast corner on 5 SRAM data pins. Every port
+group of the base layout has positive slack at both corners.
 
 Outlines
 --------
@@ -182,7 +182,7 @@ synchronized control, and the block's constraints bound each with ``set_max_dela
 
 Each clock has its own tree, built from its pin. The insertion delay is the clock's late arrival at the register
 clock pins, clock gates left out, as the project's clock report gives it on the final layout with the flow's own
-extraction (base: views-1, reduced: reduced-2).
+extraction (base: release-2, reduced: reduced-2).
 
 .. list-table::
    :header-rows: 1
@@ -196,27 +196,27 @@ extraction (base: views-1, reduced: reduced-2).
    * - base
      - ``clk_core``
      - slow
-     - 6,287
-     - 1.892 / 2.093 / 2.457
-     - 0.565
+     - 6,383
+     - 1.896 / 2.083 / 2.385
+     - 0.489
    * - base
      - ``clk_core``
      - fast
-     - 6,287
-     - 0.848 / 0.943 / 1.161
-     - 0.314
+     - 6,383
+     - 0.852 / 0.939 / 1.135
+     - 0.283
    * - base
      - ``clk_xpol``
      - slow
      - 203
-     - 1.056 / 1.097 / 1.274
-     - 0.219
+     - 0.884 / 1.022 / 1.064
+     - 0.180
    * - base
      - ``clk_xpol``
      - fast
      - 203
-     - 0.464 / 0.492 / 0.625
-     - 0.161
+     - 0.379 / 0.439 / 0.457
+     - 0.077
    * - reduced
      - ``clk_core``
      - slow
@@ -256,12 +256,12 @@ mean of their clock:
      - ``clk_xpol`` SRAM pins (ns before the mean)
    * - base
      - slow
-     - 0.127 to 0.422
-     - 0.230 to 0.429
+     - 0.449 to 1.045
+     - 0.392 to 0.498
    * - base
      - fast
-     - 0.016 to 0.201
-     - 0.123 to 0.202
+     - 0.155 to 0.470
+     - 0.168 to 0.214
    * - reduced
      - slow
      - 0.175 to 0.371, and ``u_snap_3`` 0.080 after it
@@ -428,8 +428,8 @@ point, so its figures hold only where the chip joins its straps to the stripes a
      - run
    * - base
      - 307 / 299
-     - 0.17 % / 0.21 % (estimate)
-     - eco-2
+     - 0.144 % (1.72 mV) / 0.148 % (1.77 mV) (estimate)
+     - release-2
    * - reduced
      - 289 / 290
      - 0.165 % (1.98 mV) / 0.153 % (1.83 mV) (estimate)
@@ -438,18 +438,16 @@ point, so its figures hold only where the chip joins its straps to the stripes a
 The limit of 2.5 % per rail is the block's share of the chip's budget, because the drops of the chip's grid and the
 block's grid add. The chip's own grid, down to the TopVia2 arrays, must stay within the rest. The drop figures are
 estimates, because the analysis takes each SRAM by its abstract, with its current drawn at its LEF supply pins and
-no grid inside it. The base figures are those of eco-2. The base layout of views-1 comes from the same routed
-database through the ECO stage of commit 6ac18f3, with the same grid and pins, and its drop has not been measured.
+no grid inside it.
 
 Power
 -----
 
 At the sign-off workload (the testbench's ``workload`` case, one symbol every 16 cycles, both clocks at 7.518 ns,
-mode ``func``, typical corner) the base layout of eco-2 draws 86.9 mW and the reduced layout 87.3 mW (reduced-2).
-The base layout of views-1 has not had a power run. In the reduced layout 64.4 mW is internal power, 22.9 mW
-switching and 0.015 mW leakage, and the clock network takes 35.8 mW. The eight SRAMs draw 2.1 mW, an estimate from
-the kit's Liberty models at the typical corner. The activity comes from a simulation without cell delays, so glitch
-power is left out.
+mode ``func``, typical corner) the base layout of release-2 draws 85.5 mW and the reduced layout of reduced-2
+87.3 mW. In the base layout 63.3 mW is internal power, 22.2 mW switching and 0.015 mW leakage, and the clock network
+takes 36.1 mW. The eight SRAMs draw 0.66 mW, an estimate from the kit's Liberty models at the typical corner. The
+activity comes from a simulation without cell delays, so glitch power is left out.
 
 Views
 -----
@@ -498,10 +496,10 @@ hand-off constraints apply to the model as to any cell. It leaves out the follow
 - the slew at each pin, because the input arcs are scalars taken with an ideal transition at the pin
 - the clock period and the uncertainty, which the top's constraints give
 
-Read against the hand-off constraints, setup at slow and hold at fast, the models differ from the flat netlist
-with its SPEF as follows, in both layouts (run views-1). The models take an ideal transition at every pin, the
-clock pins included, while a driver at the chip level sees only a pin's capacitance and not the block's wire
-behind it.
+Read against the hand-off constraints, setup at slow and hold at fast, the base layout's models differ from its flat
+netlist with its SPEF as follows (run release-2; the reduced layout's views were last written in views-1, with
+differences of the same size). The models take an ideal transition at every pin, the clock pins included, while a
+driver at the chip level sees only a pin's capacitance and not the block's wire behind it.
 
 .. list-table::
    :header-rows: 1
@@ -510,13 +508,13 @@ behind it.
      - setup at slow, model less flat (ns)
      - hold at fast, model less flat (ns)
    * - inputs
-     - +0.03 to +0.25 (co-polar and configuration inputs most)
-     - +0.03 to +0.07
+     - -0.02 to +0.24 (configuration and co-polar inputs most)
+     - +0.05 to +0.07
    * - outputs
-     - +0.05 to +0.06
-     - -0.01 to -0.02
+     - +0.05
+     - -0.01
    * - reset pins, bound of 7.5 ns
-     - +1.0
-     - +0.45 to +0.48
+     - +0.83
+     - none reported by either side
 
-A chip-level analysis that needs the last 0.25 ns at an input reads the netlist and SPEF instead of the model.
+A chip-level analysis that needs the last 0.24 ns at an input reads the netlist and SPEF instead of the model.

@@ -268,3 +268,15 @@ Each run that decided something has a record in this folder. WNS and TNS are set
      - base 0 router violations, sign-off DRC passes
      - base 1,041,057 final
      - base: single-drive cells on long routed nets that the ECO sized on placement estimates; no release tagged
+   * - release-2
+     - e7c4297 to detailed routing, 6572ebd from the ECO
+     - base: GDS, record, release bars, project checks and views (SIGNOFF FAIL on parasitics and slack); reduced:
+       the ECO's global routing stopped with overflow
+     - base -0.059 (4 endpoints); reduced -3.263 on estimates in the ECO
+     - base -0.081
+     - base +0.098 at fast
+     - base 0; reduced ECO 20
+     - base 0 router violations, sign-off DRC passes
+     - base 1,042,681 final (49.2 %)
+     - ECO on fitted wire values with a repair on its global routes: every slew and load limit met; the reduced
+       routing detours nets by up to 3 mm to clear overflow

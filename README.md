@@ -2,40 +2,39 @@
 
 Quillota-DEMOD is the four-branch, space-diversity, cross-polar-canceling QAM demodulator of one polarization of a licensed-band microwave modem. Two co-polar and two cross-polar branches of T/2 samples are aligned, equalized by fractionally spaced LMS equalizers and summed into one symbol, which is derotated by a decision-directed carrier loop, sliced for square QAM of 4 to 1024 points and sent to the LDPC decoder as a 24-bit soft symbol, one every 16 cycles. A Mueller and Muller timing loop drives the sampling-clock steering word, and configuration travels as framed packets on 16-bit streams. The block is one flat level, `demod`, in IHP SG13G2 at 133 MHz with eight kit SRAMs in an L-shaped outline.
 
-![routed layout](runs/eco-4.png)
+![routed layout](runs/release-2-base.png)
 
 ## Status
 
-The design is not signed off. The RTL is complete at full size and agrees with the reference model bit for bit and cycle for cycle on twelve testbench runs. After the base outline's eco-3 sign-off, the snapshot SRAM wrapper was changed so that its address flops load only for an access and its data and mask flops only for a write, because synthesis had merged the four wrappers' flops into one set that drove the SRAMs of both stacks; the function is unchanged and the bench passes. The ECO stage no longer repairs on compounded extraction factors, and its closing table now equals sign-off (correlation-1, eco-4).
+The design is not signed off. The RTL is complete at full size and agrees with the reference model bit for bit and cycle for cycle on twelve testbench runs. Release 1.0 has not been tagged, because no run has yet given both outlines a final database at one commit.
 
-- The best base layout is eco-3 (the ECO of 6ac18f3 on route-5's routing, signed off at 7fe2f4e): DRC, LVS, routing, antennas, crossings, clocks, equivalence, gate-level simulation, power and static IR drop pass. Open: setup -0.026 ns on one configuration input path, hold -0.037 ns at fast on 3 snapshot SRAM data pins, and 2 snapshot flop outputs over 300 fF (up to 328 fF); the last two come from the shared flops above.
-- The current flow (b500809 and later) also holds the flops at the SRAM pins in front of their pins, clocks the SRAMs about 1.0 ns early and keeps a 0.3 ns setup margin in the clock tree stage. Its base layout (eco-4) is worse than eco-3: setup -1.648 ns on 96 endpoints, hold -0.029 ns at fast, 12 slews and 19 loads over their limits, and two SRAM tie nets without parasitics. The held flops moved the detour round each macro from the SRAM pin's side to the logic's side, where the resizer's estimates do not see it either. `make` at this commit rebuilds eco-4, not eco-3.
-- The reduced outline's best layout is reduced-2 (setup -0.289 ns on 132 endpoints, sequencer registers first; hold -0.033 ns at fast; two slews and one load under 2 % over). At b500809 (reduced-3) its global routing did not remove overflow beside the south stack; holding only the write-side flops cut the overflow from 4,614 to 77 and the setup after the tree from -0.50 to +0.29 ns, but still did not route.
+- Base outline, release-2 (built at e7c4297 to detailed routing and at 6572ebd from the ECO on): `signoff run --release` ends in SIGNOFF FAIL on two items. Setup misses by 0.059 ns on 4 endpoints inside tile 0's tap updater, and the sign-off extraction reads one SRAM tie net (`sram_tie_net_123`) as two pieces, which LVS and the project's net join check find whole. DRC, LVS, routing, antennas, every slew, load and fanout limit, hold (+0.098 ns), crossings, clocks, equivalence, gate-level simulation, power and static IR drop pass, and so do the scan flush, four-state, floorplan and net join checks.
+- Reduced outline: release-2's ECO stopped in its global routing with 20 overflowing cells. Its routing before the ECO had cleared overflow by detours of up to 3 mm on short nets (a 397 um connection routed 3,013 um), which read setup -10.3 ns in the ECO's extraction; the lower routing reserves of 62fdba9 pass global routing but not timing. Its best layout is still reduced-2 (commit 2f182b7, setup -0.289 ns, hold -0.033 ns, two slews and one load under 2 % over), whose database was lost with an earlier build folder.
 
-`make signoff` without `VARIANT` signs off both outlines in turn and compares their pins; it has not yet run to the end at one commit. The figures below come from the run records in `runs/`, each naming its commits, and the table was written at the commit that adds this sentence.
+The figures below come from the run records in `runs/`, each naming its commits. The table was written at the commit that adds this sentence, and `make signoff` at that commit rebuilds release-2's base layout.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput | 16 cycles per symbol or fewer | 16.0 (`bench_cycles_per_symbol`) | bench, `workload` case |
-| `clk_core` setup | 7.518 ns at slow, 1.08 V, 125 C, 5 % OCV, 0.2 ns uncertainty | -0.026 ns after routing and the ECO (1 endpoint); the current flow -1.648 ns (96 endpoints), after 0.00 ns placed and +0.29 ns after the clock tree | eco-3, place-9, eco-4 |
-| hold | 0.05 ns uncertainty, slow and fast | -0.037 ns at fast (3 endpoints); the current flow -0.029 ns at fast (7 endpoints) | eco-3, eco-4 |
-| clock skew | | `clk_core` 0.565 ns at slow after the ECO (project clock report over registers), 0.576 ns after the tree at b500809; SRAM clock pins 0.13 to 0.43 ns ahead of their clock's mean at slow in eco-3, and 0.6 to 1.08 ns after the tree in eco-4 (1.0 ns planned) | eco-3, eco-4, skew-1 |
-| cells | about 31,000 as placed | 64,797 placed at `TAPS` = 4 (b500809); 68,523 in eco-3's final layout | place-9, eco-3 |
-| utilization | 50 % over the L free area | 50.21 % at H = 1,300 um (b500809); the reduced outline 54.10 % of its own free area, as placed in reduced-1 | place-9, reduced-1 |
-| outline | L, twice as wide as tall | 2,600 x 1,300 um bounding box, `die_area_um2` 3,380,000; reduced 2,497.28 x 1,300 um, 3,246,464; both goals pass | eco-3, reduced-2 |
-| pins | 183 on their planned edges; none off the east edge moved in the reduced outline | 183, floorplan check passes; 158 pins in place and 25 east pins in order between the two final layouts (`make compare-pins`); sign-off's frozen pin order passes | eco-2, reduced-2 |
-| routing | Metal1 to Metal5, no violation | no overflow, no router violation; routing, antenna, DRC and LVS checks pass | eco-3 |
-| electrical | Liberty and SRAM slew, capacitance and fanout limits | every SRAM pin within its limits; 2 register outputs over 300 fF (up to 328 fF); the current flow 12 slews (up to 4.98 ns) and 19 loads (up to 427 fF) over | eco-3, eco-4 |
-| static IR drop | 2.5 % per rail | 0.21 % (VSS), 0.17 % (VDD) | eco-2 |
-| power | | 86.9 mW (sign-off workload) | eco-3 |
-| coverage | 90 % of lines and branches | 98.2 % of lines and 96.1 % of branches | eco-2 sign-off |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | eco-2 sign-off |
-| scan | eight chains, lockup latch at the clock change | 8 chains of 812 and 811 flops flushed in 1,068 cycles on the final netlist | eco-3 |
-| reduced outline | the same limits | setup -0.289 ns (132 endpoints), hold -0.033 ns at fast (5 endpoints), 3 pins over electrical limits by under 2 %; DRC, LVS and the frozen checks pass; 87.3 mW, IR 0.16 % | reduced-2 |
-| reset | no control output unknown after reset | `make check-xprop` passes (Icarus, 500 cycles) | |
-| CI | about 20 minutes | 1,192 s in the CI service at `NUM_CORES=8` (`.ci/run`'s default) for commit a90e606, whose test code is that of 532bfa0; 1,626 s at `NUM_CORES=3` on this machine beside two flow runs (532bfa0); not timed on an idle machine here | |
+| throughput | 16 cycles per symbol or fewer | 16.0 (`bench_cycles_per_symbol`) | release-2 |
+| `clk_core` setup | 7.518 ns at slow, 1.08 V, 125 C, 5 % OCV, 0.2 ns uncertainty | -0.059 ns (4 endpoints), after +0.01 ns placed and +0.289 ns after the clock tree | release-2 |
+| hold | 0.05 ns uncertainty, slow and fast | +0.098 ns at fast, +0.239 ns at slow | release-2 |
+| clock skew | | `clk_core` 0.492 ns by sign-off's clock check, 0.489 ns by the project's clock report at slow; SRAM clock pins 0.45 to 1.05 ns ahead of the registers' mean at slow | release-2 |
+| cells | about 31,000 as placed | 64,819 placed at `TAPS` = 4, 69,450 in the final layout | release-2 |
+| utilization | 50 % over the L free area | 49.2 % in the final layout by sign-off's count; the reduced outline 54.1 % of its own free area as placed | release-2, reduced-1 |
+| outline | L, twice as wide as tall | 2,600 x 1,300 um bounding box, `die_area_um2` 3,380,000; reduced 2,497.28 x 1,300 um, 3,246,464 | release-2, reduced-2 |
+| pins | 183 on their planned edges; none off the east edge moved in the reduced outline | 183, floorplan check passes; the comparison with the reduced outline last passed on reduced-2 (158 pins in place, 25 east pins in order) | release-2, reduced-2 |
+| routing | Metal1 to Metal5, no violation | no overflow, no router violation; routing, antenna, DRC and LVS checks pass | release-2 |
+| electrical | Liberty and SRAM slew, capacitance and fanout limits | every limit met | release-2 |
+| static IR drop | 2.5 % per rail | 0.148 % (1.77 mV) | release-2 |
+| power | | 85.5 mW at the sign-off workload, 36.1 mW of it in the clock network | release-2 |
+| coverage | 90 % of lines and branches | 98.2 % of lines and 96.1 % of branches | release-2 |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | release-2 |
+| scan | eight chains, lockup latch at the clock change | 8 chains of 824 and 823 flops flushed in 1,080 cycles on the final netlist | release-2 |
+| reduced outline | the same limits | no final database in release-2; reduced-2: setup -0.289 ns (132 endpoints), hold -0.033 ns at fast (5 endpoints), 3 pins over electrical limits by under 2 %, DRC, LVS and the frozen checks pass | release-2, reduced-2 |
+| reset | no control output unknown after reset | `make check-xprop` passes (Icarus, 500 cycles) | release-2 |
+| CI | about 20 minutes | 1,192 s in the CI service at `NUM_CORES=8` (`.ci/run`'s default) for commit a90e606, whose test code is that of 532bfa0; not timed on an idle machine here | |
 
-The open items, with their causes, are in `signoff/pending`, in the run records and in the known gaps of the verification document.
+The open items, with their causes, are in `signoff/pending`, in the run records and in the known gaps of the verification document. The parasitics item is a fault of the sign-off command's extraction, and the project's net join check (`make check-joins`) stands in for it.
 
 ## Tools
 
