@@ -280,3 +280,14 @@ Each run that decided something has a record in this folder. WNS and TNS are set
      - base 1,042,681 final (49.2 %)
      - ECO on fitted wire values with a repair on its global routes: every slew and load limit met; the reduced
        routing detours nets by up to 3 mm to clear overflow
+   * - eco-resize-1
+     - 99fb31d
+     - post-route resizing round on a copy of release-2's base database (47 cells, 81 nets routed again), outside
+       the flow
+     - +0.035 (from -0.059)
+     - 0
+     - +0.098 at fast
+     - not reported
+     - 0 router violations, no sign-off DRC
+     - not recorded
+     - drive-1 cells on the failing paths upsized; SPEF read instead of extraction, old guides kept

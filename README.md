@@ -8,7 +8,7 @@ Quillota-DEMOD is the four-branch, space-diversity, cross-polar-canceling QAM de
 
 The design is not signed off. The RTL is complete at full size and agrees with the reference model bit for bit and cycle for cycle on twelve testbench runs. Release 1.0 has not been tagged, because no run has yet given both outlines a final database at one commit.
 
-- Base outline, release-2 (built at e7c4297 to detailed routing and at 6572ebd from the ECO on): `signoff run --release` ends in SIGNOFF FAIL on two items. Setup misses by 0.059 ns on 4 endpoints inside tile 0's tap updater, and the sign-off extraction reads one SRAM tie net (`sram_tie_net_123`) as two pieces, which LVS and the project's net join check find whole. DRC, LVS, routing, antennas, every slew, load and fanout limit, hold (+0.098 ns), crossings, clocks, equivalence, gate-level simulation, power and static IR drop pass, and so do the scan flush, four-state, floorplan and net join checks.
+- Base outline, release-2 (built at e7c4297 to detailed routing and at 6572ebd from the ECO on): `signoff run --release` ends in SIGNOFF FAIL on two items. Setup misses by 0.059 ns on 4 endpoints inside tile 0's tap updater, and the sign-off extraction reads one SRAM tie net (`sram_tie_net_123`) as two pieces, which LVS and the project's net join check find whole. DRC, LVS, routing, antennas, every slew, load and fanout limit, hold (+0.098 ns), crossings, clocks, equivalence, gate-level simulation, power and static IR drop pass, and so do the scan flush, four-state, floorplan and net join checks. A post-route round that upsized the drive-1 cells of the failing paths on a copy of that database and routed their 81 nets again read setup +0.035 ns (eco-resize-1); it is not yet a flow stage and has not been signed off.
 - Reduced outline: release-2's ECO stopped in its global routing with 20 overflowing cells. Its routing before the ECO had cleared overflow by detours of up to 3 mm on short nets (a 397 um connection routed 3,013 um), which read setup -10.3 ns in the ECO's extraction; the lower routing reserves of 62fdba9 pass global routing but not timing. Its best layout is still reduced-2 (commit 2f182b7, setup -0.289 ns, hold -0.033 ns, two slews and one load under 2 % over), whose database was lost with an earlier build folder.
 
 The figures below come from the run records in `runs/`, each naming its commits. The table was written at the commit that adds this sentence, and `make signoff` at that commit rebuilds release-2's base layout.
