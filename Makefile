@@ -19,8 +19,10 @@ ifeq ($(VARIANT),reduced)
 DIE_STRIP = 102.72
 # It routes with smaller reserves on Metal3 and above (flow/global_route_reduced.tcl), in the route stage and when
 # the ECO routes again, which takes its reserves from FASTROUTE_TCL.
+# Global placement keeps the column between the notch and the south stack at 40 % density (flow/column_density.tcl).
+PLACE_SETTINGS = DEMOD_COLUMN_DENSITY=40 PRE_GLOBAL_PLACE_TCL=$(CURDIR)/flow/column_density.tcl
 VARIANT_SETTINGS = DIE_STRIP=$(DIE_STRIP) DEMOD_SCAN_ORDER=$(abspath $(BASE_RESULTS)/scan_chains.txt) \
-  PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/global_route_reduced.tcl
+  $(PLACE_SETTINGS) PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/global_route_reduced.tcl
 ECO_SETTINGS = FASTROUTE_TCL=$(CURDIR)/flow/global_route_reduced.tcl
 else ifneq ($(VARIANT),base)
 $(error VARIANT is base or reduced)
@@ -37,14 +39,16 @@ PLACE_INPUTS = flow/global_place.tcl flow/scan_stitch.tcl flow/place_repair.tcl 
 CTS_INPUTS = flow/cts_sram.tcl flow/cts.tcl scripts/clock_report.tcl $(wildcard constraints/*.sdc)
 ROUTE_INPUTS = flow/global_route.tcl flow/antenna.tcl
 ECO_INPUTS = flow/eco.tcl flow/wire_rc.tcl
+RESIZE_INPUTS = flow/eco_resize.tcl
 ifeq ($(VARIANT),reduced)
+PLACE_INPUTS += flow/column_density.tcl
 ROUTE_INPUTS += flow/global_route_reduced.tcl
 ECO_INPUTS += flow/global_route_reduced.tcl
 endif
 FINISH_INPUTS = flow/final_report.tcl
 FINAL = $(RESULTS)/6_final.odb
 
-.PHONY: synth floorplan place cts route eco gds ci-flow check-floorplan test-check-floorplan early image clock-report route-image clean-flow FORCE
+.PHONY: synth floorplan place cts route eco resize gds ci-flow check-floorplan test-check-floorplan early image clock-report route-image clean-flow FORCE
 
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
@@ -52,6 +56,7 @@ place: $(STAMPS)/place.done
 cts: $(STAMPS)/cts.done
 route: $(STAMPS)/route.done
 eco: $(STAMPS)/eco.done
+resize: $(STAMPS)/resize.done
 gds: $(STAMPS)/gds.done
 
 # content stamps
@@ -68,7 +73,7 @@ $(STAMPS)/floorplan.sum: $(STAMPS)/synth.sum FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(STAMPS)/place.sum: $(STAMPS)/floorplan.sum FORCE
-	@{ cat $<; sed -n '/^# placement$$/,/^# clock tree$$/p' flow/config.mk; sha256sum $(PLACE_INPUTS); } | sha256sum >$@.new
+	@{ cat $<; $(if $(PLACE_SETTINGS),echo "$(PLACE_SETTINGS)";) sed -n '/^# placement$$/,/^# clock tree$$/p' flow/config.mk; sha256sum $(PLACE_INPUTS); } | sha256sum >$@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(STAMPS)/cts.sum: $(STAMPS)/place.sum FORCE
@@ -83,7 +88,11 @@ $(STAMPS)/eco.sum: $(STAMPS)/route.sum FORCE
 	@{ cat $<; sha256sum $(ECO_INPUTS); } | sha256sum >$@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(STAMPS)/gds.sum: $(STAMPS)/eco.sum FORCE
+$(STAMPS)/resize.sum: $(STAMPS)/eco.sum FORCE
+	@{ cat $<; sha256sum $(RESIZE_INPUTS); } | sha256sum >$@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(STAMPS)/gds.sum: $(STAMPS)/resize.sum FORCE
 	@{ cat $<; sed -n '/^# finishing$$/,$$p' flow/config.mk; sha256sum $(FINISH_INPUTS); } | sha256sum >$@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
@@ -132,14 +141,22 @@ $(STAMPS)/route.done: $(STAMPS)/route.sum $(STAMPS)/cts.done
 	$(ORFS) do-route
 	touch $@
 
-# timing and electrical repair on the routed database, written as the filled database of the finishing stage
+# timing and electrical repair on the routed database
 $(STAMPS)/eco.done: $(STAMPS)/eco.sum $(STAMPS)/route.done
-	rm -f $(STAMPS)/gds.done
+	rm -f $(STAMPS)/resize.done $(STAMPS)/gds.done
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco $(ECO_SETTINGS)
+	mv $(RESULTS)/6_1_fill.odb $(RESULTS)/6_1_eco.odb
+	mv $(RESULTS)/6_1_fill.sdc $(RESULTS)/6_1_eco.sdc
+	touch $@
+
+# upsizing on the paths that the ECO left failing, written as the filled database of the finishing stage
+$(STAMPS)/resize.done: $(STAMPS)/resize.sum $(STAMPS)/eco.done
+	rm -f $(STAMPS)/gds.done
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_resize.tcl RUN_LOG_NAME_STEM=6_eco_resize $(ECO_SETTINGS)
 	touch $@
 
 # final report on the repaired database, then the GDS with the SRAM layouts merged
-$(STAMPS)/gds.done: $(STAMPS)/gds.sum $(STAMPS)/eco.done
+$(STAMPS)/gds.done: $(STAMPS)/gds.sum $(STAMPS)/resize.done
 	$(ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	touch $@
 

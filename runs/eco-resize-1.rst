@@ -4,7 +4,8 @@ eco-resize-1: a post-route resizing round on release-2's base layout, routed inc
 release-2's base layout misses setup by 0.059 ns on 4 endpoints of tile 0's tap updater, all from
 ``carry_q[0]``, whose paths run through drive-1 gates. This trial resized the cells of the failing paths on a copy
 of that final database and routed only their nets again, outside the flow, with ``scripts/eco_resize_trial.tcl`` at
-commit 99fb31d and 14 threads (ORFS ``run`` target, ``FLOW_VARIANT=resize``)::
+commit 99fb31d and 14 threads (ORFS ``run`` target, ``FLOW_VARIANT=resize``). That script has since become the
+flow's resize stage (``flow/eco_resize.tcl``, release-3) and is no longer in ``scripts/``::
 
     ECO_OUT=... ECO_SPEFS="signoff_base/parasitics/slow_1p08V_125C.spef signoff_base/parasitics/fast_1p32V_m40C.spef"
 
