@@ -17,13 +17,10 @@ BASE_STAMPS = $(BUILD)/stamps/base
 PLACED = $(RESULTS)/3_place.odb
 ifeq ($(VARIANT),reduced)
 DIE_STRIP = 102.72
-# It routes with smaller reserves on Metal3 and above (flow/global_route_reduced.tcl), in the route stage and when
-# the ECO routes again, which takes its reserves from FASTROUTE_TCL.
-# Global placement keeps the column between the notch and the south stack at 40 % density (flow/column_density.tcl).
+# Global placement keeps the column between the notch and the south stack at 40 % density (flow/column_density.tcl),
+# so that the reduced outline routes with the base outline's reserves.
 PLACE_SETTINGS = DEMOD_COLUMN_DENSITY=40 PRE_GLOBAL_PLACE_TCL=$(CURDIR)/flow/column_density.tcl
-VARIANT_SETTINGS = DIE_STRIP=$(DIE_STRIP) DEMOD_SCAN_ORDER=$(abspath $(BASE_RESULTS)/scan_chains.txt) \
-  $(PLACE_SETTINGS) PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/global_route_reduced.tcl
-ECO_SETTINGS = FASTROUTE_TCL=$(CURDIR)/flow/global_route_reduced.tcl
+VARIANT_SETTINGS = DIE_STRIP=$(DIE_STRIP) DEMOD_SCAN_ORDER=$(abspath $(BASE_RESULTS)/scan_chains.txt) $(PLACE_SETTINGS)
 else ifneq ($(VARIANT),base)
 $(error VARIANT is base or reduced)
 endif
@@ -42,8 +39,6 @@ ECO_INPUTS = flow/eco.tcl flow/wire_rc.tcl
 RESIZE_INPUTS = flow/eco_resize.tcl
 ifeq ($(VARIANT),reduced)
 PLACE_INPUTS += flow/column_density.tcl
-ROUTE_INPUTS += flow/global_route_reduced.tcl
-ECO_INPUTS += flow/global_route_reduced.tcl
 endif
 FINISH_INPUTS = flow/final_report.tcl
 FINAL = $(RESULTS)/6_final.odb
@@ -144,7 +139,7 @@ $(STAMPS)/route.done: $(STAMPS)/route.sum $(STAMPS)/cts.done
 # timing and electrical repair on the routed database
 $(STAMPS)/eco.done: $(STAMPS)/eco.sum $(STAMPS)/route.done
 	rm -f $(STAMPS)/resize.done $(STAMPS)/gds.done
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco $(ECO_SETTINGS)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco
 	mv $(RESULTS)/6_1_fill.odb $(RESULTS)/6_1_eco.odb
 	mv $(RESULTS)/6_1_fill.sdc $(RESULTS)/6_1_eco.sdc
 	touch $@
@@ -152,7 +147,7 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.sum $(STAMPS)/route.done
 # upsizing on the paths that the ECO left failing, written as the filled database of the finishing stage
 $(STAMPS)/resize.done: $(STAMPS)/resize.sum $(STAMPS)/eco.done
 	rm -f $(STAMPS)/gds.done
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_resize.tcl RUN_LOG_NAME_STEM=6_eco_resize $(ECO_SETTINGS)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_resize.tcl RUN_LOG_NAME_STEM=6_eco_resize
 	touch $@
 
 # final report on the repaired database, then the GDS with the SRAM layouts merged

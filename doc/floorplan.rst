@@ -111,11 +111,14 @@ macro stacks are measured from x = H and keep their coordinates, and the power g
 the strip. ``make compare-pins`` compares the pin tables of the two final layouts and fails if a pin off the east
 edge has moved, or if an east pin has changed its y or its place in the order.
 
-The reduced layout needs more routing than the base layout on less area: its global routing at the base layout's
-reserves (Metal2 0.65, Metal3 0.5, Metal4 and Metal5 0.15) ended with 76 overflowing tiles at the west end of the
-south stack, where the snapshot read data leave the channels (release-1). It therefore routes, in the route stage
-and in the ECO, with Metal3 at 0.35 and Metal4 and Metal5 at 0.10 (``flow/global_route_reduced.tcl``), which
-routed its clock tree database without overflow at 43.4 % usage. The base layout keeps its reserves.
+The reduced layout places the same cells on 8.5 % less white space. Its global placer, with nothing to stop it,
+filled the column between the notch and the south stack (x = H to the stack's halo, up to the notch's top) to 68 %
+with the whole tap bank of tile 0, away from its MAC unit, and the tap nets that then crossed the column northwards
+overflowed global routing at the stack's west end (76 overflowing tiles at the base reserves in release-1, 3 mm
+detours at lower reserves in release-2). In the reduced layout global placement therefore sees that column at 40 %
+density, as a soft blockage with a density limit (``flow/column_density.tcl``), which only global placement reads.
+The column then keeps the co-polar input logic and SRAM pin logic that belong there, at 25 % as placed, the tap bank
+sits beside its MAC unit, and the layout routes at the base layout's reserves (release-3).
 
 Pins
 ----
