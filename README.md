@@ -2,36 +2,36 @@
 
 Quillota-DEMOD is the four-branch, space-diversity, cross-polar-canceling QAM demodulator of one polarization of a licensed-band microwave modem. Two co-polar and two cross-polar branches of T/2 samples are aligned, equalized by fractionally spaced LMS equalizers and summed into one symbol, which is derotated by a decision-directed carrier loop, sliced for square QAM of 4 to 1024 points and sent to the LDPC decoder as a 24-bit soft symbol, one every 16 cycles. A Mueller and Muller timing loop drives the sampling-clock steering word, and configuration travels as framed packets on 16-bit streams. The block is one flat level, `demod`, in IHP SG13G2 at 133 MHz with eight kit SRAMs in an L-shaped outline.
 
-![routed layout](runs/release-2-base.png)
+![routed layout](runs/release-3-base.png)
 
 ## Status
 
 The design is not signed off. The RTL is complete at full size and agrees with the reference model bit for bit and cycle for cycle on twelve testbench runs. Release 1.0 has not been tagged, because no run has yet given both outlines a final database at one commit.
 
-- Base outline, release-2 (built at e7c4297 to detailed routing and at 6572ebd from the ECO on): `signoff run --release` ends in SIGNOFF FAIL on two items. Setup misses by 0.059 ns on 4 endpoints inside tile 0's tap updater, and the sign-off extraction reads one SRAM tie net (`sram_tie_net_123`) as two pieces, which LVS and the project's net join check find whole. DRC, LVS, routing, antennas, every slew, load and fanout limit, hold (+0.098 ns), crossings, clocks, equivalence, gate-level simulation, power and static IR drop pass, and so do the scan flush, four-state, floorplan and net join checks. A post-route round that upsized the drive-1 cells of the failing paths on a copy of that database and routed their 81 nets again read setup +0.035 ns (eco-resize-1); it is not yet a flow stage and has not been signed off.
-- Reduced outline: release-2's ECO stopped in its global routing with 20 overflowing cells. Its routing before the ECO had cleared overflow by detours of up to 3 mm on short nets (a 397 um connection routed 3,013 um), which read setup -10.3 ns in the ECO's extraction; the lower routing reserves of 62fdba9 pass global routing but not timing. Its best layout is still reduced-2 (commit 2f182b7, setup -0.289 ns, hold -0.033 ns, two slews and one load under 2 % over), whose database was lost with an earlier build folder.
+- Base outline, release-3 (built at e7c4297 to detailed routing, 6572ebd for the ECO and af96e45 for the resize stage; the content stamps carry each stage over while its inputs are unchanged): `signoff run --release` ends in SIGNOFF FAIL on one item, the parasitics item, because the sign-off extraction reads one SRAM tie net (`sram_tie_net_123`) as two pieces, which LVS and the project's net join check find whole. Setup (+0.032 ns), hold (+0.098 ns), every slew, load and fanout limit, DRC, LVS, routing, antennas, crossings, clocks, equivalence, gate-level simulation, power and static IR drop pass, and so do the scan flush, four-state, floorplan and net join checks.
+- Reduced outline: release-3 places it with the column between the notch and the south stack held at 40 % density in global placement, which keeps tile 0's tap bank beside its MAC unit, and its clock tree database now routes globally without overflow at the base outline's reserves. Its detailed routing, ECO and sign-off were running at the commit of this text. Its best signed-off layout is still reduced-2 (commit 2f182b7, setup -0.289 ns, hold -0.033 ns, two slews and one load under 2 % over), whose database was lost with an earlier build folder.
 
-The figures below come from the run records in `runs/`, each naming its commits. The table was written at the commit that adds this sentence, and `make signoff` at that commit rebuilds release-2's base layout.
+The figures below come from the run records in `runs/`, each naming its commits. The table was written at the commit that adds this sentence, and `make signoff` at that commit rebuilds release-3's base layout.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput | 16 cycles per symbol or fewer | 16.0 (`bench_cycles_per_symbol`) | release-2 |
-| `clk_core` setup | 7.518 ns at slow, 1.08 V, 125 C, 5 % OCV, 0.2 ns uncertainty | -0.059 ns (4 endpoints), after +0.01 ns placed and +0.289 ns after the clock tree | release-2 |
-| hold | 0.05 ns uncertainty, slow and fast | +0.098 ns at fast, +0.239 ns at slow | release-2 |
-| clock skew | | `clk_core` 0.492 ns by sign-off's clock check, 0.489 ns by the project's clock report at slow; SRAM clock pins 0.45 to 1.05 ns ahead of the registers' mean at slow | release-2 |
-| cells | about 31,000 as placed | 64,819 placed at `TAPS` = 4, 69,450 in the final layout | release-2 |
-| utilization | 50 % over the L free area | 49.2 % in the final layout by sign-off's count; the reduced outline 54.1 % of its own free area as placed | release-2, reduced-1 |
+| throughput | 16 cycles per symbol or fewer | 16.0 (`bench_cycles_per_symbol`) | release-3 |
+| `clk_core` setup | 7.518 ns at slow, 1.08 V, 125 C, 5 % OCV, 0.2 ns uncertainty | +0.032 ns, after +0.01 ns placed, +0.289 ns after the clock tree, -0.059 ns after the ECO and +0.035 ns after the resize stage by its own extraction | release-3 |
+| hold | 0.05 ns uncertainty, slow and fast | +0.098 ns at fast, +0.238 ns at slow | release-3 |
+| clock skew | | `clk_core` 0.492 ns by sign-off's clock check, 0.489 ns by the project's clock report at slow; SRAM clock pins 0.45 to 1.05 ns ahead of the registers' mean at slow | release-3 |
+| cells | about 31,000 as placed | 64,819 placed at `TAPS` = 4, 69,450 in the final layout | release-3 |
+| utilization | 50 % over the L free area | 49.2 % in the final layout by sign-off's count; the reduced outline 54.1 % of its own free area as placed | release-3, reduced-1 |
 | outline | L, twice as wide as tall | 2,600 x 1,300 um bounding box, `die_area_um2` 3,380,000; reduced 2,497.28 x 1,300 um, 3,246,464 | release-2, reduced-2 |
 | pins | 183 on their planned edges; none off the east edge moved in the reduced outline | 183, floorplan check passes; the comparison with the reduced outline last passed on reduced-2 (158 pins in place, 25 east pins in order) | release-2, reduced-2 |
-| routing | Metal1 to Metal5, no violation | no overflow, no router violation; routing, antenna, DRC and LVS checks pass | release-2 |
-| electrical | Liberty and SRAM slew, capacitance and fanout limits | every limit met | release-2 |
-| static IR drop | 2.5 % per rail | 0.148 % (1.77 mV) | release-2 |
-| power | | 85.5 mW at the sign-off workload, 36.1 mW of it in the clock network | release-2 |
-| coverage | 90 % of lines and branches | 98.2 % of lines and 96.1 % of branches | release-2 |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | release-2 |
-| scan | eight chains, lockup latch at the clock change | 8 chains of 824 and 823 flops flushed in 1,080 cycles on the final netlist | release-2 |
+| routing | Metal1 to Metal5, no violation | no overflow, no router violation; routing, antenna, DRC and LVS checks pass | release-3 |
+| electrical | Liberty and SRAM slew, capacitance and fanout limits | every limit met | release-3 |
+| static IR drop | 2.5 % per rail | 0.148 % (1.77 mV) | release-3 |
+| power | | 85.5 mW at the sign-off workload, 36.1 mW of it in the clock network | release-3 |
+| coverage | 90 % of lines and branches | 98.2 % of lines and 96.1 % of branches | release-3 |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | release-3 |
+| scan | eight chains, lockup latch at the clock change | 8 chains of 824 and 823 flops flushed in 1,080 cycles on the final netlist | release-3 |
 | reduced outline | the same limits | no final database in release-2; reduced-2: setup -0.289 ns (132 endpoints), hold -0.033 ns at fast (5 endpoints), 3 pins over electrical limits by under 2 %, DRC, LVS and the frozen checks pass | release-2, reduced-2 |
-| reset | no control output unknown after reset | `make check-xprop` passes (Icarus, 500 cycles) | release-2 |
+| reset | no control output unknown after reset | `make check-xprop` passes (Icarus, 500 cycles) | release-3 |
 | CI | about 20 minutes | 1,192 s in the CI service at `NUM_CORES=8` (`.ci/run`'s default) for commit a90e606, whose test code is that of 532bfa0; not timed on an idle machine here | |
 
 The open items, with their causes, are in `signoff/pending`, in the run records and in the known gaps of the verification document. The parasitics item is a fault of the sign-off command's extraction, and the project's net join check (`make check-joins`) stands in for it.
@@ -49,7 +49,7 @@ The project needs the machine's sign-off command `signoff`, which is its only si
 | `make bench` | the twelve testbench runs under `signoff` |
 | `make synth`, `make floorplan`, `make place` | flow stages; each reruns only when the content of its inputs changes |
 | `make slack` | worst setup slack by register group of the placed design |
-| `make cts`, `make route`, `make eco`, `make gds` | later flow stages (scan stitching comes with placement; `eco` repairs timing and slew on the routed database) |
+| `make cts`, `make route`, `make eco`, `make resize`, `make gds` | later flow stages (scan stitching comes with placement; `eco` repairs timing and slew on the routed database; `resize` upsizes the drive-1 cells of paths that still fail and routes their nets again) |
 | `VARIANT=reduced` | builds the reduced outline from the base outline's netlist and scan chains, in `build/flow/results/ihp-sg13g2/demod/reduced` |
 | `make compare-pins` | compares the pin tables of both final layouts; every pin off the east edge must keep its place |
 | `make power-sources` | regenerates the supply feed points of the static drop analysis in `signoff/power_VARIANT.toml` |
