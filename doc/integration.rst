@@ -7,10 +7,11 @@ of scan chains. The base outline is 2,600 um wide. The reduced outline gives a s
 east edge to the LDPC decoder and keeps every pin off the east edge where it was. This note gives what the chip
 level must provide to the block and what it can rely on, for both outlines.
 
-The base layout described here is that of run release-2 (ECO stage of commit 6572ebd), and the reduced layout that
+The base layout described here is that of run release-3 (resize stage of commit af96e45), and the reduced layout that
 of reduced-2 (ECO stage of commit 2f182b7), the last reduced layout that reached a final database. Neither is
-signed off. With sign-off's extraction corners the base layout misses setup by 0.059 ns at the slow corner on 4
-endpoints inside tile 0, and meets hold with 0.098 ns at the fast corner. The reduced layout misses setup by
+signed off. With sign-off's extraction corners the base layout meets setup with 0.032 ns at the slow corner and hold
+with 0.098 ns at the fast corner, and its sign-off fails only on the extraction of one SRAM tie net, which the
+sign-off command reads as two pieces and LVS finds whole. The reduced layout misses setup by
 0.289 ns on 132 endpoints inside the block and hold by 0.033 ns at the fast corner on 5 SRAM data pins. Every port
 group of the base layout has positive slack at both corners.
 
@@ -182,7 +183,7 @@ synchronized control, and the block's constraints bound each with ``set_max_dela
 
 Each clock has its own tree, built from its pin. The insertion delay is the clock's late arrival at the register
 clock pins, clock gates left out, as the project's clock report gives it on the final layout with the flow's own
-extraction (base: release-2, reduced: reduced-2).
+extraction (base: release-2, whose clock trees release-3 keeps unchanged, reduced: reduced-2).
 
 .. list-table::
    :header-rows: 1
@@ -429,7 +430,7 @@ point, so its figures hold only where the chip joins its straps to the stripes a
    * - base
      - 307 / 299
      - 0.144 % (1.72 mV) / 0.148 % (1.77 mV) (estimate)
-     - release-2
+     - release-3
    * - reduced
      - 289 / 290
      - 0.165 % (1.98 mV) / 0.153 % (1.83 mV) (estimate)
@@ -444,7 +445,7 @@ Power
 -----
 
 At the sign-off workload (the testbench's ``workload`` case, one symbol every 16 cycles, both clocks at 7.518 ns,
-mode ``func``, typical corner) the base layout of release-2 draws 85.5 mW and the reduced layout of reduced-2
+mode ``func``, typical corner) the base layout of release-3 draws 85.5 mW and the reduced layout of reduced-2
 87.3 mW. In the base layout 63.3 mW is internal power, 22.2 mW switching and 0.015 mW leakage, and the clock network
 takes 36.1 mW. The eight SRAMs draw 0.66 mW, an estimate from the kit's Liberty models at the typical corner. The
 activity comes from a simulation without cell delays, so glitch power is left out.
@@ -497,7 +498,7 @@ hand-off constraints apply to the model as to any cell. It leaves out the follow
 - the clock period and the uncertainty, which the top's constraints give
 
 Read against the hand-off constraints, setup at slow and hold at fast, the base layout's models differ from its flat
-netlist with its SPEF as follows (run release-2; the reduced layout's views were last written in views-1, with
+netlist with its SPEF as follows (run release-3, the same to 0.01 ns as release-2; the reduced layout's views were last written in views-1, with
 differences of the same size). The models take an ideal transition at every pin, the clock pins included, while a
 driver at the chip level sees only a pin's capacitance and not the block's wire behind it.
 

@@ -11,8 +11,8 @@ What was run, in order:
 
 1. Base, at af96e45: ``make gds VARIANT=base NUM_CORES=7`` (16:03 to 16:38 UTC); ``signoff run signoff/demod.toml -D
    variant=base --only bench,size,placement,routing,power,slack,constrained,exceptions --record``; ``make
-   signoff-level VARIANT=base SIGNOFF_FLAGS=--release``; then ``make views VARIANT=base`` and ``make
-   views-test-readback VARIANT=base``, which were running at the time of this record.
+   signoff-level VARIANT=base SIGNOFF_FLAGS=--release``; ``make views VARIANT=base``; ``make views-test-readback
+   VARIANT=base``.
 2. Reduced, at af96e45: ``make cts VARIANT=reduced NUM_CORES=7``; two global routes of its clock tree database
    outside the flow, one at the base reserves and one at release-2's lower reserves (ORFS ``run`` target, 4 threads
    each, ``global_route -congestion_iterations 30``).
@@ -61,6 +61,21 @@ and the parasitics item reads the same net as in release-1 and release-2::
 
     1 of 69134 loaded nets have no or partial parasitics (unrouted or open?): sram_tie_net_123
 
+The net's wire in the final database, read with the database's wire decoder (``odb.dbWireDecoder``), is written as
+separate paths, as the router writes every net. Five paths and a via meet at (1891.63, 100.80) um, which lies inside the Metal2
+segment from (1891.63, 100.17) to (1891.63, 101.64) um and is neither of its ends::
+
+    PATH Metal2
+    POINT_EXT (1891.630, 100.170) ext 0
+    POINT (1891.630, 101.640)
+    ...
+    PATH Metal2
+    POINT (1891.630, 100.800)
+    POINT (1892.640, 100.800)
+
+The shapes overlap, so the net is whole in the GDS (LVS passes, and so does the project's net join check), but an
+extraction that joins paths only where one ends on another reads it in two pieces. The item stays a 'tool:' row.
+
 The record run failed its slack item only because the pending row for the base outline's setup no longer failed;
 the row was removed before the release run. The project's checks passed on the final database::
 
@@ -102,6 +117,27 @@ the row was removed before the release run. The project's checks passed on the f
 
 Every slew, capacitance and fanout limit is met (electrical 19 of 19), and DRC, LVS, antennas, IR drop, crossings,
 equivalence, gate-level simulation and power pass.
+
+Base layout: views
+------------------
+
+``make views VARIANT=base`` wrote every view and read it back::
+
+    LEF PASS 2600.00 by 1300.00 um, Metal1 to Metal5 obstructed over the L of 2535000.0 um2
+    PINS PASS 183 pins of the pin table agree with the abstract's 183 signal pins
+    READBACK PASS func at slow
+    READBACK PASS func at fast
+    READBACK PASS shift at slow
+    READBACK PASS shift at fast
+    GDS PASS build/views/base/demod.gds: top cell demod of 2600.0 by 1300.0 um with 8 SRAMs merged
+
+The flat netlist with its SPEF read setup +0.032 ns at slow and hold +0.098 ns at fast, as sign-off did. The models
+differ from the flat netlist at the ports as in release-2: at slow, inputs -0.024 to +0.239 ns (configuration input
+most), outputs +0.048 to +0.053 ns and the reset pins +0.830 ns; at fast, hold +0.048 to +0.071 ns at the inputs and
+-0.014 to -0.012 ns at the outputs. ``make views-test-readback`` failed the pin table with one pin moved by a track,
+as it must::
+
+    PINS FAIL cfg_in_data[0] is Metal4 at (1611.840, 1299.640) in the abstract, Metal4 at (1612.320, 1299.640) in the pin table
 
 Reduced layout: placement
 -------------------------
@@ -189,7 +225,7 @@ Running at the time of this record (``make gds VARIANT=reduced NUM_CORES=12`` fr
 Not run or not checked
 ----------------------
 
-- The base layout's views and their read-back, and the reduced layout's detailed routing, ECO, resize stage,
-  sign-off and views, and ``make compare-pins``, at the time of this record.
+- The reduced layout's detailed routing, ECO, resize stage, sign-off and views, and ``make compare-pins``, at the
+  time of this record.
 - The parasitics item remains a fault of the sign-off extraction (``signoff/pending``); the net join check stands in.
 - The rebuffer chains of the placement repair were not investigated further; the ECO removes them.
