@@ -56,8 +56,32 @@ foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_cou
     }
   }
 }
-if {$upsized eq ""} {
-  error "ECO resize: setup fails and no failing path has a drive-1 cell to upsize"
+puts [format "ECO resize: after upsizing, setup WNS %.3f TNS %.3f, hold WNS %.3f" {*}[figures]]
+
+# repair of the paths that still fail
+# Where upsizing the drive-1 cells is not enough, the resizer sizes up cells and buffers nets on the paths that still
+# fail. It times every net on the SPEF and the nets that it changes on the wire values that the ECO uses, with the
+# routed check masked as in the ECO. Its new buffers are legalized and routed with the resized cells.
+if {[lindex [figures] 0] < 0} {
+  source [file join [file dirname [info script]] wire_rc.tcl]
+  rename design_is_routed design_is_routed_checked
+  proc design_is_routed {args} {
+    return 0
+  }
+  repair_timing -setup -setup_margin 0.05 -sequence sizeup,buffer -verbose
+  rename design_is_routed {}
+  rename design_is_routed_checked design_is_routed
+  puts [format "ECO resize: after sizing, setup WNS %.3f TNS %.3f, hold WNS %.3f" {*}[figures]]
+}
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists master($name)] || $master($name) ne [[$inst getMaster] getName]} {
+    incr changed
+  }
+}
+if {$changed == 0} {
+  error "ECO resize: setup fails and no cell on a failing path was resized"
 }
 
 # legalization of the resized cells only
@@ -66,7 +90,8 @@ global_route -start_incremental
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {$master($name) eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
+  if {[info exists master($name)] && $master($name) eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -81,7 +106,8 @@ check_placement -verbose
 set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {$master($name) eq [[$inst getMaster] getName] && $location($name) eq [$inst getLocation]} {
+  if {[info exists master($name)] && $master($name) eq [[$inst getMaster] getName]
+      && $location($name) eq [$inst getLocation]} {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -96,7 +122,7 @@ foreach net [dict values $touched] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "ECO resize: [llength $upsized] cells upsized, [dict size $touched] nets routed again"
+puts "ECO resize: $changed cells resized, [dict size $touched] nets routed again"
 source $::env(FASTROUTE_TCL)
 global_route -end_incremental -congestion_report_file [file join $::env(REPORTS_DIR) congestion_eco_resize.rpt]
 
@@ -111,8 +137,14 @@ append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 lappend route_args -output_drc [file join $::env(REPORTS_DIR) 6_eco_resize_drc.rpt] -verbose 1
 detailed_route {*}$route_args
+
+# antennas
+for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
+  repair_antennas
+  detailed_route {*}$route_args
+}
 if {[check_antennas] > 0} {
-  error "ECO resize: antenna violations after routing"
+  error "ECO resize: antenna violations remain after repair"
 }
 if {[drt::detailed_route_num_drvs] > 0} {
   error "ECO resize: detailed routing left [drt::detailed_route_num_drvs] violations"
