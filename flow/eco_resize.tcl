@@ -58,30 +58,11 @@ foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_cou
 }
 puts [format "ECO resize: after upsizing, setup WNS %.3f TNS %.3f, hold WNS %.3f" {*}[figures]]
 
-# repair of the paths that still fail
-# Where upsizing the drive-1 cells is not enough, the resizer sizes up cells and buffers nets on the paths that still
-# fail. It times every net on the SPEF and the nets that it changes on the wire values that the ECO uses, with the
-# routed check masked as in the ECO. Its new buffers are legalized and routed with the resized cells.
-if {[lindex [figures] 0] < 0} {
-  source [file join [file dirname [info script]] wire_rc.tcl]
-  rename design_is_routed design_is_routed_checked
-  proc design_is_routed {args} {
-    return 0
-  }
-  repair_timing -setup -setup_margin 0.05 -sequence sizeup,buffer -verbose
-  rename design_is_routed {}
-  rename design_is_routed_checked design_is_routed
-  puts [format "ECO resize: after sizing, setup WNS %.3f TNS %.3f, hold WNS %.3f" {*}[figures]]
-}
-set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![info exists master($name)] || $master($name) ne [[$inst getMaster] getName]} {
-    incr changed
-  }
-}
+# The resizer's own sizing is not run here. On the reduced outline it took setup from -0.102 to -0.052 ns by this
+# estimate with 8 more cells, but detailed routing then stopped with DRT-0206 on a net of one of them.
+set changed [llength $upsized]
 if {$changed == 0} {
-  error "ECO resize: setup fails and no cell on a failing path was resized"
+  error "ECO resize: setup fails and no failing path has a drive-1 cell to upsize"
 }
 
 # legalization of the resized cells only
@@ -90,8 +71,7 @@ global_route -start_incremental
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[info exists master($name)] && $master($name) eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
+  if {$master($name) eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -106,8 +86,7 @@ check_placement -verbose
 set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[info exists master($name)] && $master($name) eq [[$inst getMaster] getName]
-      && $location($name) eq [$inst getLocation]} {
+  if {$master($name) eq [[$inst getMaster] getName] && $location($name) eq [$inst getLocation]} {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -122,7 +101,7 @@ foreach net [dict values $touched] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "ECO resize: $changed cells resized, [dict size $touched] nets routed again"
+puts "ECO resize: $changed cells upsized, [dict size $touched] nets routed again"
 source $::env(FASTROUTE_TCL)
 global_route -end_incremental -congestion_report_file [file join $::env(REPORTS_DIR) congestion_eco_resize.rpt]
 
