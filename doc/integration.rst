@@ -7,13 +7,11 @@ of scan chains. The base outline is 2,600 um wide. The reduced outline gives a s
 east edge to the LDPC decoder and keeps every pin off the east edge where it was. This note gives what the chip
 level must provide to the block and what it can rely on, for both outlines.
 
-The base layout described here is that of run release-3 (resize stage of commit af96e45), and the reduced layout that
-of reduced-2 (ECO stage of commit 2f182b7), the last reduced layout that reached a final database. Neither is
+The layouts described here are those of run release-3 (release 1.0, flow inputs of commit 3a524b7). Neither is
 signed off. With sign-off's extraction corners the base layout meets setup with 0.032 ns at the slow corner and hold
 with 0.098 ns at the fast corner, and its sign-off fails only on the extraction of one SRAM tie net, which the
-sign-off command reads as two pieces and LVS finds whole. The reduced layout misses setup by
-0.289 ns on 132 endpoints inside the block and hold by 0.033 ns at the fast corner on 5 SRAM data pins. Every port
-group of the base layout has positive slack at both corners.
+sign-off command reads as two pieces and LVS finds whole. The reduced layout misses setup by 0.290 ns at the slow corner on 8 endpoints inside the frame sequencer and meets
+hold with 0.099 ns at the fast corner. Every port group of both layouts has positive slack at both corners.
 
 Outlines
 --------
@@ -183,7 +181,7 @@ synchronized control, and the block's constraints bound each with ``set_max_dela
 
 Each clock has its own tree, built from its pin. The insertion delay is the clock's late arrival at the register
 clock pins, clock gates left out, as the project's clock report gives it on the final layout with the flow's own
-extraction (base: release-2, whose clock trees release-3 keeps unchanged, reduced: reduced-2).
+extraction (release-3; the base layout's clock trees are those of release-2).
 
 .. list-table::
    :header-rows: 1
@@ -221,27 +219,27 @@ extraction (base: release-2, whose clock trees release-3 keeps unchanged, reduce
    * - reduced
      - ``clk_core``
      - slow
-     - 6,287
-     - 1.807 / 2.016 / 2.482
-     - 0.676
+     - 6,383
+     - 1.794 / 2.002 / 2.173
+     - 0.379
    * - reduced
      - ``clk_core``
      - fast
-     - 6,287
-     - 0.811 / 0.918 / 1.228
-     - 0.416
+     - 6,383
+     - 0.808 / 0.903 / 1.020
+     - 0.212
    * - reduced
      - ``clk_xpol``
      - slow
      - 203
-     - 1.115 / 1.164 / 1.289
-     - 0.174
+     - 1.056 / 1.111 / 1.245
+     - 0.189
    * - reduced
      - ``clk_xpol``
      - fast
      - 203
-     - 0.496 / 0.523 / 0.582
-     - 0.086
+     - 0.454 / 0.519 / 0.625
+     - 0.170
 
 The SRAM clock pins are clocked early, each from its own buffer, to give the read paths margin. Ten of the twelve
 SRAM clock pins are on ``clk_core`` (the read side of all four alignment buffers and the four snapshot memories),
@@ -265,12 +263,12 @@ mean of their clock:
      - 0.168 to 0.214
    * - reduced
      - slow
-     - 0.175 to 0.371, and ``u_snap_3`` 0.080 after it
-     - 0.402 to 0.403
+     - 0.544 to 0.991
+     - 0.515 to 0.621
    * - reduced
      - fast
-     - 0.016 to 0.171, and ``u_snap_3`` 0.069 after it
-     - 0.191
+     - 0.217 to 0.438
+     - 0.252 to 0.298
 
 The timing models carry each clock's insertion delay on its pin (``min_clock_tree_path`` and
 ``max_clock_tree_path``), and their arcs already count the tree. A chip-level tree that balances the block against
@@ -433,8 +431,8 @@ point, so its figures hold only where the chip joins its straps to the stripes a
      - release-3
    * - reduced
      - 289 / 290
-     - 0.165 % (1.98 mV) / 0.153 % (1.83 mV) (estimate)
-     - reduced-2
+     - 0.164 % (1.97 mV) / 0.149 % (1.79 mV) (estimate)
+     - release-3
 
 The limit of 2.5 % per rail is the block's share of the chip's budget, because the drops of the chip's grid and the
 block's grid add. The chip's own grid, down to the TopVia2 arrays, must stay within the rest. The drop figures are
@@ -445,8 +443,8 @@ Power
 -----
 
 At the sign-off workload (the testbench's ``workload`` case, one symbol every 16 cycles, both clocks at 7.518 ns,
-mode ``func``, typical corner) the base layout of release-3 draws 85.5 mW and the reduced layout of reduced-2
-87.3 mW. In the base layout 63.3 mW is internal power, 22.2 mW switching and 0.015 mW leakage, and the clock network
+mode ``func``, typical corner) the base layout of release-3 draws 85.5 mW and the reduced layout
+85.8 mW. In the base layout 63.3 mW is internal power, 22.2 mW switching and 0.015 mW leakage, and the clock network
 takes 36.1 mW. The eight SRAMs draw 0.66 mW, an estimate from the kit's Liberty models at the typical corner. The
 activity comes from a simulation without cell delays, so glitch power is left out.
 
@@ -498,8 +496,8 @@ hand-off constraints apply to the model as to any cell. It leaves out the follow
 - the clock period and the uncertainty, which the top's constraints give
 
 Read against the hand-off constraints, setup at slow and hold at fast, the base layout's models differ from its flat
-netlist with its SPEF as follows (run release-3, the same to 0.01 ns as release-2; the reduced layout's views were last written in views-1, with
-differences of the same size). The models take an ideal transition at every pin, the clock pins included, while a
+netlist with its SPEF as follows (run release-3; the reduced layout's differences lie within 0.05 ns of these, and
+0.92 ns at the reset pins). The models take an ideal transition at every pin, the clock pins included, while a
 driver at the chip level sees only a pin's capacitance and not the block's wire behind it.
 
 .. list-table::

@@ -292,13 +292,14 @@ Each run that decided something has a record in this folder. WNS and TNS are set
      - not recorded
      - drive-1 cells on the failing paths upsized; SPEF read instead of extraction, old guides kept
    * - release-3
-     - af96e45 (base resize stage), 507f80a (reduced routing)
-     - base: resize stage, GDS, record, release bars, project checks and views (SIGNOFF FAIL on parasitics only);
-       reduced: placed with its column at 40 %, routing
-     - base +0.032 (sign-off); reduced -0.940 after the clock tree (a 35-buffer rebuffer chain)
-     - base 0
-     - base +0.098 at fast
-     - reduced 0 at the base reserves (42.16 %, 5.21 m)
-     - base 0 router violations, sign-off DRC passes
+     - af96e45 (base resize), 507f80a (reduced routing and ECO), 3a524b7 (reduced resize; base repeated)
+     - both: GDS, record, release bars, project checks, views, pin comparison; base SIGNOFF FAIL on parasitics
+       only, reduced on slack
+     - base +0.032; reduced -0.290 (8 endpoints; -0.145 after the ECO)
+     - base 0; reduced -0.829
+     - base +0.098, reduced +0.099 at fast
+     - 0 in both, the reduced outline at the base reserves (42.16 %)
+     - 0 router violations, sign-off DRC passes
      - base 1,042,790 final (49.2 %)
-     - 33 drive-1 cells upsized after the ECO; the reduced tap bank of tile 0 kept out of the column
+     - resize stage after the ECO; reduced tap bank of tile 0 kept out of the column; the resize stage made the
+       reduced sequencer paths worse

@@ -6,12 +6,13 @@ Quillota-DEMOD is the four-branch, space-diversity, cross-polar-canceling QAM de
 
 ## Status
 
-The design is not signed off. The RTL is complete at full size and agrees with the reference model bit for bit and cycle for cycle on twelve testbench runs. Release 1.0 has not been tagged, because no run has yet given both outlines a final database at one commit.
+The design is not signed off. The RTL is complete at full size and agrees with the reference model bit for bit and cycle for cycle on twelve testbench runs. Release 1.0 (tag `v1.0`) hands over both outlines from release-3 with two sign-off misses, listed in `signoff/pending` and below; see the Release 1.0 section.
 
-- Base outline, release-3 (built at e7c4297 to detailed routing, 6572ebd for the ECO and af96e45 for the resize stage; the content stamps carry each stage over while its inputs are unchanged): `signoff run --release` ends in SIGNOFF FAIL on one item, the parasitics item, because the sign-off extraction reads one SRAM tie net (`sram_tie_net_123`) as two pieces, which LVS and the project's net join check find whole. Setup (+0.032 ns), hold (+0.098 ns), every slew, load and fanout limit, DRC, LVS, routing, antennas, crossings, clocks, equivalence, gate-level simulation, power and static IR drop pass, and so do the scan flush, four-state, floorplan and net join checks.
-- Reduced outline: release-3 places it with the column between the notch and the south stack held at 40 % density in global placement, which keeps tile 0's tap bank beside its MAC unit, and its clock tree database now routes globally without overflow at the base outline's reserves. Its detailed routing, ECO and sign-off were running at the commit of this text. Its best signed-off layout is still reduced-2 (commit 2f182b7, setup -0.289 ns, hold -0.033 ns, two slews and one load under 2 % over), whose database was lost with an earlier build folder.
+- Base outline, release-3: `signoff run --release` ends in SIGNOFF FAIL on one item, the parasitics item, because the sign-off extraction reads one SRAM tie net (`sram_tie_net_123`) as two pieces, which LVS and the project's net join check find whole. Setup (+0.032 ns), hold (+0.098 ns), every slew, load and fanout limit, DRC, LVS, routing, antennas, crossings, clocks, equivalence, gate-level simulation, power and static IR drop pass, and so do the scan flush, four-state, floorplan and net join checks.
+- Reduced outline, release-3: `signoff run --release` ends in SIGNOFF FAIL on setup alone, -0.290 ns on 8 endpoints inside the frame sequencer (about 40 logic levels from `fresh[0]` to `full_held[10]`). The ECO had left -0.145 ns, and the resize stage's upsizing made those paths worse. Hold (+0.099 ns), every slew, load and fanout limit, parasitics, DRC, LVS and the other items pass. Global placement holds the column between the notch and the south stack at 40 % density, so tile 0's tap bank stays beside its MAC unit and the outline routes at the base outline's reserves without overflow.
+- `make compare-pins` passes on the two final layouts: 158 pins off the east edge in place and 25 east pins in order.
 
-The figures below come from the run records in `runs/`, each naming its commits. The table was written at the commit that adds this sentence, and `make signoff` at that commit rebuilds release-3's base layout.
+The figures below come from the run records in `runs/`, each naming its commits. The table was written at the commit tagged `v1.0`, whose flow inputs are those of commit 3a524b7, at which both final layouts of release-3 were built.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -21,8 +22,8 @@ The figures below come from the run records in `runs/`, each naming its commits.
 | clock skew | | `clk_core` 0.492 ns by sign-off's clock check, 0.489 ns by the project's clock report at slow; SRAM clock pins 0.45 to 1.05 ns ahead of the registers' mean at slow | release-3 |
 | cells | about 31,000 as placed | 64,819 placed at `TAPS` = 4, 69,450 in the final layout | release-3 |
 | utilization | 50 % over the L free area | 49.2 % in the final layout by sign-off's count; the reduced outline 54.1 % of its own free area as placed | release-3, reduced-1 |
-| outline | L, twice as wide as tall | 2,600 x 1,300 um bounding box, `die_area_um2` 3,380,000; reduced 2,497.28 x 1,300 um, 3,246,464 | release-2, reduced-2 |
-| pins | 183 on their planned edges; none off the east edge moved in the reduced outline | 183, floorplan check passes; the comparison with the reduced outline last passed on reduced-2 (158 pins in place, 25 east pins in order) | release-2, reduced-2 |
+| outline | L, twice as wide as tall | 2,600 x 1,300 um bounding box, `die_area_um2` 3,380,000; reduced 2,497.28 x 1,300 um, 3,246,464 | release-3 |
+| pins | 183 on their planned edges; none off the east edge moved in the reduced outline | 183, floorplan check passes; the pin comparison passes (158 pins off the east edge in place, 25 east pins in order) | release-3 |
 | routing | Metal1 to Metal5, no violation | no overflow, no router violation; routing, antenna, DRC and LVS checks pass | release-3 |
 | electrical | Liberty and SRAM slew, capacitance and fanout limits | every limit met | release-3 |
 | static IR drop | 2.5 % per rail | 0.148 % (1.77 mV) | release-3 |
@@ -30,11 +31,22 @@ The figures below come from the run records in `runs/`, each naming its commits.
 | coverage | 90 % of lines and branches | 98.2 % of lines and 96.1 % of branches | release-3 |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | release-3 |
 | scan | eight chains, lockup latch at the clock change | 8 chains of 824 and 823 flops flushed in 1,080 cycles on the final netlist | release-3 |
-| reduced outline | the same limits | no final database in release-2; reduced-2: setup -0.289 ns (132 endpoints), hold -0.033 ns at fast (5 endpoints), 3 pins over electrical limits by under 2 %, DRC, LVS and the frozen checks pass | release-2, reduced-2 |
+| reduced outline | the same limits | setup -0.290 ns (8 endpoints, sequencer), hold +0.099 ns at fast, every electrical limit met, no overflow at the base reserves, DRC, LVS and the frozen checks pass | release-3 |
 | reset | no control output unknown after reset | `make check-xprop` passes (Icarus, 500 cycles) | release-3 |
 | CI | about 20 minutes | 1,192 s in the CI service at `NUM_CORES=8` (`.ci/run`'s default) for commit a90e606, whose test code is that of 532bfa0; not timed on an idle machine here | |
 
 The open items, with their causes, are in `signoff/pending`, in the run records and in the known gaps of the verification document. The parasitics item is a fault of the sign-off command's extraction, and the project's net join check (`make check-joins`) stands in for it.
+
+## Release 1.0
+
+Release 1.0 is the commit tagged `v1.0`. It hands over both layouts of run release-3 (`runs/release-3.rst`) from one netlist, with the views that `make views` writes for each (GDS, LEF abstract, Liberty models for `func` and `shift` at slow and fast, netlists with and without supply pins, SPEF per extraction corner, self-contained SDC per mode and the pin table), all read back, and the integration notes in `doc/integration.rst`. It is not signed off:
+
+| layout | sign-off verdict | open item |
+|---|---|---|
+| base | SIGNOFF FAIL | parasitics: the sign-off extraction reads `sram_tie_net_123` in two pieces (a fault of the command's extraction; the net join check stands in) |
+| reduced | SIGNOFF FAIL | setup -0.290 ns at slow on 8 endpoints inside the frame sequencer |
+
+Both layouts were built by `make` stage by stage at the commits that the run record names, and the content stamps carried over every stage whose inputs had not changed. The flow inputs at `v1.0` are those of commit 3a524b7, at which the base layout's last stage was run again and gave the same final DEF and netlist. A `make signoff` from a clean checkout was not run for the release.
 
 ## Tools
 
