@@ -33,7 +33,7 @@ The figures below come from the run records in `runs/`, each naming its commits.
 | scan | eight chains, lockup latch at the clock change | 8 chains of 824 and 823 flops flushed in 1,080 cycles on the final netlist | release-3 |
 | reduced outline | the same limits | setup -0.290 ns (8 endpoints, sequencer), hold +0.099 ns at fast, every electrical limit met, no overflow at the base reserves, DRC, LVS and the frozen checks pass | release-3 |
 | reset | no control output unknown after reset | `make check-xprop` passes (Icarus, 500 cycles) | release-3 |
-| CI | about 20 minutes | 1,192 s in the CI service at `NUM_CORES=8` (`.ci/run`'s default) for commit a90e606, whose test code is that of 532bfa0; not timed on an idle machine here | |
+| CI | about 20 minutes | 981 s for `.ci/run` on this machine with nothing else running, at `NUM_CORES=8` (its default) and an empty HOME, from a fresh clone of commit 8410208; 1,192 s in the CI service for commit a90e606 | |
 
 The open items, with their causes, are in `signoff/pending`, in the run records and in the known gaps of the verification document. The parasitics item is a fault of the sign-off command's extraction, and the project's net join check (`make check-joins`) stands in for it.
 
