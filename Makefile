@@ -84,7 +84,7 @@ $(STAMPS)/eco.sum: $(STAMPS)/route.sum FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(STAMPS)/resize.sum: $(STAMPS)/eco.sum FORCE
-	@{ cat $<; sha256sum $(RESIZE_INPUTS); } | sha256sum >$@.new
+	@{ cat $<; echo "RESIZE_ROUNDS=$(RESIZE_ROUNDS)"; sha256sum $(RESIZE_INPUTS); } | sha256sum >$@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(STAMPS)/gds.sum: $(STAMPS)/resize.sum FORCE
@@ -144,10 +144,21 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.sum $(STAMPS)/route.done
 	mv $(RESULTS)/6_1_fill.sdc $(RESULTS)/6_1_eco.sdc
 	touch $@
 
-# upsizing on the paths that the ECO left failing, written as the filled database of the finishing stage
+# repeater removal and upsizing on the paths that the ECO left failing, written as the filled database of the
+# finishing stage; each round starts from the last one kept, and a round that is discarded or finds setup met ends
+# the stage
+RESIZE_ROUNDS = 3
+LOGS = $(BUILD)/logs/ihp-sg13g2/demod/$(VARIANT)
 $(STAMPS)/resize.done: $(STAMPS)/resize.sum $(STAMPS)/eco.done
 	rm -f $(STAMPS)/gds.done
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_resize.tcl RUN_LOG_NAME_STEM=6_eco_resize
+	from=6_1_eco; spef=6_eco_after; \
+	for round in $$(seq $(RESIZE_ROUNDS)); do \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_resize.tcl RUN_LOG_NAME_STEM=6_eco_resize_$$round \
+	    DEMOD_RESIZE_FROM=$$from DEMOD_RESIZE_SPEF=$$spef DEMOD_RESIZE_ROUND=$$round || exit 1; \
+	  grep -q 'ECO resize: the round is kept' $(LOGS)/6_eco_resize_$$round.log || break; \
+	  cp $(RESULTS)/6_1_fill.odb $(RESULTS)/6_1_resize_$$round.odb; \
+	  from=6_1_resize_$$round; spef=6_eco_resize_$$round; \
+	done
 	touch $@
 
 # final report on the repaired database, then the GDS with the SRAM layouts merged
