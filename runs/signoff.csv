@@ -1,6 +1,6 @@
 name,figure,value
 demod-base,bench_cycles_per_symbol,16
-demod-base,cell_area_um2,1.04279e+06
+demod-base,cell_area_um2,1.04291e+06
 demod-base,core_area_um2,3.3116e+06
 demod-base,die_area_um2,3.38e+06
 demod-base,excepted_endpoints,228
@@ -8,11 +8,11 @@ demod-base,exceptions,11
 demod-base,hold_slack_ns,0.097777
 demod-base,max_delays_ns,7.5
 demod-base,period_ns,7.518
-demod-base,power_mw,85.4969
-demod-base,setup_slack_ns,0.031507
+demod-base,power_mw,85.5006
+demod-base,setup_slack_ns,0.076784
 demod-base,synth_cells,121717
 demod-base,timed_endpoints,33737
-demod-base,wire_length_um,3.79659e+06
+demod-base,wire_length_um,3.7967e+06
 demod-reduced,bench_cycles_per_symbol,16
 demod-reduced,cell_area_um2,1.04958e+06
 demod-reduced,core_area_um2,3.17997e+06
