@@ -7,11 +7,13 @@ of scan chains. The base outline is 2,600 um wide. The reduced outline gives a s
 east edge to the LDPC decoder and keeps every pin off the east edge where it was. This note gives what the chip
 level must provide to the block and what it can rely on, for both outlines.
 
-The layouts described here are those of run release-3 (release 1.0, flow inputs of commit 3a524b7). Neither is
-signed off. With sign-off's extraction corners the base layout meets setup with 0.032 ns at the slow corner and hold
-with 0.098 ns at the fast corner, and its sign-off fails only on the extraction of one SRAM tie net, which the
-sign-off command reads as two pieces and LVS finds whole. The reduced layout misses setup by 0.290 ns at the slow corner on 8 endpoints inside the frame sequencer and meets
-hold with 0.099 ns at the fast corner. Every port group of both layouts has positive slack at both corners.
+The layouts described here are those of run release-4 (release 1.1, built at commit f1054c5). With sign-off's
+extraction corners the base layout meets setup with 0.077 ns at the slow corner and hold with 0.098 ns at the fast
+corner, and its sign-off fails only on the extraction of one SRAM tie net, which the sign-off command reads as two
+pieces and LVS finds whole. The reduced layout meets setup with 0.051 ns at the slow corner and hold with 0.099 ns
+at the fast corner, and its sign-off passes. Every port group of both layouts has positive slack at both corners. Figures
+below that name release-3 come from that run; each layout of release-4 shares release-3's database up to the ECO
+and differs from it only in the resize stage's changes.
 
 Outlines
 --------
@@ -496,8 +498,9 @@ hand-off constraints apply to the model as to any cell. It leaves out the follow
 - the clock period and the uncertainty, which the top's constraints give
 
 Read against the hand-off constraints, setup at slow and hold at fast, the base layout's models differ from its flat
-netlist with its SPEF as follows (run release-3; the reduced layout's differences lie within 0.05 ns of these, and
-0.92 ns at the reset pins). The models take an ideal transition at every pin, the clock pins included, while a
+netlist with its SPEF as follows (run release-4; in the reduced layout, +0.02 to +0.21 ns of setup at the inputs,
++0.06 ns at the outputs and +0.92 ns at the reset pins at slow, and at fast +0.02 to +0.07 ns of hold at the inputs and
+-0.01 ns at the outputs). The models take an ideal transition at every pin, the clock pins included, while a
 driver at the chip level sees only a pin's capacitance and not the block's wire behind it.
 
 .. list-table::
@@ -507,7 +510,7 @@ driver at the chip level sees only a pin's capacitance and not the block's wire 
      - setup at slow, model less flat (ns)
      - hold at fast, model less flat (ns)
    * - inputs
-     - -0.02 to +0.24 (configuration and co-polar inputs most)
+     - -0.02 to +0.22 (configuration inputs most)
      - +0.05 to +0.07
    * - outputs
      - +0.05
@@ -516,4 +519,4 @@ driver at the chip level sees only a pin's capacitance and not the block's wire 
      - +0.83
      - none reported by either side
 
-A chip-level analysis that needs the last 0.24 ns at an input reads the netlist and SPEF instead of the model.
+A chip-level analysis that needs the last 0.22 ns at an input reads the netlist and SPEF instead of the model.

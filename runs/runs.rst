@@ -303,3 +303,14 @@ Each run that decided something has a record in this folder. WNS and TNS are set
      - base 1,042,790 final (49.2 %)
      - resize stage after the ECO; reduced tap bank of tile 0 kept out of the column; the resize stage made the
        reduced sequencer paths worse
+   * - release-4
+     - f1054c5 (both resize stages), be1cd69 (sign-off)
+     - both: GDS, full sign-off with the project's checks, record, release bars, views, pin comparison
+     - base +0.077; reduced +0.051 (-0.145 after the ECO)
+     - 0 in both
+     - base +0.098, reduced +0.099 at fast
+     - 0 in both (routing of release-3 kept up to the ECO)
+     - 0 router violations, sign-off DRC passes
+     - base 1,042,906 final (49.2 %), reduced 1,049,571 (51.5 %)
+     - resize stage removes short repeaters, buffers drive-1-only gates on long nets, keeps registers' size and
+       runs rounds that are kept only when setup improves

@@ -14,7 +14,7 @@ demod-base,synth_cells,121717
 demod-base,timed_endpoints,33737
 demod-base,wire_length_um,3.7967e+06
 demod-reduced,bench_cycles_per_symbol,16
-demod-reduced,cell_area_um2,1.04958e+06
+demod-reduced,cell_area_um2,1.04957e+06
 demod-reduced,core_area_um2,3.17997e+06
 demod-reduced,die_area_um2,3.24646e+06
 demod-reduced,excepted_endpoints,226
@@ -22,8 +22,8 @@ demod-reduced,exceptions,11
 demod-reduced,hold_slack_ns,0.099255
 demod-reduced,max_delays_ns,7.5
 demod-reduced,period_ns,7.518
-demod-reduced,power_mw,85.7782
-demod-reduced,setup_slack_ns,-0.28981
+demod-reduced,power_mw,85.7733
+demod-reduced,setup_slack_ns,0.051249
 demod-reduced,synth_cells,121717
 demod-reduced,timed_endpoints,33736
-demod-reduced,wire_length_um,3.95005e+06
+demod-reduced,wire_length_um,3.94949e+06

@@ -2,51 +2,53 @@
 
 Quillota-DEMOD is the four-branch, space-diversity, cross-polar-canceling QAM demodulator of one polarization of a licensed-band microwave modem. Two co-polar and two cross-polar branches of T/2 samples are aligned, equalized by fractionally spaced LMS equalizers and summed into one symbol, which is derotated by a decision-directed carrier loop, sliced for square QAM of 4 to 1024 points and sent to the LDPC decoder as a 24-bit soft symbol, one every 16 cycles. A Mueller and Muller timing loop drives the sampling-clock steering word, and configuration travels as framed packets on 16-bit streams. The block is one flat level, `demod`, in IHP SG13G2 at 133 MHz with eight kit SRAMs in an L-shaped outline.
 
-![routed layout](runs/release-3-base.png)
+![routed layout](runs/release-4-base.png)
 
 ## Status
 
-The design is not signed off. The RTL is complete at full size and agrees with the reference model bit for bit and cycle for cycle on twelve testbench runs. Release 1.0 (tag `v1.0`) hands over both outlines from release-3 with two sign-off misses, listed in `signoff/pending` and below; see the Release 1.0 section.
+The reduced outline is signed off; the base outline is not, on one item that is a fault of the sign-off command. The RTL is complete at full size and agrees with the reference model bit for bit and cycle for cycle on twelve testbench runs. Release 1.1 (tag `v1.1`) hands over both outlines from release-4; see the Release 1.1 section.
 
-- Base outline, release-3: `signoff run --release` ends in SIGNOFF FAIL on one item, the parasitics item, because the sign-off extraction reads one SRAM tie net (`sram_tie_net_123`) as two pieces, which LVS and the project's net join check find whole. Setup (+0.032 ns), hold (+0.098 ns), every slew, load and fanout limit, DRC, LVS, routing, antennas, crossings, clocks, equivalence, gate-level simulation, power and static IR drop pass, and so do the scan flush, four-state, floorplan and net join checks.
-- Reduced outline, release-3: `signoff run --release` ends in SIGNOFF FAIL on setup alone, -0.290 ns on 8 endpoints inside the frame sequencer (about 40 logic levels from `fresh[0]` to `full_held[10]`). The ECO had left -0.145 ns, and the resize stage's upsizing made those paths worse. Hold (+0.099 ns), every slew, load and fanout limit, parasitics, DRC, LVS and the other items pass. Global placement holds the column between the notch and the south stack at 40 % density, so tile 0's tap bank stays beside its MAC unit and the outline routes at the base outline's reserves without overflow.
+- Base outline, release-4: `signoff run --release` ends in SIGNOFF FAIL on one item, the parasitics item, because the sign-off extraction reads one SRAM tie net (`sram_tie_net_123`) as two pieces, which LVS and the project's net join check find whole. Setup (+0.077 ns), hold (+0.098 ns), every slew, load and fanout limit, DRC, LVS, routing, antennas, crossings, clocks, equivalence, gate-level simulation, power and static IR drop pass, and so do the scan flush, four-state, floorplan and net join checks.
+- Reduced outline, release-4: `signoff run --release` ends in SIGNOFF PASS (31 items passed), and the scan flush, four-state, floorplan and net join checks pass. Setup +0.051 ns, hold +0.099 ns. The resize stage removed the short repeater chains and buffered the one drive-1-only gate on a long net that held the frame sequencer's paths at -0.145 ns after the ECO. Global placement holds the column between the notch and the south stack at 40 % density, so tile 0's tap bank stays beside its MAC unit and the outline routes at the base outline's reserves without overflow.
 - `make compare-pins` passes on the two final layouts: 158 pins off the east edge in place and 25 east pins in order.
 
-The figures below come from the run records in `runs/`, each naming its commits. The table was written at the commit tagged `v1.0`, whose flow inputs are those of commit 3a524b7, at which both final layouts of release-3 were built.
+The figures below come from the run records in `runs/`, each naming its commits. The table was written at the commit tagged `v1.1`; both final layouts of release-4 were built at commit f1054c5, whose flow inputs the tagged commit keeps.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput | 16 cycles per symbol or fewer | 16.0 (`bench_cycles_per_symbol`) | release-3 |
-| `clk_core` setup | 7.518 ns at slow, 1.08 V, 125 C, 5 % OCV, 0.2 ns uncertainty | +0.032 ns, after +0.01 ns placed, +0.289 ns after the clock tree, -0.059 ns after the ECO and +0.035 ns after the resize stage by its own extraction | release-3 |
-| hold | 0.05 ns uncertainty, slow and fast | +0.098 ns at fast, +0.238 ns at slow | release-3 |
-| clock skew | | `clk_core` 0.492 ns by sign-off's clock check, 0.489 ns by the project's clock report at slow; SRAM clock pins 0.45 to 1.05 ns ahead of the registers' mean at slow | release-3 |
-| cells | about 31,000 as placed | 64,819 placed at `TAPS` = 4, 69,450 in the final layout | release-3 |
-| utilization | 50 % over the L free area | 49.2 % in the final layout by sign-off's count; the reduced outline 54.1 % of its own free area as placed | release-3, reduced-1 |
-| outline | L, twice as wide as tall | 2,600 x 1,300 um bounding box, `die_area_um2` 3,380,000; reduced 2,497.28 x 1,300 um, 3,246,464 | release-3 |
+| throughput | 16 cycles per symbol or fewer | 16.0 (`bench_cycles_per_symbol`) | release-4 |
+| `clk_core` setup | 7.518 ns at slow, 1.08 V, 125 C, 5 % OCV, 0.2 ns uncertainty | +0.077 ns, after +0.01 ns placed, +0.289 ns after the clock tree, -0.059 ns after the ECO and +0.077 ns after the resize stage by its own extraction | release-4 |
+| hold | 0.05 ns uncertainty, slow and fast | +0.098 ns at fast, +0.239 ns at slow | release-4 |
+| clock skew | | `clk_core` 0.492 ns by sign-off's clock check, 0.489 ns by the project's clock report at slow; SRAM clock pins 0.45 to 1.05 ns ahead of the registers' mean at slow | release-4 |
+| cells | about 31,000 as placed | 64,819 placed at `TAPS` = 4, 69,450 in the final layout | release-4 |
+| utilization | 50 % over the L free area | 49.2 % in the final layout by sign-off's count; the reduced outline 54.1 % of its own free area as placed | release-4, reduced-1 |
+| outline | L, twice as wide as tall | 2,600 x 1,300 um bounding box, `die_area_um2` 3,380,000; reduced 2,497.28 x 1,300 um, 3,246,464 | release-4 |
 | pins | 183 on their planned edges; none off the east edge moved in the reduced outline | 183, floorplan check passes; the pin comparison passes (158 pins off the east edge in place, 25 east pins in order) | release-3 |
-| routing | Metal1 to Metal5, no violation | no overflow, no router violation; routing, antenna, DRC and LVS checks pass | release-3 |
-| electrical | Liberty and SRAM slew, capacitance and fanout limits | every limit met | release-3 |
-| static IR drop | 2.5 % per rail | 0.148 % (1.77 mV) | release-3 |
-| power | | 85.5 mW at the sign-off workload, 36.1 mW of it in the clock network | release-3 |
-| coverage | 90 % of lines and branches | 98.2 % of lines and 96.1 % of branches | release-3 |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | release-3 |
-| scan | eight chains, lockup latch at the clock change | 8 chains of 824 and 823 flops flushed in 1,080 cycles on the final netlist | release-3 |
-| reduced outline | the same limits | setup -0.290 ns (8 endpoints, sequencer), hold +0.099 ns at fast, every electrical limit met, no overflow at the base reserves, DRC, LVS and the frozen checks pass | release-3 |
-| reset | no control output unknown after reset | `make check-xprop` passes (Icarus, 500 cycles) | release-3 |
+| routing | Metal1 to Metal5, no violation | no overflow, no router violation; routing, antenna, DRC and LVS checks pass | release-4 |
+| electrical | Liberty and SRAM slew, capacitance and fanout limits | every limit met | release-4 |
+| static IR drop | 2.5 % per rail | 0.148 % (1.77 mV) | release-4 |
+| power | | 85.5 mW at the sign-off workload, 36.1 mW of it in the clock network | release-4 |
+| coverage | 90 % of lines and branches | 98.2 % of lines and 96.1 % of branches | release-4 |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | release-4 |
+| scan | eight chains, lockup latch at the clock change | 8 chains of 824 and 823 flops flushed in 1,080 cycles on the final netlist | release-4 |
+| reduced outline | the same limits | setup +0.051 ns (-0.145 ns after the ECO), hold +0.099 ns at fast, every electrical limit met, no overflow at the base reserves, DRC, LVS and the frozen checks pass | release-4 |
+| reset | no control output unknown after reset | `make check-xprop` passes (Icarus, 500 cycles) | release-4 |
 | CI | about 20 minutes | 981 s for `.ci/run` on this machine with nothing else running, at `NUM_CORES=8` (its default) and an empty HOME, from a fresh clone of commit 8410208; 1,192 s in the CI service for commit a90e606 | |
 
 The open items, with their causes, are in `signoff/pending`, in the run records and in the known gaps of the verification document. The parasitics item is a fault of the sign-off command's extraction, and the project's net join check (`make check-joins`) stands in for it.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the commit tagged `v1.0`. It hands over both layouts of run release-3 (`runs/release-3.rst`) from one netlist, with the views that `make views` writes for each (GDS, LEF abstract, Liberty models for `func` and `shift` at slow and fast, netlists with and without supply pins, SPEF per extraction corner, self-contained SDC per mode and the pin table), all read back, and the integration notes in `doc/integration.rst`. It is not signed off:
+Release 1.1 is the commit tagged `v1.1`. It hands over both layouts of run release-4 (`runs/release-4.rst`) from one netlist, with the views that `make views` writes for each (GDS, LEF abstract, Liberty models for `func` and `shift` at slow and fast, netlists with and without supply pins, SPEF per extraction corner, self-contained SDC per mode and the pin table), all read back, and the integration notes in `doc/integration.rst`.
 
 | layout | sign-off verdict | open item |
 |---|---|---|
 | base | SIGNOFF FAIL | parasitics: the sign-off extraction reads `sram_tie_net_123` in two pieces (a fault of the command's extraction; the net join check stands in) |
-| reduced | SIGNOFF FAIL | setup -0.290 ns at slow on 8 endpoints inside the frame sequencer |
+| reduced | SIGNOFF PASS | none |
 
-Both layouts were built by `make` stage by stage at the commits that the run record names, and the content stamps carried over every stage whose inputs had not changed. The flow inputs at `v1.0` are those of commit 3a524b7, at which the base layout's last stage was run again and gave the same final DEF and netlist. A `make signoff` from a clean checkout was not run for the release.
+Both layouts were built by `make` stage by stage, and the content stamps carried every stage before the resize stage over from release-3 (base: release-2). A `make signoff` from a clean checkout was not run for the release.
+
+Release 1.0 (tag `v1.0`) handed over the layouts of release-3, in which the reduced outline missed setup by 0.290 ns.
 
 ## Tools
 
@@ -61,7 +63,7 @@ The project needs the machine's sign-off command `signoff`, which is its only si
 | `make bench` | the twelve testbench runs under `signoff` |
 | `make synth`, `make floorplan`, `make place` | flow stages; each reruns only when the content of its inputs changes |
 | `make slack` | worst setup slack by register group of the placed design |
-| `make cts`, `make route`, `make eco`, `make resize`, `make gds` | later flow stages (scan stitching comes with placement; `eco` repairs timing and slew on the routed database; `resize` upsizes the drive-1 cells of paths that still fail and routes their nets again) |
+| `make cts`, `make route`, `make eco`, `make resize`, `make gds` | later flow stages (scan stitching comes with placement; `eco` repairs timing and slew on the routed database; `resize` removes short repeaters, upsizes drive-1 gates and buffers drive-1-only gates on long nets on the paths that still fail, routes their nets again, and keeps a round only when setup improves) |
 | `VARIANT=reduced` | builds the reduced outline from the base outline's netlist and scan chains, in `build/flow/results/ihp-sg13g2/demod/reduced` |
 | `make compare-pins` | compares the pin tables of both final layouts; every pin off the east edge must keep its place |
 | `make power-sources` | regenerates the supply feed points of the static drop analysis in `signoff/power_VARIANT.toml` |
