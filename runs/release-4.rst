@@ -281,7 +281,9 @@ Not run or not checked
 ----------------------
 
 - ``make signoff`` from a clean checkout. The databases were built stage by stage by ``make``, and the content stamps
-  carried every stage before the resize stage over from release-3 (base: release-2).
+  carried every stage before the resize stage over from release-3 (base: release-2). Nor was ``make signoff`` run as
+  one command: its two levels ran as ``make signoff-level`` side by side at f1054c5, and the pin comparison at
+  be1cd69.
 - The base outline's parasitics item stays a fault of the sign-off extraction (``signoff/pending``); the net join
   check stands in.
 - The rebuffer chains and short repeaters come from the placement and clock tree stages' repairs; their cause there
@@ -290,3 +292,7 @@ Not run or not checked
   were not reworked; hold is met at sign-off with the ECO's hold buffers.
 - The ``legalize_changed`` procedure is repeated from ``flow/eco.tcl``; sharing it would change the ECO stage's
   inputs and rebuild both ECOs.
+- The reduced outline's placement stamp holds the absolute path of ``flow/column_density.tcl`` (``PLACE_SETTINGS``
+  names it by ``$(CURDIR)``), so a checkout at another path places the reduced outline again although no input
+  changed. It was found when the resize stage was run again in a second worktree, and is not fixed here, because
+  the fix itself changes the stamp.
