@@ -59,7 +59,7 @@ proc failing_insts {} {
 
 # repeaters on short nets
 # In release-3 the reduced outline's worst path (u_sequencer.fresh[0] to full_held[10]) passed two chains of three
-# repeaters, each buffer with one load, whose driver and final load lay within 12 um of each other: 0.33 and
+# repeaters, each buffer with one load, whose driver and final load lay within 12 um of each other: 0.38 and
 # 0.39 ns of buffer delay on wires whose own delay is a few picoseconds. They are left from repairs made when
 # those cells stood further apart. A repeater of the resizer (rebuffer, place, split or wire buffers; never hold,
 # SRAM pin or clock buffers) on a failing path is removed where its input net has it as the only load, its output
