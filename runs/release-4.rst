@@ -4,7 +4,8 @@ release-4: repeater removal, weak-gate buffers and rounds in the resize stage (r
 Both outlines kept release-3's databases up to the ECO, since none of their inputs changed, and ran the reworked
 resize stage (``flow/eco_resize.tcl``) and the finishing stage again: the base outline at 7 threads, as every base
 stage before it, and the reduced outline at 8 (12 in release-3 from routing on). Both final databases come from
-commit f1054c5; commit be1cd69 changed only ``signoff/pending`` and ``runs/signoff.csv``.
+commit f1054c5; commit be1cd69 changed only ``signoff/pending`` and ``runs/signoff.csv``, and 96308b6 one comment of
+the resize stage, after which the stage was run again to the same files.
 
 What was run, in order (UTC, 2026-12-21 and 22):
 
@@ -23,6 +24,11 @@ What was run, in order (UTC, 2026-12-21 and 22):
    and the project's checks.
 6. At be1cd69: ``make release-level`` and ``make views`` for each outline, ``make views-test-readback``, ``make
    compare-pins`` and ``make test-compare-pins``.
+7. At the content of 96308b6, which corrects one figure in a comment of ``flow/eco_resize.tcl``, in a second
+   worktree with a copy of the build folder: ``make gds VARIANT=reduced NUM_CORES=8`` (with the stages before the
+   resize stage held as made, see the last item below) and ``make gds VARIANT=base NUM_CORES=7``. Both wrote
+   ``6_1_fill.odb``, ``6_final.def`` and ``6_final.v`` identical to those signed off (same MD5 sums).
+8. ``.ci/run`` on a fresh clone of c2adf36 with an empty HOME, beside the base run of item 7: passed in 1,048 s.
 
 Why the stage changed
 ---------------------

@@ -12,7 +12,7 @@ The reduced outline is signed off; the base outline is not, on one item that is 
 - Reduced outline, release-4: `signoff run --release` ends in SIGNOFF PASS (31 items passed), and the scan flush, four-state, floorplan and net join checks pass. Setup +0.051 ns, hold +0.099 ns. The resize stage removed the short repeater chains and buffered the one drive-1-only gate on a long net that held the frame sequencer's paths at -0.145 ns after the ECO. Global placement holds the column between the notch and the south stack at 40 % density, so tile 0's tap bank stays beside its MAC unit and the outline routes at the base outline's reserves without overflow.
 - `make compare-pins` passes on the two final layouts: 158 pins off the east edge in place and 25 east pins in order.
 
-The figures below come from the run records in `runs/`, each naming its commits. The table was written at the commit tagged `v1.1`; both final layouts of release-4 were built at commit f1054c5, whose flow inputs the tagged commit keeps.
+The figures below come from the run records in `runs/`, each naming its commits. The table was written at the commit tagged `v1.1`. Both final layouts of release-4 were built at commit f1054c5; the tagged commit's flow inputs differ from it by one comment of the resize stage, and that stage and the finishing stage, run again at the tagged content, wrote the same final DEF, netlist and database.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -33,7 +33,7 @@ The figures below come from the run records in `runs/`, each naming its commits.
 | scan | eight chains, lockup latch at the clock change | 8 chains of 824 and 823 flops flushed in 1,080 cycles on the final netlist | release-4 |
 | reduced outline | the same limits | setup +0.051 ns (-0.145 ns after the ECO), hold +0.099 ns at fast, every electrical limit met, no overflow at the base reserves, DRC, LVS and the frozen checks pass | release-4 |
 | reset | no control output unknown after reset | `make check-xprop` passes (Icarus, 500 cycles) | release-4 |
-| CI | about 20 minutes | 981 s for `.ci/run` on this machine with nothing else running, at `NUM_CORES=8` (its default) and an empty HOME, from a fresh clone of commit 8410208; 1,192 s in the CI service for commit a90e606 | |
+| CI | about 20 minutes | 981 s for `.ci/run` on this machine with nothing else running, at `NUM_CORES=8` (its default) and an empty HOME, from a fresh clone of commit 8410208; 1,048 s for commit c2adf36 beside a 7-thread flow run (release-4); 1,192 s in the CI service for commit a90e606 | |
 
 The open items, with their causes, are in `signoff/pending`, in the run records and in the known gaps of the verification document. The parasitics item is a fault of the sign-off command's extraction, and the project's net join check (`make check-joins`) stands in for it.
 
