@@ -6,7 +6,7 @@ Quillota-DEMOD is the four-branch, space-diversity, cross-polar-canceling QAM de
 
 ## Status
 
-The reduced outline is signed off; the base outline is not, on one item that is a fault of the sign-off command. The RTL is complete at full size and agrees with the reference model bit for bit and cycle for cycle on twelve testbench runs. Release 1.1 (tag `v1.1`) hands over both outlines from release-4; see the Release 1.1 section.
+The design is not signed off: the reduced outline passes sign-off, and the base outline fails it on one item, which is a fault of the sign-off command. The RTL is complete at full size and agrees with the reference model bit for bit and cycle for cycle on twelve testbench runs. Release 1.1 (tag `v1.1`) hands over both outlines from release-4; see the Release 1.1 section.
 
 - Base outline, release-4: `signoff run --release` ends in SIGNOFF FAIL on one item, the parasitics item, because the sign-off extraction reads one SRAM tie net (`sram_tie_net_123`) as two pieces, which LVS and the project's net join check find whole. Setup (+0.077 ns), hold (+0.098 ns), every slew, load and fanout limit, DRC, LVS, routing, antennas, crossings, clocks, equivalence, gate-level simulation, power and static IR drop pass, and so do the scan flush, four-state, floorplan and net join checks.
 - Reduced outline, release-4: `signoff run --release` ends in SIGNOFF PASS (31 items passed), and the scan flush, four-state, floorplan and net join checks pass. Setup +0.051 ns, hold +0.099 ns. The resize stage removed the short repeater chains and buffered the one drive-1-only gate on a long net that held the frame sequencer's paths at -0.145 ns after the ECO. Global placement holds the column between the notch and the south stack at 40 % density, so tile 0's tap bank stays beside its MAC unit and the outline routes at the base outline's reserves without overflow.
@@ -39,7 +39,7 @@ The open items, with their causes, are in `signoff/pending`, in the run records 
 
 ## Release 1.1
 
-Release 1.1 is the commit tagged `v1.1`. It hands over both layouts of run release-4 (`runs/release-4.rst`) from one netlist, with the views that `make views` writes for each (GDS, LEF abstract, Liberty models for `func` and `shift` at slow and fast, netlists with and without supply pins, SPEF per extraction corner, self-contained SDC per mode and the pin table), all read back, and the integration notes in `doc/integration.rst`.
+Release 1.1 is the commit tagged `v1.1`. It hands over both layouts of run release-4 (`runs/release-4.rst`) from one netlist, with the views that `make views` writes for each (GDS, LEF abstract, Liberty models for `func` and `shift` at slow and fast, netlists with and without supply pins, SPEF per extraction corner, self-contained SDC per mode and the pin table), all read back, and the integration notes in `doc/integration.rst`. It is not signed off, because the base layout's verdict is SIGNOFF FAIL:
 
 | layout | sign-off verdict | open item |
 |---|---|---|
