@@ -57,7 +57,8 @@ gds: $(STAMPS)/gds.done
 # content stamps
 # A stamp holds a hash of its stage's inputs and of the stage before it, and is rewritten only when that hash
 # changes, so a stage reruns when the content of its inputs changes and never for a date alone. Each stage
-# takes its own section of the flow settings, from its heading to the next one.
+# takes its own section of the flow settings, from its heading to the next one. Paths in a stamp are relative to the
+# checkout, so that a checkout at another path builds to the same stamps.
 $(STAMPS)/synth.sum: FORCE
 	@mkdir -p $(@D)
 	@{ sha256sum $(SYNTH_INPUTS); sed '/^# floorplan$$/,$$d' flow/config.mk; } | sha256sum >$@.new
@@ -68,7 +69,7 @@ $(STAMPS)/floorplan.sum: $(STAMPS)/synth.sum FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(STAMPS)/place.sum: $(STAMPS)/floorplan.sum FORCE
-	@{ cat $<; $(if $(PLACE_SETTINGS),echo "$(PLACE_SETTINGS)";) sed -n '/^# placement$$/,/^# clock tree$$/p' flow/config.mk; sha256sum $(PLACE_INPUTS); } | sha256sum >$@.new
+	@{ cat $<; $(if $(PLACE_SETTINGS),echo "$(subst $(CURDIR)/,,$(PLACE_SETTINGS))";) sed -n '/^# placement$$/,/^# clock tree$$/p' flow/config.mk; sha256sum $(PLACE_INPUTS); } | sha256sum >$@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(STAMPS)/cts.sum: $(STAMPS)/place.sum FORCE
