@@ -43,7 +43,7 @@ endif
 FINISH_INPUTS = flow/final_report.tcl
 FINAL = $(RESULTS)/6_final.odb
 
-.PHONY: synth floorplan place cts route eco resize gds ci-flow check-floorplan test-check-floorplan early image clock-report route-image clean-flow FORCE
+.PHONY: synth floorplan place cts route eco resize gds ci-flow check-floorplan test-check-floorplan early image clock-report hold-census route-image clean-flow FORCE
 
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
@@ -195,6 +195,12 @@ image: place
 
 clock-report: cts
 	DEMOD_ODB=$(RESULTS)/4_cts.odb $(OPENROAD) scripts/clock_report.tcl | tee $(BUILD)/clock_report.txt
+
+# delay cells of the hold repair by path, with the hold slack of their loads without them
+HOLD_ODB ?= $(FINAL)
+hold-census:
+	DEMOD_ODB=$(HOLD_ODB) openroad -no_init -threads 1 -exit scripts/hold_census.tcl >$(BUILD)/hold_census_$(VARIANT).txt; \
+	  status=$$?; cat $(BUILD)/hold_census_$(VARIANT).txt; exit $$status
 
 route-image: gds
 	FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) scripts/floorplan_image.py $(RESULTS)/6_final.def $(BUILD)/route.png

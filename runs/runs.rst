@@ -314,3 +314,14 @@ Each run that decided something has a record in this folder. WNS and TNS are set
      - base 1,042,906 final (49.2 %), reduced 1,049,571 (51.5 %)
      - resize stage removes short repeaters, buffers drive-1-only gates on long nets, keeps registers' size and
        runs rounds that are kept only when setup improves
+   * - hold-1
+     - f1054c5 (databases of release-4), ac9ce9e with one change (trial T1)
+     - census of the hold repairs' delay cells on both final databases; clock tree stage trial of the SRAM clock taps
+     - +0.294 base, -0.940 reduced after the clock tree in T1 (+0.289 and -0.940 in the flow)
+     - not timed
+     - +0.097 base, +0.102 reduced (census, one SPEF)
+     - not routed
+     - none
+     - unchanged
+     - 273 of 465 (base) and 325 of 533 (reduced) delay cells stand on register links that meet hold without them,
+       placed for the ECO's 0.15 ns margin; five SRAM clock pins tapped other SRAMs' branches
