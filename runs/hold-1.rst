@@ -1,9 +1,9 @@
-hold-1: where the hold repair's delay cells come from, and a trial of the SRAM clock taps
-=========================================================================================
+hold-1: where the hold repair's delay cells come from, and trials of the SRAM clock taps
+========================================================================================
 
 Both outlines' release-4 databases (the ``4_cts.odb`` of the clock tree stage and the ``6_final.odb`` of the
 finishing stage, commit f1054c5's flow), read with ``scripts/hold_census.tcl`` (``make hold-census``) in OpenROAD
-26Q2 at one thread, and two runs of the clock tree stage with one change to ``flow/cts.tcl`` (trial T1 below), at
+26Q2 at one thread, and runs of the clock tree stage with changes to ``flow/cts.tcl`` (trials T1 and T2 below), at
 one thread, in a second worktree with copies of the placed databases. The census reads the functional constraints
 with ``scan_en`` free, as the hold repairs of the clock tree stage and the ECO do, and times the final databases on
 the one SPEF that the finishing stage writes beside them, read for both corners (sign-off extracts each corner on
@@ -219,17 +219,62 @@ over 501 to 566 um and 0.50 to 0.55 ns over 895 to 974 um (tap arrival from the 
 clock report, distance from the branch buffer to the pin buffer), about 0.19 ns plus 0.36 ns per mm. With that
 model the taps of far pins would be chosen earlier.
 
+Trial T2: the branch's delay in the tap choice
+----------------------------------------------
+
+T1 with the branch model above in the cost of ``flow/cts.tcl`` and a smaller weight for distance, which no longer
+stands in for the branch's delay::
+
+   -    set cost [expr {abs($arrival + 0.3 - $target) + 0.0005 * $far}]
+   +    set cost [expr {abs($arrival + 0.19 + 0.00036 * $far - $target) + 0.0001 * $far}]
+
+Run as T1, one thread each outline. The far pins now take early taps near the die's centre (the delay buffers
+``delaynet_2`` to ``delaynet_5`` and the first levels of the register tree, 0.21 to 0.56 ns) instead of the nets at
+0.56 to 0.99 ns that the flow took. Every ``clk_core`` SRAM clock pin is then 1.03 to 1.17 ns ahead of the register
+mean at slow (target 1.0 ns) and 0.37 to 0.58 ns ahead at fast, against 0.60 to 1.20 ns and 0.24 to 0.60 ns in the
+flow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk_core`` SRAM clock pins, ahead of the register mean
+     - flow
+     - T1
+     - T2
+   * - base, slow (ns)
+     - 0.601 to 1.200
+     - 0.912 to 1.208
+     - 1.056 to 1.169
+   * - base, fast (ns)
+     - 0.251 to 0.595
+     - 0.397 to 0.599
+     - 0.395 to 0.577
+   * - reduced, slow (ns)
+     - 0.605 to 1.060
+     - 0.704 to 1.062
+     - 1.026 to 1.123
+   * - reduced, fast (ns)
+     - 0.239 to 0.532
+     - 0.257 to 0.533
+     - 0.371 to 0.547
+
+Register skew is unchanged (0.719 and 0.628 ns), worst setup slack after the stage +0.288 ns (base) and -0.940 ns
+(reduced), and the stage's hold repair inserted 97 and 158 cells. The ``clk_xpol`` write ports are as in T1. With
+the SRAM clocks 1.0 ns ahead, the SRAM input paths lose that time against the period; the read paths from the
+SRAMs gain it. Neither was timed beyond the stage's worst slack.
+
 Not done
 --------
 
 - None of these changes is in the flow. T1 and the changes below change the clock tree and every stage after it,
   so they wait for a full rebuild of both outlines. The release run of this session was started from the flow as
   it stood.
-- Proposed for that rebuild: T1; the branch model above in the tap choice; the ECO's hold margin at 0.05 ns for
+- Proposed for that rebuild: T2 (T1 with the branch model in the tap choice); the ECO's hold margin at 0.05 ns for
   every endpoint but the SRAM data and address pins, which keep 0.15 ns (for example as an extra hold uncertainty
   at the SRAM clock pins during the repair); and a clock for the ``clk_xpol`` SRAM write ports that does not rest on
   being earlier than that tree's registers, or a later ``clk_xpol`` register tree, whose cost to the port budgets of
   that clock has not been worked out.
 - The census times the final databases on one SPEF for both corners, not on sign-off's extraction per corner; its
   hold WNS agrees with sign-off within 0.003 ns. Chains that feed gates or several loads are counted, not timed.
-- No trial of the margin or the branch model was routed.
+- No trial was routed, and the ECO's margin was not tried. T1 and T2 were judged on the clock tree stage's
+  placement estimates only.

@@ -325,3 +325,14 @@ Each run that decided something has a record in this folder. WNS and TNS are set
      - unchanged
      - 273 of 465 (base) and 325 of 533 (reduced) delay cells stand on register links that meet hold without them,
        placed for the ECO's 0.15 ns margin; five SRAM clock pins tapped other SRAMs' branches
+   * - skew-2
+     - ac9ce9e with hold-1's T2 and skew-1's v5 in the clock tree stage (trial T3)
+     - clock tree stage of both outlines on release-4's placements, placement estimates
+     - +0.290 base, -0.940 reduced after the clock tree
+     - not timed
+     - not timed
+     - not routed
+     - none
+     - unchanged
+     - ``clk_core`` skew 0.719 to 0.660 ns (base) and 0.628 to 0.513 ns (reduced) at slow; the late end is the west
+       strip, whose leaf buffers are driven across the west stack

@@ -70,6 +70,7 @@ The project needs the machine's sign-off command `signoff`, which is its only si
 | `make signoff` | rebuilds a level to GDS, runs `signoff run signoff/demod.toml -D variant=VARIANT` in full, then the scan, reset, floorplan and net join checks and the clock report on the final database; without `VARIANT` it does so for both outlines, the reduced one beside the base one once the base is placed, and compares their pins |
 | `make release` | on each final database, `signoff run --record` on the checks that give the recorded figures (`runs/signoff.csv`), then `signoff run --release` in full; the sign-off command refuses `--record` and `--release` in one run |
 | `make views` | hand-off views in `build/views/VARIANT` (GDS, LEF abstract, Liberty models per mode and corner, netlists with and without supplies, SPEF per corner, self-contained SDC per mode, pin table), read back by OpenROAD and KLayout; without `VARIANT` both outlines |
+| `make hold-census` | the hold repairs' delay cells of a layout's final database (or `HOLD_ODB`) by what starts and ends their paths, with the hold slack of their loads without them (`scripts/hold_census.tcl`) |
 | `make check-xprop`, `make check-scan`, `make check-joins` | the four-state reset check, the scan flush and the geometric join check of every routed net, with `test-` targets that run them on spoiled inputs |
 
 `build/` holds every result and is made anew by `make`.
