@@ -1,5 +1,5 @@
 skew-2: leaf buffers for registers on upper tree nets, with the SRAM clock taps of hold-1
-========================================================================================
+=========================================================================================
 
 Trial T3 of the clock tree stage: trial T2 of hold-1 (SRAM clock taps from the tree only, with the branch's delay in
 the tap choice) and, before the SRAM clock buffers in ``flow/cts.tcl``, proposed change 1 of skew-1 (trial v5
