@@ -326,7 +326,7 @@ Each run that decided something has a record in this folder. WNS and TNS are set
      - 273 of 465 (base) and 325 of 533 (reduced) delay cells stand on register links that meet hold without them,
        placed for the ECO's 0.15 ns margin; five SRAM clock pins tapped other SRAMs' branches
    * - skew-2
-     - ac9ce9e with hold-1's T2 and skew-1's v5 in the clock tree stage (trial T3)
+     - ac9ce9e with hold-1's T2 and skew-1's v5 in the clock tree stage (trial T3), and a west strip buffer (T4)
      - clock tree stage of both outlines on release-4's placements, placement estimates
      - +0.290 base, -0.940 reduced after the clock tree
      - not timed
@@ -334,5 +334,6 @@ Each run that decided something has a record in this folder. WNS and TNS are set
      - not routed
      - none
      - unchanged
-     - ``clk_core`` skew 0.719 to 0.660 ns (base) and 0.628 to 0.513 ns (reduced) at slow; the late end is the west
-       strip, whose leaf buffers are driven across the west stack
+     - ``clk_core`` skew at slow 0.719 to 0.660 (T3) and 0.591 ns (T4) in the base outline, 0.628 to 0.513 and
+       0.521 ns in the reduced one; at fast 0.578 to 0.421 and 0.501 to 0.366 ns with T4, whose strip buffer leaves
+       the strip 0.1 to 0.2 ns early

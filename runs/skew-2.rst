@@ -1,7 +1,7 @@
-skew-2: leaf buffers for registers on upper tree nets, with the SRAM clock taps of hold-1
-=========================================================================================
+skew-2: leaf buffers for registers on upper tree nets and a west strip buffer, with the SRAM clock taps of hold-1
+=================================================================================================================
 
-Trial T3 of the clock tree stage: trial T2 of hold-1 (SRAM clock taps from the tree only, with the branch's delay in
+Trials T3 and T4 of the clock tree stage. T3: trial T2 of hold-1 (SRAM clock taps from the tree only, with the branch's delay in
 the tap choice) and, before the SRAM clock buffers in ``flow/cts.tcl``, proposed change 1 of skew-1 (trial v5
 there): every group of registers hung on an upper net of the ``clk_core`` register tree is moved behind a
 ``sg13g2_buf_16`` of its own at the group's centre, followed by ``estimate_parasitics -placement``. The code is
@@ -68,14 +68,68 @@ south stack's channels (up to 2.513 ns base, 2.327 ns reduced), which would leav
 
 These registers take the snapshot SRAMs' read data at their pins, which face the strip, so a placement blockage on
 the strip (skew-1's suggestion) would move them away from the pins that finding them there is meant to serve. A
-branch of their own, with its tap chosen as the SRAM clock taps are in T2 (from the tree's arrival and the branch's
-delay over its length) would keep them in place. It was not tried.
+branch of their own keeps them in place (trial T4 below).
+
+Trial T4: the west strip behind a buffer of its own
+---------------------------------------------------
+
+T3 with one step more in ``flow/cts_sram.tcl``, before the tree is built: the registers on ``clk_core`` whose cell
+lies west of the westmost macro (70 in the base outline, 90 in the reduced one) are moved onto a net of their own,
+driven from ``clk_core`` by a ``sg13g2_buf_16`` at their centre. The tree builder takes that buffer as it takes the
+clock gates (``Clock net "clk_core" for macros has 17 sinks``), builds a tree below it and balances it with them.
+Run as T3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk_core`` registers
+     - base, T3
+     - base, T4
+     - reduced, T3
+     - reduced, T4
+   * - min / mean / max at slow (ns)
+     - 2.037 / 2.141 / 2.697
+     - 1.940 / 2.173 / 2.532
+     - 1.956 / 2.043 / 2.469
+     - 1.857 / 2.071 / 2.377
+   * - skew at slow (ns)
+     - 0.660
+     - 0.591
+     - 0.513
+     - 0.521
+   * - skew at fast (ns)
+     - 0.599
+     - 0.421
+     - 0.481
+     - 0.366
+   * - strip registers, mean at slow (ns)
+     - 2.571
+     - 1.960
+     - 2.374
+     - 1.957
+   * - worst setup slack after the stage (ns)
+     - +0.290
+     - +0.292
+     - -0.940
+     - -0.962
+   * - delay cells of the stage's hold repair
+     - 101
+     - 117
+     - 158
+     - 144
+
+The strip went from the late end to the early end: the balancing with the gates leaves its registers 0.1 to 0.2 ns
+ahead of the others, and the whole tree's mean moved 0.03 ns later. The late end is now the notch column under
+tile 0's updater (up to 2.532 ns base, behind a tree net from a buffer at (1549, 654) um to its leaf buffer at
+(1454, 45) um, across the south stack's row band) and the west ends of the west stack's channels. At fast the skew fell by 0.18 ns (base) and 0.12 ns (reduced). A strip buffer whose tap
+is chosen after the tree is built, as T2 chooses the SRAM clock taps, would place the strip at the mean instead of
+ahead of it; it was not tried.
 
 Not done
 --------
 
-- T3 was not routed, and it is not in the flow: like T1 and T2 it changes the clock tree stage and every stage after
-  it, and waits for a full rebuild of both outlines.
-- The west strip branch above, skew-1's south-east trees (v8) and a skew target for the stage were not tried.
+- T3 and T4 were not routed, and they are not in the flow: like T1 and T2 they change the clock tree stage and every
+  stage after it, and wait for a full rebuild of both outlines.
+- A strip tap chosen after the tree, skew-1's south-east trees (v8) and a skew target for the stage were not tried.
 - The trial's figures are placement estimates; skew-1 found the routed clock nets round the south stack 0.22 ns
   later than estimated in the reduced outline.
