@@ -125,6 +125,9 @@ tile 0's updater (up to 2.532 ns base, behind a tree net from a buffer at (1549,
 is chosen after the tree is built, as T2 chooses the SRAM clock taps, would place the strip at the mean instead of
 ahead of it; it was not tried.
 
+T4's change to ``flow/cts.tcl`` and ``flow/cts_sram.tcl`` against ac9ce9e, which holds T1, T2 and T3 too, is
+``runs/skew-2-t4.patch`` (``git diff`` of the trial's worktree).
+
 Not done
 --------
 
