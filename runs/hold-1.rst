@@ -270,8 +270,10 @@ Not done
   so they wait for a full rebuild of both outlines. The release run of this session was started from the flow as
   it stood.
 - Proposed for that rebuild: T2 (T1 with the branch model in the tap choice); the ECO's hold margin at 0.05 ns for
-  every endpoint but the SRAM data and address pins, which keep 0.15 ns (for example as an extra hold uncertainty
-  at the SRAM clock pins during the repair); and a clock for the ``clk_xpol`` SRAM write ports that does not rest on
+  every endpoint but the SRAM data and address pins, which keep 0.15 ns, as a hold uncertainty of 0.15 ns on the
+  SRAM clock pins during the repair (on the base final database, ``set_clock_uncertainty -hold 0.15`` on
+  ``u_snap_3``'s A_CLK took its A_DIN pins' worst hold slack from +0.120 to +0.020 ns and left ``u_snap_1``'s at
+  +0.173 ns, so the timer applies it to that SRAM's checks only); and a clock for the ``clk_xpol`` SRAM write ports that does not rest on
   being earlier than that tree's registers, or a later ``clk_xpol`` register tree, whose cost to the port budgets of
   that clock has not been worked out.
 - The census times the final databases on one SPEF for both corners, not on sign-off's extraction per corner; its
