@@ -326,7 +326,8 @@ Each run that decided something has a record in this folder. WNS and TNS are set
      - 273 of 465 (base) and 325 of 533 (reduced) delay cells stand on register links that meet hold without them,
        placed for the ECO's 0.15 ns margin; five SRAM clock pins tapped other SRAMs' branches
    * - skew-2
-     - ac9ce9e with hold-1's T2 and skew-1's v5 in the clock tree stage (trial T3), and a west strip buffer (T4)
+     - ac9ce9e with hold-1's T2 and skew-1's v5 in the clock tree stage (trial T3), and a west strip buffer before
+       (T4) or a west strip branch after the tree (T5)
      - clock tree stage of both outlines on release-4's placements, placement estimates
      - +0.290 base, -0.940 reduced after the clock tree
      - not timed
@@ -334,6 +335,5 @@ Each run that decided something has a record in this folder. WNS and TNS are set
      - not routed
      - none
      - unchanged
-     - ``clk_core`` skew at slow 0.719 to 0.660 (T3) and 0.591 ns (T4) in the base outline, 0.628 to 0.513 and
-       0.521 ns in the reduced one; at fast 0.578 to 0.421 and 0.501 to 0.366 ns with T4, whose strip buffer leaves
-       the strip 0.1 to 0.2 ns early
+     - ``clk_core`` skew at slow, estimated: base 0.719 (flow), 0.660 (T3), 0.591 (T4), 0.486 ns (T5); reduced
+       0.628, 0.513, 0.521, 0.375 ns; at fast with T5 0.417 and 0.354 ns (0.578 and 0.501 in the flow)

@@ -1,7 +1,7 @@
-skew-2: leaf buffers for registers on upper tree nets and a west strip buffer, with the SRAM clock taps of hold-1
+skew-2: leaf buffers for registers on upper tree nets and a west strip branch, with the SRAM clock taps of hold-1
 =================================================================================================================
 
-Trials T3 and T4 of the clock tree stage. T3: trial T2 of hold-1 (SRAM clock taps from the tree only, with the branch's delay in
+Trials T3, T4 and T5 of the clock tree stage. T3: trial T2 of hold-1 (SRAM clock taps from the tree only, with the branch's delay in
 the tap choice) and, before the SRAM clock buffers in ``flow/cts.tcl``, proposed change 1 of skew-1 (trial v5
 there): every group of registers hung on an upper net of the ``clk_core`` register tree is moved behind a
 ``sg13g2_buf_16`` of its own at the group's centre, followed by ``estimate_parasitics -placement``. The code is
@@ -128,11 +128,77 @@ ahead of it; it was not tried.
 T4's change to ``flow/cts.tcl`` and ``flow/cts_sram.tcl`` against ac9ce9e, which holds T1, T2 and T3 too, is
 ``runs/skew-2-t4.patch`` (``git diff`` of the trial's worktree).
 
+Trial T5: a branch of its own for the west strip, tapped after the tree
+-----------------------------------------------------------------------
+
+T3, and in ``flow/cts.tcl`` after the SRAM clock buffers: the leaf buffers of the register tree that stand west of
+the westmost macro (11 in both outlines, which also feed the west ends of the west stack's channels) are taken off
+their parent nets, which cross the stack. They are driven instead by strip buffers (``sg13g2_buf_16``, at most
+eight leaf buffers each, two here) at their leaves' centre, fed by one ``sg13g2_buf_16`` beside the tree net whose
+arrival plus 0.31 ns and 0.36 ns per mm of distance to the strip comes closest to the register mean at slow, the
+model of T2 with one leaf stage added. The tap chosen was ``clknet_3_0_1_clk_core_regs`` at 1.392 ns for a target of
+2.038 ns (base) and ``clknet_3_1_0_clk_core_regs`` at 1.188 ns for 1.944 ns (reduced). The change is
+``runs/skew-2-t5.patch`` against ac9ce9e (T1, T2, T3 and T5).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk_core`` registers
+     - base, flow
+     - base, T5
+     - reduced, flow
+     - reduced, T5
+   * - min / mean / max at slow (ns)
+     - 1.909 / 2.131 / 2.628
+     - 2.028 / 2.138 / 2.513
+     - 1.841 / 2.040 / 2.469
+     - 1.962 / 2.041 / 2.337
+   * - skew at slow (ns)
+     - 0.719
+     - 0.486
+     - 0.628
+     - 0.375
+   * - skew at fast (ns)
+     - 0.578
+     - 0.417
+     - 0.501
+     - 0.354
+   * - strip registers, min / mean / max at slow (ns)
+     - 2.390 / 2.571 / 2.697 (T3)
+     - 2.200 / 2.229 / 2.249
+     - 2.279 / 2.374 / 2.469 (T3)
+     - 2.140 / 2.190 / 2.245
+   * - west stack channels, max at slow (ns)
+     - 2.681 (T3)
+     - 2.259
+     - 2.297 (T3)
+     - 2.191
+   * - worst setup slack after the stage (ns)
+     - +0.289
+     - +0.290
+     - -0.940
+     - -0.935
+   * - delay cells of the stage's hold repair
+     - 95
+     - 94
+     - 158
+     - 160
+
+The strip now lies 0.09 ns (base) and 0.15 ns (reduced) after the mean, inside the main hump; the model's 0.31 ns is
+a little short for this branch. The late end is now the notch column (up to 2.513 ns in the base outline, through
+the tree net from a buffer at (1544, 669) um to its leaf buffer at (1454, 60) um, and 2.337 ns in the reduced one)
+and, in the base outline, the south stack's channels (2.513 ns). The early end is the register
+tree's upper-net registers no longer (T3). These are estimates; the routed nets round the south stack were 0.22 ns
+later than estimated in the reduced outline of skew-1, so the notch column's late end is likely to grow once
+routed, and skew-1's south-east trees (v8) address it.
+
+
 Not done
 --------
 
-- T3 and T4 were not routed, and they are not in the flow: like T1 and T2 they change the clock tree stage and every
-  stage after it, and wait for a full rebuild of both outlines.
-- A strip tap chosen after the tree, skew-1's south-east trees (v8) and a skew target for the stage were not tried.
+- T3 to T5 were not routed, and they are not in the flow: like T1 and T2 they change the clock tree stage and every
+  stage after it, and wait for a full rebuild of both outlines. T5's strip buffers drive long trunk and branch
+  nets whose slew was not checked.
+- Skew-1's south-east trees (v8) and a skew target for the stage were not tried with T5.
 - The trial's figures are placement estimates; skew-1 found the routed clock nets round the south stack 0.22 ns
   later than estimated in the reduced outline.
