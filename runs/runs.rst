@@ -336,4 +336,5 @@ Each run that decided something has a record in this folder. WNS and TNS are set
      - none
      - unchanged
      - ``clk_core`` skew at slow, estimated: base 0.719 (flow), 0.660 (T3), 0.591 (T4), 0.486 ns (T5); reduced
-       0.628, 0.513, 0.521, 0.375 ns; at fast with T5 0.417 and 0.354 ns (0.578 and 0.501 in the flow)
+       0.628, 0.513, 0.521, 0.375 ns; at fast with T5 0.417 and 0.354 ns (0.578 and 0.501 in the flow); on global
+       routes (base) 0.530 to 0.490 ns at slow and 0.407 to 0.310 ns at fast, setup -0.316 to -0.350 ns

@@ -193,6 +193,39 @@ later than estimated in the reduced outline of skew-1, so the notch column's lat
 routed, and skew-1's south-east trees (v8) address it.
 
 
+T5 at global route
+------------------
+
+T5's base clock tree database was taken through the flow's global routing step (ORFS ``do-5_1_grt``, one thread,
+44 minutes including pin access; the step ran its extra iterations and ended without overflow), and both it and the
+flow's own ``5_1_grt.odb`` of release-4 were read with ``scripts/clock_report.tcl`` and
+``scripts/clock_skew_groups.tcl``, which estimate parasitics from the global routes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - base, global routes
+     - flow (release-4)
+     - T5
+   * - ``clk_core`` min / mean / max at slow (ns)
+     - 1.920 / 2.112 / 2.450
+     - 1.940 / 2.114 / 2.430
+   * - skew at slow / fast (ns)
+     - 0.530 / 0.407
+     - 0.490 / 0.310
+   * - west strip, min / mean / max at slow (ns)
+     - 2.299 / 2.389 / 2.450
+     - 1.940 / 1.969 / 1.990
+   * - worst setup slack (ns)
+     - -0.316
+     - -0.350
+
+On global routes the flow's skew is 0.19 ns smaller than its placement estimate (0.530 against 0.719 ns), and T5
+gains 0.04 ns at slow and 0.10 ns at fast. Its strip is 0.15 ns early there, where it was 0.09 ns late on placement
+estimates: the branch's long trunk is estimated faster on its global route. The tap model of T2 and T5 was fitted on
+placement estimates and should be fitted on global routes, or the strip's tap chosen again after global routing.
+Setup on global routes read 0.034 ns worse with T5; the paths behind that were not read.
+
 Not done
 --------
 
