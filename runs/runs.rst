@@ -338,3 +338,14 @@ Each run that decided something has a record in this folder. WNS and TNS are set
      - ``clk_core`` skew at slow, estimated: base 0.719 (flow), 0.660 (T3), 0.591 (T4), 0.486 ns (T5); reduced
        0.628, 0.513, 0.521, 0.375 ns; at fast with T5 0.417 and 0.354 ns (0.578 and 0.501 in the flow); on global
        routes (base) 0.530 to 0.490 ns at slow and 0.407 to 0.310 ns at fast, setup -0.316 to -0.350 ns
+   * - release-5
+     - ac9ce9e, fresh clone, empty build folder
+     - both: ``make signoff`` from synthesis, release bars, views
+     - base +0.077, reduced +0.051
+     - 0 in both
+     - base +0.098, reduced +0.099 at fast
+     - 0 in both
+     - 0 router violations, sign-off DRC passes
+     - base 1,042,906 final, reduced 1,049,571
+     - every stage file equal to release-4's (GDS up to its dates); base SIGNOFF FAIL on the command's parasitics
+       fault only, reduced SIGNOFF PASS; logs lost with the machine before the record was written

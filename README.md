@@ -46,7 +46,7 @@ Release 1.1 is the commit tagged `v1.1`. It hands over both layouts of run relea
 | base | SIGNOFF FAIL | parasitics: the sign-off extraction reads `sram_tie_net_123` in two pieces (a fault of the command's extraction; the net join check stands in) |
 | reduced | SIGNOFF PASS | none |
 
-Both layouts were built by `make` stage by stage, and the content stamps carried every stage before the resize stage over from release-3 (base: release-2). A `make signoff` from a clean checkout was not run for the release.
+Both layouts were built by `make` stage by stage, and the content stamps carried every stage before the resize stage over from release-3 (base: release-2). A `make signoff` from a clean checkout was not run for the release; it was run afterwards at commit ac9ce9e, whose flow inputs have the release's content (run release-5, `runs/release-5.rst`), and rebuilt both layouts file for file, with the same verdicts.
 
 Release 1.0 (tag `v1.0`) handed over the layouts of release-3, in which the reduced outline missed setup by 0.290 ns.
 
