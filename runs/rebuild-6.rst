@@ -1,0 +1,107 @@
+rebuild-6: the clock tree trials and the ECO's hold margin by class, both outlines from synthesis
+================================================================================================
+
+Commit 3ce0d8c, on a side branch that is not part of this history (1c52ca2 with ``runs/rebuild-6.patch`` applied),
+puts into the flow what hold-1 and skew-2 proposed:
+
+- clock tree stage (``flow/cts.tcl``, runs/skew-2-t5.patch): SRAM clock pins are tapped from the register tree only,
+  with the branch's delay in the tap choice (T2); registers on upper tree nets go behind buffers of their own (T3);
+  the west strip's leaf buffers are re-driven after the tree from a tap chosen by the delay model (T5);
+- ECO (``flow/eco.tcl``): hold is repaired with a margin of 0.05 ns on register and port endpoints, and 0.15 ns on
+  SRAM pins by a hold uncertainty of 0.15 ns on the 24 SRAM clock pins during the repair (in place of the clock's
+  0.05 ns), where every endpoint had 0.15 ns before. The pin uncertainty and its removal were tried first in
+  ``sta`` on a register and a 64x64 SRAM: the A_DIN hold slack moved by 0.10 ns with it and back without it.
+
+A fresh clone of 3ce0d8c with an empty build folder ran ``make signoff NUM_CORES=7 SIGNOFF_FLAGS=--record`` from
+14:17 UTC on 2026-12-22, the two outlines side by side at 7 threads each. At 16:45 both were in the ECO's detailed
+routing; the run had not reached the resize stage or sign-off when this record was written.
+
+What was read
+-------------
+
+The stage logs of the run (``4_1_cts.log``, ``6_eco.log``), against release-3's ECO record for the ECO figures and
+skew-2's for the clock tree stage; release-4 and release-5 kept release-3's ECO databases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base, flow (release-3/4)
+     - base, rebuild-6
+     - reduced, flow
+     - reduced, rebuild-6
+   * - register groups behind buffers of their own (T3)
+     - none
+     - 24
+     - none
+     - 12
+   * - west strip: leaf buffers behind strip buffers (T5)
+     - none
+     - 11 behind 2, tap at 1.392 ns for a target of 2.038 ns
+     - none
+     - 11 behind 2, tap at 1.188 ns for 1.944 ns
+   * - SRAM clock pins tapped on another SRAM's branch
+     - 5
+     - 0 (every tap is a tree net, a delay net or ``clk_xpol``)
+     - 5
+     - 0
+   * - setup after the clock tree stage, placement estimates (ns)
+     - +0.289
+     - +0.290
+     - -0.940
+     - -0.935
+   * - hold buffers of the clock tree stage
+     - 95
+     - 94
+     - 158
+     - 160
+   * - hold buffers of the ECO
+     - 370
+     - 33
+     - 326
+     - 13
+   * - ECO on its global routes: setup WNS after ``repair_design`` (ns)
+     - -0.391
+     - -0.513
+     - -0.340
+     - -0.351
+   * - ECO on its global routes: hold WNS (ns), slew / load / fanout misses
+     - not in the record
+     - +0.045, 0 / 0 / 0
+     - not in the record
+     - +0.036, 0 / 0 / 0
+
+The ECO's log lines (base, then reduced)::
+
+    ECO: hold uncertainty of 0.15 ns on 24 SRAM clock pins during the hold repair
+    [INFO RSZ-0032] Inserted 33 hold buffers.
+    ECO: at global routing, setup WNS and TNS, hold WNS and TNS, slew, capacitance and fanout violations: -0.513110443023379 -36.84402827275335 0.0445826708883601 0.0 0 1 0
+    ECO: after repair on global routes: -0.513110443023379 -30.96653244938352 0.0445826708883601 0.0 0 0 0
+
+    ECO: hold uncertainty of 0.15 ns on 24 SRAM clock pins during the hold repair
+    [INFO RSZ-0032] Inserted 13 hold buffers.
+    ECO: at global routing, setup WNS and TNS, hold WNS and TNS, slew, capacitance and fanout violations: -0.35147795784951086 -14.008284310307317 0.0357102125647657 0.0 0 2 0
+    ECO: after repair on global routes: -0.35147795784951086 -14.008284310307317 0.0357102125647657 0.0 0 0 0
+
+Reading
+-------
+
+- The ECO's hold repair placed 33 and 13 delay cells where the flow's placed 370 and 326: the register links
+  that the 0.15 ns margin had given a cell no longer take one, and the SRAM pins still repair to 0.15 ns. Hold on
+  the ECO's global routes reads +0.045 and +0.036 ns, inside the specification's 0.05 ns uncertainty; whether it
+  holds at sign-off's extraction is not known until the run ends.
+- Setup on the ECO's global routes is 0.12 ns worse in the base outline and 0.01 ns worse in the reduced one than
+  in the flow's ECO. The paths behind it were not read. In the flow, sign-off read the ECO's result 0.33 ns
+  (base) and 0.20 ns (reduced) better than these global-route figures, and the resize stage then gained 0.14 and
+  0.20 ns; the same gains would not bring the base outline to zero.
+- Both outlines' taps now come from the register tree itself; the clock report of the final databases, which
+  gives the skew, was not run.
+
+Not done
+--------
+
+- Detailed routing of the ECO, the resize stage, the finishing stage, sign-off and the project's checks had not
+  ended when this record was written, so no sign-off figure, skew, power or final cell count of rebuild-6 stands
+  here. The flow on the main line stays that of release-4 and release-5.
+- skew-2's tap model was fitted on placement estimates; it was not fitted again on global routes.
+- The ``clk_xpol`` SRAM write ports still take the tree's root (target -0.165 ns base, +0.108 ns reduced).
