@@ -83,6 +83,31 @@ The ECO's log lines (base, then reduced)::
     ECO: at global routing, setup WNS and TNS, hold WNS and TNS, slew, capacitance and fanout violations: -0.35147795784951086 -14.008284310307317 0.0357102125647657 0.0 0 2 0
     ECO: after repair on global routes: -0.35147795784951086 -14.008284310307317 0.0357102125647657 0.0 0 0 0
 
+The base outline's ECO ended at 17:19 with its closing table from a fresh extraction of the routed database::
+
+    ECO results
+                                       before        after
+    setup WNS slow (ns)                -0.764       -0.194
+    setup TNS slow (ns)               -45.484       -2.508
+    hold WNS fast (ns)                  0.012        0.051
+    hold TNS fast (ns)                  0.000        0.000
+    max slew violations                    66            0
+    max capacitance violations             74            0
+    max fanout violations                   7            5
+
+against release-3's base closing table of setup -0.059 ns, hold +0.098 ns and no slew, load or fanout miss.
+``report_check_types -max_fanout -violators`` on the base ``6_1_eco.odb`` (OpenROAD, slow Liberty, one thread)
+names five data nets, none of them a clock net::
+
+    place17127/X                              8     13     -5 (VIOLATED)
+    u_frontend.u_sequencer.start_delay[0]$_DFF_PN0_/Q      8     10     -2 (VIOLATED)
+    place16965/X                              8      9        (VIOLATED)
+    place16966/X                              8      9        (VIOLATED)
+    u_backend.order_symbol[2]$_DFFE_PN0P_/Q      8      9        (VIOLATED)
+
+The ECO's line after its repair on global routes counted no fanout miss, so these five were not seen by it; why
+the counts differ was not read.
+
 Reading
 -------
 
@@ -90,6 +115,8 @@ Reading
   that the 0.15 ns margin had given a cell no longer take one, and the SRAM pins still repair to 0.15 ns. Hold on
   the ECO's global routes reads +0.045 and +0.036 ns, inside the specification's 0.05 ns uncertainty; whether it
   holds at sign-off's extraction is not known until the run ends.
+- The base ECO's closing hold of +0.051 ns at fast is 0.047 ns below the flow's, as the lower margin on register
+  links lets it be; it is met. Its setup of -0.194 ns is 0.135 ns below the flow's -0.059 ns.
 - Setup on the ECO's global routes is 0.12 ns worse in the base outline and 0.01 ns worse in the reduced one than
   in the flow's ECO. The paths behind it were not read. In the flow, sign-off read the ECO's result 0.33 ns
   (base) and 0.20 ns (reduced) better than these global-route figures, and the resize stage then gained 0.14 and
