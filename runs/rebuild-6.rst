@@ -105,6 +105,20 @@ names five data nets, none of them a clock net::
     place16966/X                              8      9        (VIOLATED)
     u_backend.order_symbol[2]$_DFFE_PN0P_/Q      8      9        (VIOLATED)
 
+The base outline's resize stage (two rounds, 17:19 to about 17:35) then took setup to +0.070 ns; its second round
+found setup met and kept the database::
+
+    ECO resize results
+                             before      after
+    setup WNS slow (ns)      -0.194      0.070
+    setup TNS slow (ns)      -2.508      0.000
+    hold WNS fast (ns)        0.051      0.051
+
+    ECO resize: 0 repeaters removed, 84 cells upsized, 1 buffers added, 212 nets routed again
+    ECO resize: setup is met, the database is kept as it is
+
+(release-4's stage: -0.059 to +0.077 ns). The stage does not repair fanout.
+
 The ECO's line after its repair on global routes counted no fanout miss, so these five were not seen by it; why
 the counts differ was not read.
 
@@ -127,8 +141,9 @@ Reading
 Not done
 --------
 
-- Detailed routing of the ECO, the resize stage, the finishing stage, sign-off and the project's checks had not
-  ended when this record was written, so no sign-off figure, skew, power or final cell count of rebuild-6 stands
-  here. The flow on the main line stays that of release-4 and release-5.
+- The reduced outline's ECO routing, both outlines' sign-off and the project's checks had not ended when this
+  record was written, so no sign-off figure, skew, power or final cell count of rebuild-6 stands here. The five
+  fanout misses of the base ECO were not repaired, so the base layout as built would not pass the electrical
+  limits. The flow on the main line stays that of release-4 and release-5.
 - skew-2's tap model was fitted on placement estimates; it was not fitted again on global routes.
 - The ``clk_xpol`` SRAM write ports still take the tree's root (target -0.165 ns base, +0.108 ns reduced).
