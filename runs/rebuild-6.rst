@@ -14,7 +14,7 @@ puts into the flow what hold-1 and skew-2 proposed:
 
 A fresh clone of 3ce0d8c with an empty build folder ran ``make signoff NUM_CORES=7 SIGNOFF_FLAGS=--record`` from
 14:17 UTC on 2026-12-22, the two outlines side by side at 7 threads each. At 16:45 both were in the ECO's detailed
-routing; the run had not reached the resize stage or sign-off when this record was written.
+routing; the record was first written then and completed as the base outline reached sign-off.
 
 What was read
 -------------
@@ -122,6 +122,55 @@ found setup met and kept the database::
 The ECO's line after its repair on global routes counted no fanout miss, so these five were not seen by it; why
 the counts differ was not read.
 
+The base outline's finishing stage and sign-off followed (``signoff run signoff/demod.toml -D variant=base --out
+build/signoff_base --record``, inside ``make signoff``; 17:41 to 18:31). Its summary::
+
+    PASS  parasitics   3 of 3 items passed, 371 s
+            note: nothing fails under the pending row demod-base:parasitics in signoff 1.6d: remove the row if its fault is mended
+    PASS  electrical   19 of 19 items passed, 373 s
+            note: antenna diodes count as capacitance, and not as fanout
+    PASS  slack        36 of 36 items passed, 378 s
+    PASS  lvs          11 of 11 items passed, 1204 s
+    PASS  drc          3 of 3 items passed, 3449 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    figures: bench_cycles_per_symbol=16 synth_cells=1.2172e+05 die_area_um2=3.38e+06 core_area_um2=3.3116e+06 cell_area_um2=1.038e+06 wire_length_um=3.799e+06 power_mw=86.044 period_ns=7.518 setup_slack_ns=0.069854 hold_slack_ns=0.052342 timed_endpoints=33738 exceptions=11 excepted_endpoints=230 max_delays_ns=7.5
+    SIGNOFF PASS demod-base: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Every other item of the run passed as well (lock, design, bench, placement, structure, size, grid, antenna,
+coverage, macros, crossings, equiv, mutants, corners, gatesim, exceptions, clocks, constrained, sdc, power, routing,
+rtl, ir, goals). So the base layout of rebuild-6 is the first base layout at SIGNOFF PASS: its routing does not
+draw the tie net wire that the sign-off extraction split in release-1 to release-5, and the parasitics item passes
+with the pending row still in place. The five fanout misses that OpenROAD reported did not fail sign-off's
+electrical item; its note says that antenna diodes count as capacitance and not as fanout, which would explain
+them if their loads are diodes, but their loads were not read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - base, at sign-off
+     - release-4 / release-5
+     - rebuild-6
+   * - verdict
+     - SIGNOFF FAIL (parasitics only)
+     - SIGNOFF PASS
+   * - setup WNS at slow (ns)
+     - +0.0768
+     - +0.0699
+   * - hold WNS at fast (ns)
+     - +0.0978
+     - +0.0523
+   * - cell area (um2)
+     - 1,042,906
+     - 1,038,000 (as the figure line rounds it)
+   * - wire length (m)
+     - 3.797
+     - 3.799
+   * - power (mW)
+     - 85.50
+     - 86.04
+
 Reading
 -------
 
@@ -142,8 +191,10 @@ Not done
 --------
 
 - The reduced outline's ECO routing, both outlines' sign-off and the project's checks had not ended when this
-  record was written, so no sign-off figure, skew, power or final cell count of rebuild-6 stands here. The five
-  fanout misses of the base ECO were not repaired, so the base layout as built would not pass the electrical
-  limits. The flow on the main line stays that of release-4 and release-5.
+  record was written: no sign-off figure of the reduced outline, and no clock report (skew) of either, stands here.
+  The pin comparison needs the reduced layout and has not run. The project's checks on the base layout (scan
+  flush, four-state, floorplan, net joins) were running when this record was written.
+- The change is not on the main line: both outlines at SIGNOFF PASS from one commit, with the pin comparison, are
+  still to be shown before the flow takes it. The flow on the main line stays that of release-4 and release-5.
 - skew-2's tap model was fitted on placement estimates; it was not fitted again on global routes.
 - The ``clk_xpol`` SRAM write ports still take the tree's root (target -0.165 ns base, +0.108 ns reduced).

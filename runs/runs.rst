@@ -351,13 +351,14 @@ Each run that decided something has a record in this folder. WNS and TNS are set
        fault only, reduced SIGNOFF PASS; logs lost with the machine before the record was written
    * - rebuild-6
      - 3ce0d8c (branch rebuild-6, ``runs/rebuild-6.patch``)
-     - base to the resize stage, reduced to the ECO's global routes
-     - base -0.513 on the ECO's global routes (flow -0.391), -0.194 after the ECO, +0.070 after the resize stage;
+     - base: GDS and sign-off (SIGNOFF PASS, 29 passed); reduced to the ECO's routing
+     - base -0.513 on the ECO's global routes (flow -0.391), -0.194 after the ECO, +0.070 after the resize stage,
+       +0.0699 at sign-off;
        reduced -0.351 on the ECO's global routes (flow -0.340)
      - base -30.97, reduced -14.01 there
      - base +0.045, reduced +0.036 there
      - 0 after repair on the ECO's global routes
-     - not routed when recorded
-     - not read
+     - base: 0 router violations, sign-off DRC passes
+     - base 1,038,000 final (sign-off's rounded figure)
      - ECO hold cells 33 and 13 (flow 370 and 326) with 0.05 ns on register links and 0.15 ns at SRAM pins; no
-       SRAM clock pin tapped on another SRAM's branch; base ECO leaves five fanout misses on data nets
+       SRAM clock pin tapped on another SRAM's branch; base sign-off PASS with hold +0.052 ns, parasitics passing

@@ -9,6 +9,7 @@ Quillota-DEMOD is the four-branch, space-diversity, cross-polar-canceling QAM de
 The design is not signed off: the reduced outline passes sign-off, and the base outline fails it on one item, which is a fault of the sign-off command. The RTL is complete at full size and agrees with the reference model bit for bit and cycle for cycle on twelve testbench runs. Release 1.1 (tag `v1.1`) hands over both outlines from release-4; see the Release 1.1 section.
 
 - Base outline, release-4: `signoff run --release` ends in SIGNOFF FAIL on one item, the parasitics item, because the sign-off extraction reads one SRAM tie net (`sram_tie_net_123`) as two pieces, which LVS and the project's net join check find whole. Setup (+0.077 ns), hold (+0.098 ns), every slew, load and fanout limit, DRC, LVS, routing, antennas, crossings, clocks, equivalence, gate-level simulation, power and static IR drop pass, and so do the scan flush, four-state, floorplan and net join checks.
+- Flow change under trial, run rebuild-6 (`runs/rebuild-6.rst`, the change in `runs/rebuild-6.patch`, not in the flow of this commit): with the clock tree stage's SRAM taps, upper-net and west-strip buffers and the ECO's hold margin by class, the base outline reached SIGNOFF PASS (29 items, parasitics passing; setup +0.070 ns, hold +0.052 ns, 33 ECO hold cells against 370). Its reduced outline had not finished, so the change has not yet been shown on both outlines from one commit.
 - Reduced outline, release-4: `signoff run --release` ends in SIGNOFF PASS (31 items passed), and the scan flush, four-state, floorplan and net join checks pass. Setup +0.051 ns, hold +0.099 ns. The resize stage removed the short repeater chains and buffered the one drive-1-only gate on a long net that held the frame sequencer's paths at -0.145 ns after the ECO. Global placement holds the column between the notch and the south stack at 40 % density, so tile 0's tap bank stays beside its MAC unit and the outline routes at the base outline's reserves without overflow.
 - `make compare-pins` passes on the two final layouts: 158 pins off the east edge in place and 25 east pins in order.
 
