@@ -171,6 +171,28 @@ them if their loads are diodes, but their loads were not read.
      - 85.50
      - 86.04
 
+The project's checks on the base layout, in the same ``make signoff``::
+
+    SCAN PASS 8 chains flushed in 1080 cycles, lengths 824 823 823 823 823 823 823 823 (planned 824 823 823 823 823 823 823 823 )
+    XPROP PASS 500 cycles after reset with no unknown output, 29 soft symbols, 7 response words
+    FLOORPLAN CHECK PASSED
+    JOINS PASS 68811 of 68811 nets in one piece
+
+The reduced outline's ECO closing table, at about 18:45::
+
+    ECO results
+                                       before        after
+    setup WNS slow (ns)                -1.168       -0.177
+    setup TNS slow (ns)               -33.128       -0.244
+    hold WNS fast (ns)                  0.032        0.023
+    hold TNS fast (ns)                  0.000        0.000
+    max slew violations                    33            0
+    max capacitance violations             65            0
+    max fanout violations                  12            9
+
+against release-3's reduced closing table of setup -0.145 ns and hold +0.099 ns. Hold at +0.023 ns is met but is
+0.076 ns below the flow's; its resize stage and sign-off had not run when this record was written.
+
 Reading
 -------
 
@@ -192,8 +214,7 @@ Not done
 
 - The reduced outline's ECO routing, both outlines' sign-off and the project's checks had not ended when this
   record was written: no sign-off figure of the reduced outline, and no clock report (skew) of either, stands here.
-  The pin comparison needs the reduced layout and has not run. The project's checks on the base layout (scan
-  flush, four-state, floorplan, net joins) were running when this record was written.
+  The pin comparison needs the reduced layout and has not run. 
 - The change is not on the main line: both outlines at SIGNOFF PASS from one commit, with the pin comparison, are
   still to be shown before the flow takes it. The flow on the main line stays that of release-4 and release-5.
 - skew-2's tap model was fitted on placement estimates; it was not fitted again on global routes.

@@ -354,9 +354,9 @@ Each run that decided something has a record in this folder. WNS and TNS are set
      - base: GDS and sign-off (SIGNOFF PASS, 29 passed); reduced to the ECO's routing
      - base -0.513 on the ECO's global routes (flow -0.391), -0.194 after the ECO, +0.070 after the resize stage,
        +0.0699 at sign-off;
-       reduced -0.351 on the ECO's global routes (flow -0.340)
+       reduced -0.351 on the ECO's global routes (flow -0.340), -0.177 after the ECO (flow -0.145)
      - base -30.97, reduced -14.01 there
-     - base +0.045, reduced +0.036 there
+     - base +0.052 at sign-off; reduced +0.023 after the ECO
      - 0 after repair on the ECO's global routes
      - base: 0 router violations, sign-off DRC passes
      - base 1,038,000 final (sign-off's rounded figure)
