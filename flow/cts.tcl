@@ -11,6 +11,55 @@ source $::env(DEMOD_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# registers on upper tree nets
+# The tree builder hangs a few registers straight on an upper net of the register tree, next to the buffers of the
+# next level, so they miss a cell of about 0.12 ns and are the earliest sinks of every layout (skew-1). Each such
+# group is moved behind a buffer of its own at the group's centre.
+set levelled 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "CLOCK" || ![string match clknet_*_clk_core_regs [$net getName]]
+      || [string match clknet_leaf_* [$net getName]]} {
+    continue
+  }
+  set registers {}
+  set buffers 0
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[$iterm isOutputSignal] || [[$iterm getInst] isBlock] || [string match sg13g2_slgcp* $master]} {
+      continue
+    }
+    if {[string match sg13g2_buf_* $master]} {
+      incr buffers
+    } else {
+      lappend registers $iterm
+    }
+  }
+  if {![llength $registers] || !$buffers} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $registers {
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set name clock_level_buffer_[incr levelled]
+  set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster sg13g2_buf_16] $name]
+  $buffer setLocation [expr {int($sum_x / [llength $registers])}] [expr {int($sum_y / [llength $registers])}]
+  $buffer setPlacementStatus PLACED
+  set branch [odb::dbNet_create [ord::get_db_block] ${name}_net]
+  $branch setSigType CLOCK
+  foreach iterm $registers {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $branch
+}
+puts "$levelled register groups on upper tree nets behind buffers of their own"
+estimate_parasitics -placement
+
 # early SRAM clocks
 # An SRAM holds its data inputs 1.05 ns after its clock at the slow corner (0.41 ns at the fast one) and reads in
 # 5.15 ns, so its clock runs 1.0 ns ahead of the registers' mean at the slow corner. The register clock-to-output
@@ -28,7 +77,8 @@ proc tree_taps {port} {
     set nets [lassign $nets net]
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]
+          || [string match sram_clock_* [$inst getName]]} {
         continue
       }
       set output [$inst findITerm X]
@@ -66,7 +116,7 @@ foreach entry $::sram_clock_pins {
     } else {
       set far [distance [$driver getBBox] $iterm]
     }
-    set cost [expr {abs($arrival + 0.3 - $target) + 0.0005 * $far}]
+    set cost [expr {abs($arrival + 0.19 + 0.00036 * $far - $target) + 0.0001 * $far}]
     if {$best eq "" || $cost < [lindex $best 0]} {
       set best [list $cost $net $driver $arrival]
     }
@@ -102,6 +152,91 @@ foreach entry $::sram_clock_pins {
   incr index
 }
 estimate_parasitics -placement
+
+# registers west of the west stack
+# The leaf buffers in the strip between the core's west edge and the west stack are driven across the stack, and
+# their registers were the latest sinks of both outlines (skew-2). After the tree they are driven by a branch of
+# their own instead: a buffer beside the tree net whose arrival, with the branch's delay, comes closest to the
+# register mean, and strip buffers of at most eight leaf buffers each, at their leaves' centre.
+report_worst_slack -max
+set units [$block getDbUnitsPerMicron]
+set west_edge ""
+foreach inst [$block getInsts] {
+  if {[$inst isBlock] && [[$inst getBBox] xMin] < [[$block getDieArea] dy]} {
+    set x [[$inst getBBox] xMin]
+    set west_edge [expr {$west_edge eq "" ? $x : min($west_edge, $x)}]
+  }
+}
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf_*_clk_core_regs [$inst getName]] || [[$inst getBBox] xMax] > $west_edge} {
+    continue
+  }
+  lassign [[$inst findITerm A] getAvgXY] found x y
+  lappend leaves [list $y $inst]
+}
+if {[llength $leaves]} {
+  set sum_x 0
+  set sum_y 0
+  foreach leaf $leaves {
+    lassign [[[lindex $leaf 1] findITerm A] getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set centre_x [expr {int($sum_x / [llength $leaves])}]
+  set centre_y [expr {int($sum_y / [llength $leaves])}]
+  set target [mean_clock_arrival clk_core slow]
+  set best {}
+  foreach tap [tree_taps clk_core] {
+    lassign $tap net driver arrival
+    if {$driver eq ""} {
+      continue
+    }
+    set box [$driver getBBox]
+    set far [expr {(abs([$box xMin] - $centre_x) + abs([$box yMin] - $centre_y)) / double($units)}]
+    set cost [expr {abs($arrival + 0.31 + 0.00036 * $far - $target) + 0.0001 * $far}]
+    if {$best eq "" || $cost < [lindex $best 0]} {
+      set best [list $cost $net $driver $arrival]
+    }
+  }
+  lassign $best cost net driver arrival
+  set box [$driver getBBox]
+  set tap_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clock_west_strip_tap]
+  $tap_buffer setLocation [$box xMin] [$box yMin]
+  $tap_buffer setPlacementStatus PLACED
+  set trunk [odb::dbNet_create $block clock_west_strip_trunk]
+  $trunk setSigType CLOCK
+  [$tap_buffer findITerm A] connect $net
+  [$tap_buffer findITerm X] connect $trunk
+  set leaves [lsort -real -index 0 $leaves]
+  set groups [expr {([llength $leaves] + 7) / 8}]
+  set size [expr {([llength $leaves] + $groups - 1) / $groups}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $leaves [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    set sum_x 0
+    set sum_y 0
+    foreach leaf $members {
+      lassign [[[lindex $leaf 1] findITerm A] getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set strip_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clock_west_strip_$group]
+    $strip_buffer setLocation [expr {int($sum_x / [llength $members])}] [expr {int($sum_y / [llength $members])}]
+    $strip_buffer setPlacementStatus PLACED
+    set branch [odb::dbNet_create $block clock_west_strip_${group}_net]
+    $branch setSigType CLOCK
+    [$strip_buffer findITerm A] connect $trunk
+    [$strip_buffer findITerm X] connect $branch
+    foreach leaf $members {
+      set input [[lindex $leaf 1] findITerm A]
+      $input disconnect
+      $input connect $branch
+    }
+  }
+  puts [format "%d leaf buffers west of the west stack behind %d strip buffers, tap %s at %.3f ns, target %.3f ns" \
+    [llength $leaves] $groups [$net getName] $arrival $target]
+  estimate_parasitics -placement
+}
 
 # scan enable and shift paths in repair
 # The functional constraints hold scan_en low, so placement left its net of some 5,800 loads unbuffered and the

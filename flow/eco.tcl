@@ -312,13 +312,35 @@ if {[llength $chained]} {
   remove_buffers {*}$chained
   repair_timing -setup -setup_margin 0.1 -skip_buffer_removal -skip_buffering -verbose -repair_tns 100
 }
-set hold_margin 0.15
+# Hold margin by class of endpoint. The SRAM data and address pins moved by 0.2 ns between the repair and the
+# extraction of the new wires (a repair that ended at +0.053 ns read -0.15 ns at the snapshot stack's SRAM data
+# pins), so they keep 0.15 ns over the specification: a hold uncertainty of 0.15 ns on each SRAM clock pin in place
+# of the clock's 0.05 ns, on top of the repair's margin of 0.05 ns. On a pin the uncertainty moves only that
+# SRAM's checks (run record hold-1: u_snap_3's A_DIN from +0.120 to +0.020 ns at 0.15 ns, u_snap_1's unchanged).
+# Register and port endpoints keep 0.05 ns: with 0.15 ns on every endpoint the release-4 databases held 273
+# (base) and 325 (reduced) delay cells on register links, mostly scan links between neighbours, whose loads read
+# a median of +0.12 ns of hold slack without the cell at the final extraction (run record hold-1).
+set hold_margin 0.05
+set sram_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![$inst isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[regexp {_CLK$} [[$iterm getMTerm] getName]]} {
+      lappend sram_clock_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+}
+puts "ECO: hold uncertainty of 0.15 ns on [llength $sram_clock_pins] SRAM clock pins during the hold repair"
+set_clock_uncertainty -hold 0.15 $sram_clock_pins
 # The routed constraints hold scan_en low, as the clock tree stage left them, which hides the scan links from hold
 # repair; both modes check them (the first routing ended with 23 scan link hold misses at the fast corner). Hold is
 # therefore repaired with scan_en free, as in the clock tree stage.
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin -verbose
 set_case_analysis 0 [get_ports scan_en]
+unset_clock_uncertainty -hold $sram_clock_pins
 rename design_is_routed {}
 rename design_is_routed_checked design_is_routed
 
