@@ -85,9 +85,14 @@ proc distance {iterm other} {
   return [expr {abs($x - $other_x) + abs($y - $other_y)}]
 }
 
+# Every edit of a round is chosen from the paths that fail at its start. In rebuild-6's reduced outline the
+# upsizes, timed before legalization, lifted the cfg_out_ready path out of the window, so its nand4_1 on a 105 um
+# net was not buffered; legalization then took all three upsizes back and the path stayed at -0.156 ns.
+set failing [failing_insts]
+
 set reach [expr {60 * $units}]
 set joins {}
-foreach name [failing_insts] {
+foreach name $failing {
   set inst [$block findInst $name]
   if {$inst eq "NULL" || ![regexp {^(rebuffer|place|split|wire)[0-9]+$} $name]
       || ![regexp {^sg13g2_buf_[0-9]+$} [[$inst getMaster] getName]]} {
@@ -123,9 +128,12 @@ foreach name [failing_insts] {
 # size: in release-3 the scan flop u_sequencer.fresh[0] upsized to sdfrbpq_2 took 0.478 ns from clock to output
 # at its 44 fF load, against 0.359 ns as sdfrbpq_1.
 set upsized {}
-foreach name [failing_insts] {
+foreach name $failing {
+  if {[$block findInst $name] eq "NULL"} {
+    continue
+  }
   set cell [get_property [get_cells $name] ref_name]
-  if {[$block findInst $name] ne "NULL" && [regexp {^sg13g2_(.*)_1$} $cell -> family] && ![regexp {^(s?df|dl)} $family]
+  if {[regexp {^sg13g2_(.*)_1$} $cell -> family] && ![regexp {^(s?df|dl)} $family]
       && [get_lib_cells -quiet */sg13g2_${family}_2] ne ""} {
     replace_cell $name sg13g2_${family}_2
     lappend upsized $name
@@ -139,7 +147,7 @@ foreach name [failing_insts] {
 # spans more than 60 um gets a buf_4 beside it, which then drives the net. The buffers are made once incremental
 # global routing is open, so that both nets get new routes.
 set weak {}
-foreach name [failing_insts] {
+foreach name $failing {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
     continue
