@@ -245,8 +245,8 @@ slack: place
 	DEMOD_ODB=$(PLACED) $(OPENROAD) scripts/slack_by_group.tcl | tee $(BUILD)/slack_by_group.txt
 
 # own checks
-XPROP_BUILD = build/xprop
-SCAN_BUILD = build/scan
+XPROP_BUILD = build/xprop/$(VARIANT)
+SCAN_BUILD = build/scan/$(VARIANT)
 SCAN_ODB ?= $(PLACED)
 SCAN_CHAINS ?= $(RESULTS)/scan_chains.txt
 

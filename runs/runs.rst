@@ -362,3 +362,16 @@ Each run that decided something has a record in this folder. WNS and TNS are set
      - base 1,038,000 final (sign-off's rounded figure)
      - ECO hold cells 33 and 13 (flow 370 and 326) with 0.05 ns on register links and 0.15 ns at SRAM pins; no
        SRAM clock pin tapped on another SRAM's branch; base sign-off PASS with hold +0.052 ns, parasitics passing
+   * - release-6
+     - 648a2eb (fresh clone) to the ECO, 00368a8 from the resize stage
+     - both: ``make signoff`` to GDS and sign-off; base SIGNOFF PASS (29 passed), reduced SIGNOFF FAIL on the
+       parasitics item only (the command's fault, now on ``sram_tie_net_87``)
+     - base +0.070, reduced +0.058 (-0.156 after the resize stage at 648a2eb)
+     - 0 in both
+     - base +0.052, reduced +0.031 at fast
+     - 0 in both
+     - 0 router violations, sign-off DRC passes in both
+     - base 1,038,049, reduced 1,042,732 final
+     - resize stage chooses every edit from the paths failing at the start of a round, so the reduced outline's
+       nand4_1 on the configuration port's path was buffered; ``clk_core`` skew 0.451 and 0.301 ns by sign-off
+       (release-4 0.492, 0.377); pin comparison passes

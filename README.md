@@ -6,14 +6,13 @@ Quillota-DEMOD is the four-branch, space-diversity, cross-polar-canceling QAM de
 
 ## Status
 
-The design is not signed off: the reduced outline passes sign-off, and the base outline fails it on one item, which is a fault of the sign-off command. The RTL is complete at full size and agrees with the reference model bit for bit and cycle for cycle on twelve testbench runs. Release 1.1 (tag `v1.1`) hands over both outlines from release-4; see the Release 1.1 section.
+The design is not signed off. Run release-6 (`runs/release-6.rst`) built both outlines with the flow of commit 00368a8: the base outline passes sign-off, and the reduced outline fails it on one item, the parasitics item, which is a fault of the sign-off command. The RTL is complete at full size and agrees with the reference model bit for bit and cycle for cycle on twelve testbench runs. The last release is still Release 1.1 (tag `v1.1`), which hands over the layouts of release-4, built with the flow before the clock tree and hold changes; see the Release 1.1 section.
 
-- Base outline, release-4: `signoff run --release` ends in SIGNOFF FAIL on one item, the parasitics item, because the sign-off extraction reads one SRAM tie net (`sram_tie_net_123`) as two pieces, which LVS and the project's net join check find whole. Setup (+0.077 ns), hold (+0.098 ns), every slew, load and fanout limit, DRC, LVS, routing, antennas, crossings, clocks, equivalence, gate-level simulation, power and static IR drop pass, and so do the scan flush, four-state, floorplan and net join checks.
-- Flow change under trial, run rebuild-6 (`runs/rebuild-6.rst`, the change in `runs/rebuild-6.patch`, not in the flow of this commit): with the clock tree stage's SRAM taps, upper-net and west-strip buffers and the ECO's hold margin by class, the base outline reached SIGNOFF PASS (29 items, parasitics passing; setup +0.070 ns, hold +0.052 ns, 33 ECO hold cells against 370). Its reduced outline had not finished, so the change has not yet been shown on both outlines from one commit.
-- Reduced outline, release-4: `signoff run --release` ends in SIGNOFF PASS (31 items passed), and the scan flush, four-state, floorplan and net join checks pass. Setup +0.051 ns, hold +0.099 ns. The resize stage removed the short repeater chains and buffered the one drive-1-only gate on a long net that held the frame sequencer's paths at -0.145 ns after the ECO. Global placement holds the column between the notch and the south stack at 40 % density, so tile 0's tap bank stays beside its MAC unit and the outline routes at the base outline's reserves without overflow.
-- `make compare-pins` passes on the two final layouts: 158 pins off the east edge in place and 25 east pins in order.
+- Base outline, release-6: `signoff run` ends in SIGNOFF PASS (29 items passed). Setup +0.070 ns, hold +0.052 ns at fast. The scan flush, four-state, floorplan and net join checks pass. The clock tree stage taps every SRAM clock pin from the register tree, and the ECO repairs hold with 0.05 ns of margin on register links and 0.15 ns at SRAM pins, so it placed 33 hold cells where release-4's placed 370.
+- Reduced outline, release-6: `signoff run` ends in SIGNOFF FAIL on the parasitics item alone, because the sign-off extraction reads one SRAM tie net (`sram_tie_net_87`) as partial, which LVS and the project's net join check find whole (`signoff/pending`). Setup +0.058 ns, hold +0.031 ns at fast, and every other item passes, the frozen checks against the base among them. The resize stage buffered the drive-1 nand4 on the configuration port's path that had held it at -0.156 ns. The floorplan and net join checks pass, and so does the scan flush, run again on its own after it clashed with the base outline's flush in a shared folder inside `make signoff` (now one folder for each outline). `make compare-pins` passes (158 pins off the east edge in place, 25 east pins in order).
+- `clk_core` skew by sign-off's clock check: 0.451 ns (base) and 0.301 ns (reduced), against 0.492 and 0.377 ns in release-4.
 
-The figures below come from the run records in `runs/`, each naming its commits. The table was written at the commit tagged `v1.1`. Both final layouts of release-4 were built at commit f1054c5; the tagged commit's flow inputs differ from it by one comment of the resize stage, and that stage and the finishing stage, run again at the tagged content, wrote the same final DEF, netlist and database.
+The table gives the figures of the last release, release-4, from the run records in `runs/`, each naming its commits; it was written at the commit tagged `v1.1`. The release-6 figures above come from `runs/release-6.rst`, whose layouts were built at commit 00368a8 (stages up to the ECO from the clean build of 648a2eb, whose inputs to them have the same content).
 
 | target | specification | measured | run |
 |---|---|---|---|
