@@ -7,13 +7,12 @@ of scan chains. The base outline is 2,600 um wide. The reduced outline gives a s
 east edge to the LDPC decoder and keeps every pin off the east edge where it was. This note gives what the chip
 level must provide to the block and what it can rely on, for both outlines.
 
-The layouts described here are those of run release-4 (release 1.1, built at commit f1054c5). With sign-off's
-extraction corners the base layout meets setup with 0.077 ns at the slow corner and hold with 0.098 ns at the fast
-corner, and its sign-off fails only on the extraction of one SRAM tie net, which the sign-off command reads as two
-pieces and LVS finds whole. The reduced layout meets setup with 0.051 ns at the slow corner and hold with 0.099 ns
-at the fast corner, and its sign-off passes. Every port group of both layouts has positive slack at both corners. Figures
-below that name release-3 come from that run; each layout of release-4 shares release-3's database up to the ECO
-and differs from it only in the resize stage's changes.
+The layouts described here are those of run release-6 (release 1.2, built with the flow of commit 00368a8), and
+every figure below comes from them. With sign-off's extraction corners the base layout meets setup with 0.070 ns at
+the slow corner and hold with 0.052 ns at the fast corner, and its sign-off passes. The reduced layout meets setup
+with 0.058 ns at the slow corner and hold with 0.031 ns at the fast corner, and its sign-off fails only on the
+extraction of one SRAM tie net, which the sign-off command reads as partial and LVS finds whole. Every port group of
+both layouts has positive slack at both corners.
 
 Outlines
 --------
@@ -183,7 +182,7 @@ synchronized control, and the block's constraints bound each with ``set_max_dela
 
 Each clock has its own tree, built from its pin. The insertion delay is the clock's late arrival at the register
 clock pins, clock gates left out, as the project's clock report gives it on the final layout with the flow's own
-extraction (release-3; the base layout's clock trees are those of release-2).
+extraction.
 
 .. list-table::
    :header-rows: 1
@@ -198,50 +197,50 @@ extraction (release-3; the base layout's clock trees are those of release-2).
      - ``clk_core``
      - slow
      - 6,383
-     - 1.896 / 2.083 / 2.385
-     - 0.489
+     - 1.924 / 2.093 / 2.384
+     - 0.460
    * - base
      - ``clk_core``
      - fast
      - 6,383
-     - 0.852 / 0.939 / 1.135
-     - 0.283
+     - 0.892 / 0.943 / 1.172
+     - 0.280
    * - base
      - ``clk_xpol``
      - slow
      - 203
-     - 0.884 / 1.022 / 1.064
-     - 0.180
+     - 0.894 / 1.031 / 1.073
+     - 0.179
    * - base
      - ``clk_xpol``
      - fast
      - 203
-     - 0.379 / 0.439 / 0.457
-     - 0.077
+     - 0.381 / 0.440 / 0.459
+     - 0.078
    * - reduced
      - ``clk_core``
      - slow
      - 6,383
-     - 1.794 / 2.002 / 2.173
-     - 0.379
+     - 1.798 / 1.994 / 2.125
+     - 0.328
    * - reduced
      - ``clk_core``
      - fast
      - 6,383
-     - 0.808 / 0.903 / 1.020
-     - 0.212
+     - 0.851 / 0.900 / 1.014
+     - 0.163
    * - reduced
      - ``clk_xpol``
      - slow
      - 203
-     - 1.056 / 1.111 / 1.245
-     - 0.189
+     - 1.092 / 1.157 / 1.314
+     - 0.222
    * - reduced
      - ``clk_xpol``
      - fast
      - 203
-     - 0.454 / 0.519 / 0.625
-     - 0.170
+     - 0.476 / 0.550 / 0.674
+     - 0.198
 
 The SRAM clock pins are clocked early, each from its own buffer, to give the read paths margin. Ten of the twelve
 SRAM clock pins are on ``clk_core`` (the read side of all four alignment buffers and the four snapshot memories),
@@ -257,20 +256,20 @@ mean of their clock:
      - ``clk_xpol`` SRAM pins (ns before the mean)
    * - base
      - slow
-     - 0.449 to 1.045
-     - 0.392 to 0.498
+     - 0.736 to 1.349
+     - 0.496 to 0.497
    * - base
      - fast
-     - 0.155 to 0.470
-     - 0.168 to 0.214
+     - 0.288 to 0.584
+     - 0.207 to 0.208
    * - reduced
      - slow
-     - 0.544 to 0.991
-     - 0.515 to 0.621
+     - 0.994 to 1.271
+     - 0.637
    * - reduced
      - fast
-     - 0.217 to 0.438
-     - 0.252 to 0.298
+     - 0.447 to 0.545
+     - 0.309
 
 The timing models carry each clock's insertion delay on its pin (``min_clock_tree_path`` and
 ``max_clock_tree_path``), and their arcs already count the tree. A chip-level tree that balances the block against
@@ -351,11 +350,11 @@ early at the fast corner for ``-min``. Both modes assume the same arrivals, whic
      - ``clk_core`` late at slow / early at fast (ns)
      - ``clk_xpol`` late at slow / early at fast (ns)
    * - base
-     - 2.123 / 0.865
-     - 1.120 / 0.447
+     - 2.122 / 0.867
+     - 1.059 / 0.397
    * - reduced
-     - 2.051 / 0.837
-     - 1.188 / 0.474
+     - 2.025 / 0.825
+     - 1.188 / 0.487
 
 A chip-level
 analysis that reads these files times setup at slow and hold at fast as the block was signed off. Setup at fast
@@ -366,7 +365,7 @@ Test
 ----
 
 Full scan runs on eight chains. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``, and every scan enable is on
-``scan_en``. Chains 1 to 7 hold 811 flops each and chain 0 holds 812. Chain 0 begins with the 202 ``clk_xpol``
+``scan_en``. Chains 1 to 7 hold 823 flops each and chain 0 holds 824. Chain 0 begins with the 202 ``clk_xpol``
 flops and passes to its ``clk_core`` flops through one lockup latch (``scan_lockup_xpol``, ``sg13g2_dllrq_1``),
 which is open while ``clk_xpol`` is low. Both outlines have the same chains in the same order. The order is written
 by the flow to ``scan_chains.txt`` beside the final database.
@@ -429,12 +428,12 @@ point, so its figures hold only where the chip joins its straps to the stripes a
      - run
    * - base
      - 307 / 299
-     - 0.144 % (1.72 mV) / 0.148 % (1.77 mV) (estimate)
-     - release-3
+     - 0.149 % (1.79 mV) / 0.152 % (1.82 mV) (estimate)
+     - release-6
    * - reduced
      - 289 / 290
-     - 0.164 % (1.97 mV) / 0.149 % (1.79 mV) (estimate)
-     - release-3
+     - 0.162 % (1.94 mV) / 0.190 % (2.27 mV) (estimate)
+     - release-6
 
 The limit of 2.5 % per rail is the block's share of the chip's budget, because the drops of the chip's grid and the
 block's grid add. The chip's own grid, down to the TopVia2 arrays, must stay within the rest. The drop figures are
@@ -445,9 +444,9 @@ Power
 -----
 
 At the sign-off workload (the testbench's ``workload`` case, one symbol every 16 cycles, both clocks at 7.518 ns,
-mode ``func``, typical corner) the base layout of release-3 draws 85.5 mW and the reduced layout
-85.8 mW. In the base layout 63.3 mW is internal power, 22.2 mW switching and 0.015 mW leakage, and the clock network
-takes 36.1 mW. The eight SRAMs draw 0.66 mW, an estimate from the kit's Liberty models at the typical corner. The
+mode ``func``, typical corner) the base layout draws 86.0 mW and the reduced layout
+86.0 mW. In the base layout 63.6 mW is internal power, 22.4 mW switching and 0.015 mW leakage, and the clock network
+takes 36.7 mW (36.1 mW in the reduced layout). The eight SRAMs draw 0.66 mW, an estimate from the kit's Liberty models at the typical corner. The
 activity comes from a simulation without cell delays, so glitch power is left out.
 
 Views
@@ -498,8 +497,8 @@ hand-off constraints apply to the model as to any cell. It leaves out the follow
 - the clock period and the uncertainty, which the top's constraints give
 
 Read against the hand-off constraints, setup at slow and hold at fast, the base layout's models differ from its flat
-netlist with its SPEF as follows (run release-4; in the reduced layout, +0.02 to +0.21 ns of setup at the inputs,
-+0.06 ns at the outputs and +0.92 ns at the reset pins at slow, and at fast +0.02 to +0.07 ns of hold at the inputs and
+netlist with its SPEF as follows (in the reduced layout, +0.03 to +0.20 ns of setup at the inputs,
++0.06 ns at the outputs and +0.93 ns at the reset pins at slow, and at fast +0.01 to +0.06 ns of hold at the inputs and
 -0.01 ns at the outputs). The models take an ideal transition at every pin, the clock pins included, while a
 driver at the chip level sees only a pin's capacitance and not the block's wire behind it.
 
@@ -510,13 +509,13 @@ driver at the chip level sees only a pin's capacitance and not the block's wire 
      - setup at slow, model less flat (ns)
      - hold at fast, model less flat (ns)
    * - inputs
-     - -0.02 to +0.22 (configuration inputs most)
-     - +0.05 to +0.07
+     - -0.03 to +0.22 (configuration inputs most)
+     - +0.03 to +0.06
    * - outputs
      - +0.05
      - -0.01
    * - reset pins, bound of 7.5 ns
-     - +0.83
+     - +0.82
      - none reported by either side
 
 A chip-level analysis that needs the last 0.22 ns at an input reads the netlist and SPEF instead of the model.

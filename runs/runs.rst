@@ -375,3 +375,15 @@ Each run that decided something has a record in this folder. WNS and TNS are set
      - resize stage chooses every edit from the paths failing at the start of a round, so the reduced outline's
        nand4_1 on the configuration port's path was buffered; ``clk_core`` skew 0.451 and 0.301 ns by sign-off
        (release-4 0.492, 0.377); pin comparison passes
+   * - release-7
+     - 8e12b4f, on release-6's databases
+     - ``make signoff`` (no stage rebuilt), ``signoff run --release`` and ``make views`` on both; base SIGNOFF PASS
+       (release bars 30 passed), reduced SIGNOFF OPEN on the parasitics item only (release bars FAIL on it)
+     - base +0.070, reduced +0.058
+     - 0 in both
+     - base +0.052, reduced +0.031 at fast
+     - 0 in both
+     - 0 router violations, sign-off DRC passes in both
+     - base 1,038,049, reduced 1,042,732 final
+     - release 1.2; views read back in both modes at both corners; the ``tool:`` row tried again and still failing;
+       OpenROAD's fanout misses on cell outputs are all antenna diodes

@@ -2,53 +2,56 @@
 
 Quillota-DEMOD is the four-branch, space-diversity, cross-polar-canceling QAM demodulator of one polarization of a licensed-band microwave modem. Two co-polar and two cross-polar branches of T/2 samples are aligned, equalized by fractionally spaced LMS equalizers and summed into one symbol, which is derotated by a decision-directed carrier loop, sliced for square QAM of 4 to 1024 points and sent to the LDPC decoder as a 24-bit soft symbol, one every 16 cycles. A Mueller and Muller timing loop drives the sampling-clock steering word, and configuration travels as framed packets on 16-bit streams. The block is one flat level, `demod`, in IHP SG13G2 at 133 MHz with eight kit SRAMs in an L-shaped outline.
 
-![routed layout](runs/release-4-base.png)
+![routed layout](runs/release-6-base.png)
 
 ## Status
 
-The design is not signed off. Run release-6 (`runs/release-6.rst`) built both outlines with the flow of commit 00368a8: the base outline passes sign-off, and the reduced outline fails it on one item, the parasitics item, which is a fault of the sign-off command. The RTL is complete at full size and agrees with the reference model bit for bit and cycle for cycle on twelve testbench runs. The last release is still Release 1.1 (tag `v1.1`), which hands over the layouts of release-4, built with the flow before the clock tree and hold changes; see the Release 1.1 section.
+The design is not signed off. Release 1.2 (tag `v1.2`) hands over the layouts of run release-6 (`runs/release-6.rst`), built with the flow of commit 00368a8. The base outline passes sign-off. The reduced outline fails it on one item, the parasitics item, which is a fault of the sign-off command: its extraction reads one SRAM tie net (`sram_tie_net_87`) as partial, which LVS and the project's net join check find whole (`signoff/pending`). The RTL is complete at full size and agrees with the reference model bit for bit and cycle for cycle on twelve testbench runs.
 
-- Base outline, release-6: `signoff run` ends in SIGNOFF PASS (29 items passed). Setup +0.070 ns, hold +0.052 ns at fast. The scan flush, four-state, floorplan and net join checks pass. The clock tree stage taps every SRAM clock pin from the register tree, and the ECO repairs hold with 0.05 ns of margin on register links and 0.15 ns at SRAM pins, so it placed 33 hold cells where release-4's placed 370.
-- Reduced outline, release-6: `signoff run` ends in SIGNOFF FAIL on the parasitics item alone, because the sign-off extraction reads one SRAM tie net (`sram_tie_net_87`) as partial, which LVS and the project's net join check find whole (`signoff/pending`). Setup +0.058 ns, hold +0.031 ns at fast, and every other item passes, the frozen checks against the base among them. The resize stage buffered the drive-1 nand4 on the configuration port's path that had held it at -0.156 ns. The floorplan and net join checks pass, and so does the scan flush, run again on its own after it clashed with the base outline's flush in a shared folder inside `make signoff` (now one folder for each outline). `make compare-pins` passes (158 pins off the east edge in place, 25 east pins in order).
-- `clk_core` skew by sign-off's clock check: 0.451 ns (base) and 0.301 ns (reduced), against 0.492 and 0.377 ns in release-4.
+Run release-7 (`runs/release-7.rst`) ran `make signoff` at commit 8e12b4f on those layouts, the release bars (`signoff run --release`) on each, `make views` and the pin comparison:
 
-The table gives the figures of the last release, release-4, from the run records in `runs/`, each naming its commits; it was written at the commit tagged `v1.1`. The release-6 figures above come from `runs/release-6.rst`, whose layouts were built at commit 00368a8 (stages up to the ECO from the clean build of 648a2eb, whose inputs to them have the same content).
+| layout | `make signoff` | `signoff run --release` | project's checks |
+|---|---|---|---|
+| base | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed | scan flush, four-state, floorplan and net join checks pass |
+| reduced | SIGNOFF OPEN, 29 passed, the parasitics item open (listed in `signoff/pending`) | SIGNOFF FAIL on parasitics alone (a release allows no open item), 30 passed | the same checks pass; the pin comparison passes |
+
+The table gives the figures of release-6's layouts from the sign-off reports of release-7, whose checks ran at commit 8e12b4f; the base outline first, the reduced outline in the row of its own.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput | 16 cycles per symbol or fewer | 16.0 (`bench_cycles_per_symbol`) | release-4 |
-| `clk_core` setup | 7.518 ns at slow, 1.08 V, 125 C, 5 % OCV, 0.2 ns uncertainty | +0.077 ns, after +0.01 ns placed, +0.289 ns after the clock tree, -0.059 ns after the ECO and +0.077 ns after the resize stage by its own extraction | release-4 |
-| hold | 0.05 ns uncertainty, slow and fast | +0.098 ns at fast, +0.239 ns at slow | release-4 |
-| clock skew | | `clk_core` 0.492 ns by sign-off's clock check, 0.489 ns by the project's clock report at slow; SRAM clock pins 0.45 to 1.05 ns ahead of the registers' mean at slow | release-4 |
-| cells | about 31,000 as placed | 64,819 placed at `TAPS` = 4, 69,450 in the final layout | release-4 |
-| utilization | 50 % over the L free area | 49.2 % in the final layout by sign-off's count; the reduced outline 54.1 % of its own free area as placed | release-4, reduced-1 |
-| outline | L, twice as wide as tall | 2,600 x 1,300 um bounding box, `die_area_um2` 3,380,000; reduced 2,497.28 x 1,300 um, 3,246,464 | release-4 |
-| pins | 183 on their planned edges; none off the east edge moved in the reduced outline | 183, floorplan check passes; the pin comparison passes (158 pins off the east edge in place, 25 east pins in order) | release-3 |
-| routing | Metal1 to Metal5, no violation | no overflow, no router violation; routing, antenna, DRC and LVS checks pass | release-4 |
-| electrical | Liberty and SRAM slew, capacitance and fanout limits | every limit met | release-4 |
-| static IR drop | 2.5 % per rail | 0.148 % (1.77 mV) | release-4 |
-| power | | 85.5 mW at the sign-off workload, 36.1 mW of it in the clock network | release-4 |
-| coverage | 90 % of lines and branches | 98.2 % of lines and 96.1 % of branches | release-4 |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | release-4 |
-| scan | eight chains, lockup latch at the clock change | 8 chains of 824 and 823 flops flushed in 1,080 cycles on the final netlist | release-4 |
-| reduced outline | the same limits | setup +0.051 ns (-0.145 ns after the ECO), hold +0.099 ns at fast, every electrical limit met, no overflow at the base reserves, DRC, LVS and the frozen checks pass | release-4 |
-| reset | no control output unknown after reset | `make check-xprop` passes (Icarus, 500 cycles) | release-4 |
-| CI | about 20 minutes | 981 s for `.ci/run` on this machine with nothing else running, at `NUM_CORES=8` (its default) and an empty HOME, from a fresh clone of commit 8410208; 1,048 s for commit c2adf36 beside a 7-thread flow run (release-4); 1,192 s in the CI service for commit a90e606 | |
+| throughput | 16 cycles per symbol or fewer | 16.0 (`bench_cycles_per_symbol`) | release-7 |
+| `clk_core` setup | 7.518 ns at slow, 1.08 V, 125 C, 5 % OCV, 0.2 ns uncertainty | +0.070 ns (the ECO ended at -0.194 ns by its own extraction, and the resize stage took it to +0.070 ns) | release-6, release-7 |
+| hold | 0.05 ns uncertainty, slow and fast | +0.052 ns at fast, +0.193 ns at slow | release-7 |
+| clock skew | | `clk_core` 0.451 ns by sign-off's clock check, 0.460 ns by the project's clock report at slow; SRAM clock pins 0.74 to 1.35 ns ahead of the registers' mean at slow | release-7 |
+| cells | about 31,000 as placed | 58,309 at `TAPS` = 4 by sign-off's count (buffers and ties aside; 62,000 planned), 69,069 in the final layout | release-7 |
+| utilization | 50 % over the L free area | 49.1 % in the final layout by sign-off's count; the reduced outline 51.3 % by the same count | release-7 |
+| outline | L, twice as wide as tall | 2,600 x 1,300 um bounding box, `die_area_um2` 3,380,000; reduced 2,497.28 x 1,300 um, 3,246,464 | release-7 |
+| pins | 183 on their planned edges; none off the east edge moved in the reduced outline | 183, floorplan check passes; the pin comparison passes (158 pins off the east edge in place, 25 east pins in order) | release-7 |
+| routing | Metal1 to Metal5, no violation | no overflow, no router violation; routing, antenna, DRC and LVS checks pass | release-7 |
+| electrical | Liberty and SRAM slew, capacitance and fanout limits | every limit met | release-7 |
+| static IR drop | 2.5 % per rail | 0.152 % (1.82 mV) | release-7 |
+| power | | 86.0 mW at the sign-off workload, 36.7 mW of it in the clock network | release-7 |
+| coverage | 90 % of lines and branches | 98.2 % of lines and 96.1 % of branches | release-7 |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | release-7 |
+| scan | eight chains, lockup latch at the clock change | 8 chains of 824 and 823 flops flushed in 1,080 cycles on the final netlist of each outline | release-7 |
+| reduced outline | the same limits | setup +0.058 ns, hold +0.031 ns at fast, `clk_core` skew 0.301 ns, every electrical limit met, IR drop 0.190 %, DRC, LVS and the frozen checks pass; parasitics fails (the command's fault) | release-7 |
+| reset | no control output unknown after reset | `make check-xprop` passes (Icarus, 500 cycles) | release-7 |
+| CI | about 20 minutes | 875 s in the CI service for commit 8e12b4f; 981 s for `.ci/run` on this machine with nothing else running, at `NUM_CORES=8` (its default) and an empty HOME, from a fresh clone of commit 8410208 | |
 
-The open items, with their causes, are in `signoff/pending`, in the run records and in the known gaps of the verification document. The parasitics item is a fault of the sign-off command's extraction, and the project's net join check (`make check-joins`) stands in for it.
+The open items, with their causes, are in `signoff/pending`, in the run records and in the known gaps of the verification document. The parasitics item is a fault of the sign-off command's extraction, and the project's net join check (`make check-joins`) stands in for it. The reduced outline's hold margin at fast (+0.031 ns from `cp_main_data[15]` to its input register) is the thinnest figure of either layout.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is the commit tagged `v1.1`. It hands over both layouts of run release-4 (`runs/release-4.rst`) from one netlist, with the views that `make views` writes for each (GDS, LEF abstract, Liberty models for `func` and `shift` at slow and fast, netlists with and without supply pins, SPEF per extraction corner, self-contained SDC per mode and the pin table), all read back, and the integration notes in `doc/integration.rst`. It is not signed off, because the base layout's verdict is SIGNOFF FAIL:
+Release 1.2 is the commit tagged `v1.2`. It hands over both layouts of run release-6 from one netlist, with the views that `make views` writes for each (GDS, LEF abstract, Liberty models for `func` and `shift` at slow and fast, netlists with and without supply pins, SPEF per extraction corner, self-contained SDC per mode and the pin table), all read back, and the integration notes in `doc/integration.rst`. It is not signed off, because the reduced layout is not at SIGNOFF PASS:
 
 | layout | sign-off verdict | open item |
 |---|---|---|
-| base | SIGNOFF FAIL | parasitics: the sign-off extraction reads `sram_tie_net_123` in two pieces (a fault of the command's extraction; the net join check stands in) |
-| reduced | SIGNOFF PASS | none |
+| base | SIGNOFF PASS | none |
+| reduced | SIGNOFF OPEN (release bars: SIGNOFF FAIL) | parasitics: the sign-off extraction reads `sram_tie_net_87` as partial (a fault of the command's extraction; the net join check stands in) |
 
-Both layouts were built by `make` stage by stage, and the content stamps carried every stage before the resize stage over from release-3 (base: release-2). A `make signoff` from a clean checkout was not run for the release; it was run afterwards at commit ac9ce9e, whose flow inputs have the release's content (run release-5, `runs/release-5.rst`), and rebuilt both layouts file for file, with the same verdicts.
+Both layouts were built by `make`. A clean build of commit 648a2eb made every stage up to the ECO, and the content stamps carried them over to commit 00368a8, whose resize stage made the final databases (release-6). `make signoff` at 8e12b4f, whose flow inputs have 00368a8's content, found every stage up to date and ran the checks (release-7). A `make signoff` from a clean checkout of the release commit was not run.
 
-Release 1.0 (tag `v1.0`) handed over the layouts of release-3, in which the reduced outline missed setup by 0.290 ns.
+Release 1.1 (tag `v1.1`) handed over the layouts of release-4, in which the base layout failed sign-off on the same fault of the extraction. Release 1.0 (tag `v1.0`) handed over the layouts of release-3, in which the reduced outline missed setup by 0.290 ns.
 
 ## Tools
 
