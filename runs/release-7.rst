@@ -192,11 +192,40 @@ with this result:
 So every fanout miss that the flow reports on a cell output is made of antenna diodes, which sign-off counts as
 capacitance and not as fanout. The listing was a one-off session and is not kept as a script.
 
+Clean checkout through detailed routing
+---------------------------------------
+
+A fresh clone of 1004ae4 (which differs from the commit tagged v1.2 only in this record, the run table and the README) with an empty build folder then ran ``make place VARIANT=base
+NUM_CORES=7`` and then ``make route`` for both outlines side by side at 7 threads each (04:22 on). Each database
+was compared with release-6's by its MD5 sum:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - base
+     - reduced
+   * - ``1_2_yosys.v``
+     - equal
+     - (the base netlist)
+   * - ``3_place.odb``
+     - equal
+     - equal
+   * - ``4_cts.odb``
+     - equal
+     - equal
+   * - ``5_route.odb``
+     - equal (detailed routing 3,616 s)
+     - equal (detailed routing 3,914 s)
+
+The ECO, resize and finishing stages and sign-off were not run on this clone, because they take about four more
+hours; their inputs are the routed databases compared above.
+
 Not run or not checked
 ----------------------
 
 - A ``make signoff`` from a clean checkout. The layouts come from release-6, whose stages up to the ECO were built
-  by a clean checkout of 648a2eb.
+  by a clean checkout of 648a2eb; a clean checkout of the release commit was taken through detailed routing only.
 - ``.ci/run`` was not run for this record; the CI service passed 8e12b4f in 875 s.
 - The reduced outline's hold at fast (+0.031 ns) was not improved; it is met at sign-off with the ECO's margin.
 - The first ``make signoff`` of item 3 failed on the reduced level because of the out-of-memory stop, not because

@@ -386,4 +386,4 @@ Each run that decided something has a record in this folder. WNS and TNS are set
      - 0 router violations, sign-off DRC passes in both
      - base 1,038,049, reduced 1,042,732 final
      - release 1.2; views read back in both modes at both corners; the ``tool:`` row tried again and still failing;
-       OpenROAD's fanout misses on cell outputs are all antenna diodes
+       OpenROAD's fanout misses on cell outputs are all antenna diodes; a clean checkout of 1004ae4 routes both outlines to release-6's databases file for file

@@ -49,7 +49,7 @@ Release 1.2 is the commit tagged `v1.2`. It hands over both layouts of run relea
 | base | SIGNOFF PASS | none |
 | reduced | SIGNOFF OPEN (release bars: SIGNOFF FAIL) | parasitics: the sign-off extraction reads `sram_tie_net_87` as partial (a fault of the command's extraction; the net join check stands in) |
 
-Both layouts were built by `make`. A clean build of commit 648a2eb made every stage up to the ECO, and the content stamps carried them over to commit 00368a8, whose resize stage made the final databases (release-6). `make signoff` at 8e12b4f, whose flow inputs have 00368a8's content, found every stage up to date and ran the checks (release-7). A `make signoff` from a clean checkout of the release commit was not run.
+Both layouts were built by `make`. A clean build of commit 648a2eb made every stage up to the ECO, and the content stamps carried them over to commit 00368a8, whose resize stage made the final databases (release-6). `make signoff` at 8e12b4f, whose flow inputs have 00368a8's content, found every stage up to date and ran the checks (release-7). A `make signoff` from a clean checkout of the release commit was not run; a clean checkout of commit 1004ae4, which differs from it only in records, was taken through detailed routing, and its netlist and its placed, clock tree and routed databases of both outlines equal release-6's file for file (release-7).
 
 Release 1.1 (tag `v1.1`) handed over the layouts of release-4, in which the base layout failed sign-off on the same fault of the extraction. Release 1.0 (tag `v1.0`) handed over the layouts of release-3, in which the reduced outline missed setup by 0.290 ns.
 
