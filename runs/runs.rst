@@ -387,3 +387,15 @@ Each run that decided something has a record in this folder. WNS and TNS are set
      - base 1,038,049, reduced 1,042,732 final
      - release 1.2; views read back in both modes at both corners; the ``tool:`` row tried again and still failing;
        OpenROAD's fanout misses on cell outputs are all antenna diodes; a clean checkout of 1004ae4 routes both outlines to release-6's databases file for file
+   * - release-8
+     - 4024ba3 (tag v1.2), fresh clone, empty build folder
+     - ``make signoff`` from synthesis to GDS and sign-off on both; base SIGNOFF PASS (29 passed), reduced SIGNOFF
+       OPEN on the parasitics item only; the project's checks and the pin comparison pass
+     - base +0.070, reduced +0.058
+     - 0 in both
+     - base +0.052, reduced +0.031 at fast
+     - 0 in both
+     - 0 router violations, sign-off DRC passes in both
+     - base 1,038,049, reduced 1,042,732 final
+     - every database equal to release-6's (GDS but for its dates); ``tool:`` row tried again and still failing;
+       the stricter antenna deck reads 3 reduced nets at 200.1 to 201.9 against 200

@@ -15,6 +15,8 @@ Run release-7 (`runs/release-7.rst`) ran `make signoff` at commit 8e12b4f on tho
 | base | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed | scan flush, four-state, floorplan and net join checks pass |
 | reduced | SIGNOFF OPEN, 29 passed, the parasitics item open (listed in `signoff/pending`) | SIGNOFF FAIL on parasitics alone (a release allows no open item), 30 passed | the same checks pass; the pin comparison passes |
 
+Run release-8 (`runs/release-8.rst`) then ran `make signoff` from a clean checkout of the commit tagged `v1.2` with an empty build folder (5 h 11 min at 7 threads for each outline). It rebuilt every database of both outlines equal to release-6's and gave the same verdicts, so the figures below hold for it too.
+
 The table gives the figures of release-6's layouts from the sign-off reports of release-7, whose checks ran at commit 8e12b4f; the base outline first, the reduced outline in the row of its own.
 
 | target | specification | measured | run |
@@ -38,7 +40,7 @@ The table gives the figures of release-6's layouts from the sign-off reports of 
 | reset | no control output unknown after reset | `make check-xprop` passes (Icarus, 500 cycles) | release-7 |
 | CI | about 20 minutes | 875 s in the CI service for commit 8e12b4f; 981 s for `.ci/run` on this machine with nothing else running, at `NUM_CORES=8` (its default) and an empty HOME, from a fresh clone of commit 8410208 | |
 
-The open items, with their causes, are in `signoff/pending`, in the run records and in the known gaps of the verification document. The parasitics item is a fault of the sign-off command's extraction, and the project's net join check (`make check-joins`) stands in for it. The reduced outline's hold margin at fast (+0.031 ns from `cp_main_data[15]` to its input register) is the thinnest figure of either layout.
+The open items, with their causes, are in `signoff/pending`, in the run records and in the known gaps of the verification document. The parasitics item is a fault of the sign-off command's extraction, and the project's net join check (`make check-joins`) stands in for it. The reduced outline's hold margin at fast (+0.031 ns from `cp_main_data[15]` to its input register) is the thinnest figure of either layout. The stricter antenna deck of the sign-off command's notes reads three nets of the reduced layout at ratios of 200.1 to 201.9 against 200, which that note allows to stand; they were not repaired (release-8).
 
 ## Release 1.2
 
@@ -49,7 +51,7 @@ Release 1.2 is the commit tagged `v1.2`. It hands over both layouts of run relea
 | base | SIGNOFF PASS | none |
 | reduced | SIGNOFF OPEN (release bars: SIGNOFF FAIL) | parasitics: the sign-off extraction reads `sram_tie_net_87` as partial (a fault of the command's extraction; the net join check stands in) |
 
-Both layouts were built by `make`. A clean build of commit 648a2eb made every stage up to the ECO, and the content stamps carried them over to commit 00368a8, whose resize stage made the final databases (release-6). `make signoff` at 8e12b4f, whose flow inputs have 00368a8's content, found every stage up to date and ran the checks (release-7). A `make signoff` from a clean checkout of the release commit was not run; a clean checkout of commit 1004ae4, which differs from it only in records, was taken through detailed routing, and its netlist and its placed, clock tree and routed databases of both outlines equal release-6's file for file (release-7).
+Both layouts were built by `make`. A clean build of commit 648a2eb made every stage up to the ECO, and the content stamps carried them over to commit 00368a8, whose resize stage made the final databases (release-6). `make signoff` at 8e12b4f, whose flow inputs have 00368a8's content, found every stage up to date and ran the checks (release-7). A `make signoff` from a clean checkout of the release commit, with an empty build folder, rebuilt both layouts to the same databases (GDS but for its dates) and gave the same verdicts (release-8).
 
 Release 1.1 (tag `v1.1`) handed over the layouts of release-4, in which the base layout failed sign-off on the same fault of the extraction. Release 1.0 (tag `v1.0`) handed over the layouts of release-3, in which the reduced outline missed setup by 0.290 ns.
 
