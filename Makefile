@@ -231,7 +231,7 @@ function:
 
 # The function checks run beside the flow, and their log is shown when both have ended.
 FUNCTION_LOG = build/function.log
-ci: check-cases
+ci: check-cases check-taps
 	mkdir -p build
 	status=0; \
 	$(MAKE) --no-print-directory function >$(FUNCTION_LOG) 2>&1 & function_pid=$$!; \
@@ -273,6 +273,23 @@ test-check-scan:
 	  echo "scan check passed a swapped chain"; exit 1; fi
 	grep 'SCAN FAIL 2 of 8 chains, chain 1 delivers no pattern' $(SCAN_BUILD)/bad.log
 	@echo "scan check failed the swapped chains as expected"
+
+# The taps and fade cases are generated, built and run again at TAPS 4, 8 and 12.
+TAPS_BUILD = build/taps
+TAPS_SPOIL = s/SNAP_ENTRIES = .*;/SNAP_ENTRIES = 8;/
+
+.PHONY: check-taps test-check-taps
+
+check-taps:
+	scripts/check_taps.sh $(TAPS_BUILD)
+
+# a copy whose snapshot ring holds 8 entries at 4 taps must fail on the fade case's SNAPSHOT reads
+test-check-taps:
+	mkdir -p $(TAPS_BUILD)
+	if TAPS_VALUES=4 scripts/check_taps.sh $(TAPS_BUILD)/bad '$(TAPS_SPOIL)' >$(TAPS_BUILD)/bad.log 2>&1; then \
+	  echo "taps check passed a snapshot ring of 8 entries"; exit 1; fi
+	grep 'TAPS FAIL 4 fade: MISMATCH .* response word' $(TAPS_BUILD)/bad.log
+	@echo "taps check failed the short snapshot ring as expected"
 
 # Every signal net's pins must be joined by its own wire shapes on the final database, a geometric open check that
 # does not depend on the extraction.

@@ -62,7 +62,14 @@ set_output_delay {*}$core_clock -max $scan_budget $scan_outputs
 set_output_delay {*}$core_clock -min 0.0 $scan_outputs
 
 # clock domain crossings
-set sync_inputs [matched pins *sync_stage1*/D -hierarchical]
+# The first stage of the cross-polar running flag samples the output of a clk_xpol reset synchronizer. Its
+# release is an ordinary clk_xpol path and keeps its checks, and its assertion is bounded with the reset pins.
+set sync_inputs {}
+foreach pin [matched pins *sync_stage1*/D -hierarchical] {
+  if {![string match u_sync_xpol_running.* [get_full_name $pin]]} {
+    lappend sync_inputs $pin
+  }
+}
 # Gray write pointers and controls from clk_xpol reach clk_core only through two-stage synchronizers.
 # The bound keeps a pointer's bits within one period of each other, and the synchronizer makes hold meaningless.
 set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk_xpol] -to $sync_inputs

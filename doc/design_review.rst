@@ -72,8 +72,8 @@ Second review
      - ``pause``.
    * - Nothing holds the sampling phase, because the timing detector reads zero at either T/2 position once the taps have moved, so the tap peak can drift out of the span.
      - medium
-     - A centring term from the taps of the co-polar main branch (late half less early half) enters the timing integrator with a configured gain.
-     - Model and RTL agree on the term in every run. A drift over the long times that this case needs is not simulated.
+     - A centring term from the taps of the co-polar main branch (early taps less late taps, in pairs about the middle tap) enters the timing integrator with a configured gain, in the direction of the timing detector's term for the same sampling error.
+     - ``taps`` (both directions of the detector term and of the centring term at every ``TAPS`` value, ``make check-taps``). A drift over the long times that this case needs is not simulated.
    * - A fade longer than the snapshot ring overwrites every good snapshot, because saving continues while acquisition adapts to noise.
      - high
      - Snapshots are saved only in TRACK, a restore follows every entry to FADE including an acquisition time-out, and the timing integrator holds in FADE as well.
@@ -119,3 +119,71 @@ in the flow, the row says so.
      - The floorplan document now gives the figures from the logs and the Liberty views.
      - The clock report after the tree.
 
+
+Faults found in release 1.2
+---------------------------
+
+These faults were found in the design of release 1.2, each by a failing case. Their fixes changed the RTL, the specification and the reference model, and both outlines were laid out again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 37 25
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - All four branches run, and ``rst_xpol_n`` falls one to five cycles after a frame start. The core side of both cross-polar buffers, including the registers that hold the frame's samples until the line shift, is reset at once, so the symbol is formed with the cross-polar samples at zero. The same asynchronous reset reaches the frame sequencer's start decision and the registers that follow it, which can capture it at different times or go metastable.
+     - high
+     - A cross-polar reset stops only the cross-polar input registers, through synchronizers in ``clk_xpol``, and the core sees the stop through a two-stage synchronizer. The write pointers and drop counts keep their values, and the OFF branches discard every visible sample. A frame that has started keeps its samples.
+     - ``xpol_reset`` (a reset falling in each cycle from F - 3 to F + 8 around a frame start, every soft symbol compared with the model).
+   * - The co-polar branches at ``DELAY_b`` = 256 wait in FILL for a frame start while running cross-polar branches set the reference slack. They join holding 259 samples, and the sample judged in the same cycle is dropped against that count, so the branches restart every 2,000 cycles and never contribute.
+     - high
+     - A co-polar sample is dropped only when the count is 259 or more and no frame that starts in the same cycle takes from the branch.
+     - ``max_delay`` (co-polar branches at delay 256 joining running cross-polar branches at 16 arrival phases, and the reverse).
+   * - At ``TAPS`` = 12 a snapshot slot was rounded up to two 64-bit words, so an entry took eight words and the ring held 8 entries where 10 are asked for.
+     - medium
+     - An entry takes six words at 12 taps, the third tiles of two slots sharing a word, and the ring holds 10 entries. The selection wraps modulo the ring size.
+     - ``taps`` and ``fade`` at every ``TAPS`` value (``make check-taps``).
+   * - For the same sampling error the centring term and the Mueller and Muller term moved ``integ_t`` in opposite directions, and the reset peak at ``TAPS/2`` counted as late, so with ``CENTRE`` above 0 the term pushed the sampling phase from reset onward.
+     - high
+     - The centring term counts the early taps less the late ones, in pairs about tap ``TAPS/2`` (next section).
+     - ``taps`` at every ``TAPS`` value (``make check-taps``).
+
+Review of the fixes
+-------------------
+
+The fixes above were reviewed by a reader who had no part in them and was given only the requirements and the plan. The last row was found while the first was worked through.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 37 25
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - The running branches start their frames with slack 3 (a stable state once the branch that paced them has left). A branch at ``DELAY_b`` = 256 in FILL holds 258 samples at one frame, which is too few to join, and then 259 and 260 before the next, so it overflows and restarts every 2,080 cycles for half of the arrival phases. The cross-polar write side fills in the same way.
+     - high
+     - None. The specification states the limit (Alignment buffers). A fix needs one more word of capacity on both sides or a branch in FILL that discards its oldest sample when full.
+     - Not covered.
+   * - A pulse on ``rst_xpol_n`` shorter than a ``clk_core`` cycle clears a cross-polar input register but is never seen by the core, so the branch loses a sample and stays one sample off its alignment.
+     - medium
+     - The core synchronizes the stopped state of the cross-polar inputs, not the pin. A reset synchronizer and a two-stage synchronizer in ``clk_xpol`` stop the inputs for at least two ``clk_xpol`` cycles, which the core always sees.
+     - ``xpol_reset`` (a pulse of one ``clk_xpol`` cycle).
+   * - The centring term left out only tap ``TAPS/2``, so the early half had one tap more than the late half, and a response symmetric about the reset peak still moved ``integ_t``.
+     - medium
+     - The taps are taken in pairs about tap ``TAPS/2``, and tap 0 is left out as well.
+     - ``taps`` at every ``TAPS`` value.
+   * - A restart of a branch that is OFF in the same cycle (a drop seen after ``CTRL.ENABLE`` is cleared, or during a cross-polar reset) was not defined.
+     - low
+     - OFF wins, and the overflow is still counted (Frame sequencer).
+     - ``xpol_reset`` (drops seen around a reset).
+   * - The cross-polar input register was cleared asynchronously by the reset pin while the write pointer and drop count, which it feeds, were no longer reset with it, so a pin edge near a ``clk_xpol`` edge could split their bits.
+     - low
+     - The input register is stopped through a synchronizer, and everything on the write side is reset by the core reset alone.
+     - The crossing check of sign-off.
+   * - With the first fix, a sample written only because a frame took from a full co-polar buffer was followed by a sample in the next cycle whose SRAM word was written at the same edge at which the word it replaced was read, which the two-port SRAM does not resolve.
+     - high
+     - The sample of the next cycle is dropped unless a frame takes from the branch.
+     - ``max_delay`` (two samples in consecutive cycles at delay 256).

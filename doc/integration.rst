@@ -172,9 +172,9 @@ Clocks
    * - ``clk_core``
      - 133 MHz (7.518 ns) in operation, 50 MHz in scan shift. It enters at the notch's inner corner.
    * - ``clk_xpol``
-     - 133 MHz nominal, from the partner-link receiver, asynchronous to ``clk_core``. It clocks only the write side of
-       the two cross-polar alignment buffers, 202 flops and the scan lockup latch in the north-west quarter. In scan
-       shift it runs at 50 MHz from the same source as ``clk_core``.
+     - 133 MHz nominal with a period of 7.5 ns or more, from the partner-link receiver, asynchronous to ``clk_core``.
+       It clocks only the write side of the two cross-polar alignment buffers, 202 flops and the scan lockup latch in
+       the north-west quarter. In scan shift it runs at 50 MHz from the same source as ``clk_core``.
 
 The block needs no relation between the two clocks in operation. Every crossing is a Gray-coded pointer or a
 synchronized control, and the block's constraints bound each with ``set_max_delay -ignore_clock_latency`` of
@@ -296,9 +296,12 @@ be asserted alone and at any time, and the chip needs no order between them.
      - The first ``clk_core`` edge that acts captures the inputs of the cycle before it. ``cfg_out`` sends the sync
        word and a status packet.
    * - ``rst_xpol_n``
-     - Both sides of the two cross-polar buffers are emptied, and through a synchronizer in ``clk_core`` the
-       cross-polar branches are turned off. The core keeps running on the co-polar branches.
-     - The cross-polar branches rejoin through their fill state once the reset has ended in both domains.
+     - The cross-polar input registers stop, through synchronizers in ``clk_xpol``, for at least two ``clk_xpol``
+       cycles. Through a synchronizer in ``clk_core`` the cross-polar branches are then turned off, and they discard
+       both buffers' samples. A frame that has started keeps its cross-polar samples. The core keeps running on the
+       co-polar branches.
+     - The cross-polar inputs take samples again from the cycle after the fourth ``clk_xpol`` edge after the pin
+       rises, and the cross-polar branches rejoin through their fill state.
 
 Samples offered while their domain is in reset are dropped and not counted. The constraints bound each reset pin's
 paths to its synchronizers by 7.5 ns and give them no hold check. In scan shift both pins must be held high.

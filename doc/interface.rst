@@ -68,7 +68,8 @@ Ports
      - out
      - 16
      - ``clk_core``
-     - sampling-clock steering word
+     - sampling-clock steering word. It rises when the samples come early, so the synthesizer delays the sampling
+       clock as it rises.
    * - ``soft_valid``, ``soft_data``
      - out
      - 1, 24
@@ -280,7 +281,7 @@ Registers are 16 bits wide. Unused bits read as zero.
      - DROP_0 to DROP_3
      - read
      - 0
-     - [7:0] dropped samples, wrapping
+     - [7:0] dropped samples, wrapping. A ``clk_xpol`` reset alone leaves DROP_2 and DROP_3 unchanged.
    * - ``8'h18`` to ``8'h1B``
      - EVENTS_0 to EVENTS_3
      - read, write
@@ -327,7 +328,7 @@ Registers are 16 bits wide. Unused bits read as zero.
      - 0
      - write: load the selected tap; read: [0] load pending
 
-The reset value of the taps is zero, except tap ``TAPS/2`` of branch 0, which is 16384 (a gain of one). The RESTORE bit, the clamps and the restart on a ``DELAY_b`` write act on the write itself, so writing a register with its present value still restarts a branch.
+The reset value of the taps is zero, except tap ``TAPS/2`` of branch 0, which is 16384 (a gain of one). The RESTORE bit, the clamps and the restart on a ``DELAY_b`` write act on the write itself, so writing a register with its present value still restarts a branch. A clamp reads the field's bits alone, so ``16'h0200`` written to ``DELAY_b`` gives 0.
 
 Tap access
 ~~~~~~~~~~
@@ -352,7 +353,7 @@ Where requests meet
      - the tap load wins
    * - snapshot save against restore
      - never in the same window, since saves happen only in TRACK and a restore only in the first FADE symbol; a restore reads the entry that the save of the previous symbol completed
-   * - write to ``DELAY_b`` or ``CTRL.ENABLE`` against a frame start in the same cycle
+   * - write to ``DELAY_b`` against a frame start in the same cycle, or to ``CTRL.ENABLE`` against one in the next cycle
      - the restart acts first, so a restarted branch is not present in that frame
    * - commanded restore against a fade in the same monitor step
      - both lead to FADE, and one restore is performed

@@ -106,7 +106,7 @@ A decision of order ``q`` (bits per axis, 1 to 5, so 4 to 1024 points) is made o
 
 ``e = sat(v - d, 12)``
 
-Two decisions are made on every symbol. The adaptation decision ``d_a`` uses the configured order ``ORDER`` in TRACK and FADE. In ACQUIRE it is a reduced 4-point decision, ``d = ACQ_LEVEL`` when ``v >= 0`` and ``-ACQ_LEVEL`` otherwise, for each part. Its error ``e_a = sat(v - d, 12)`` drives the taps and both loops. ``ACQ_LEVEL`` is the amplitude at which LMS with sign decisions settles for the configured constellation, ``E[a^2] / E|a|`` per axis, which is ``(2/3) * 2^(10-q) * (L - 1/L)`` for L = 2^q levels per axis: 512, 640, 672, 680 and 682 for 4 to 1024 points. ``MU`` and the loop gains serve both ACQUIRE and TRACK. At 1024 points the reduced decisions leave an error level of about 130 to 250 after 1,500 symbols (model, ``acquire`` case), so a controller that acquires at 1024 points raises ``LOCK_THRESHOLD`` above the reset value and writes the tracking gains once TRACK is reached. The monitor decision ``d_m`` always uses ``ORDER``; its error ``e_m`` feeds only the error monitor.
+Two decisions are made on every symbol. The adaptation decision ``d_a`` uses the configured order ``ORDER`` in TRACK and FADE. In ACQUIRE it is a reduced 4-point decision, ``d = ACQ_LEVEL`` when ``v >= 0`` and ``-ACQ_LEVEL`` otherwise, for each part. Its error ``e_a = sat(v - d, 12)`` drives the taps and both loops. ``ACQ_LEVEL`` is the amplitude at which LMS with sign decisions settles for the configured constellation, ``E[a^2] / E|a|`` per axis, which is ``(2/3) * 2^(10-q) * (L - 1/L)`` for L = 2^q levels per axis: 512, 640, 672, 680 and 682 for 4 to 1024 points. ``MU`` and the loop gains serve both ACQUIRE and TRACK. At 1024 points the reduced decisions keep the error level above the reset value of ``LOCK_THRESHOLD``, so a controller that acquires at 1024 points raises ``LOCK_THRESHOLD`` and writes the tracking gains once TRACK is reached. The monitor decision ``d_m`` always uses ``ORDER``; its error ``e_m`` feeds only the error monitor.
 
 The soft symbol of frame n is z, sent on ``soft_data`` with ``soft_valid`` high for one cycle.
 
@@ -185,7 +185,7 @@ The updater of symbol n reads the samples that formed symbol n. By the time it r
 Configuration sampling
 ----------------------
 
-The data path uses the configuration registers as they stand in cycle c0 of each symbol (``ORDER``, ``ACQ_LEVEL``, ``CTRL.ADAPT``, ``MU``, loop gains, monitor settings and ``CENTRE``). A write processed in cycle c0 or later applies from the next symbol. The frame sequencer uses ``CTRL.ENABLE``, ``DELAY_b`` and ``STARVE`` as they stand in each cycle.
+The data path uses the configuration registers as they stand in cycle c0 of each symbol (``ORDER``, ``ACQ_LEVEL``, ``CTRL.ADAPT``, ``MU``, loop gains, ``AVG``, ``RESTORE_AGE``, ``LOCK_THRESHOLD``, ``FADE_THRESHOLD``, ``ACQ_TIMEOUT``, ``HOLD``, ``SAVE_INTERVAL`` and ``CENTRE``). A write processed in cycle c0 or later applies from the next symbol. The frame sequencer uses ``CTRL.ENABLE``, ``DELAY_b`` and ``STARVE`` as they stand in each cycle.
 
 Carrier loop
 ------------
@@ -211,7 +211,9 @@ The Mueller and Muller detector works on consecutive symbols (n-1, n) in process
 
 A centring term keeps the tap peak of the co-polar main branch in the middle of its span. From the window values of branch 0 in the latest completed update window (that of symbol n-1, zero before the first), with ``|w| = |w_i| + |w_q|``:
 
-``centre = sum over t >= TAPS/2 of |w(0, t)| - sum over t < TAPS/2 of |w(0, t)|``
+``centre = sum over k = 1 to TAPS/2 - 1 of (|w(0, TAPS/2 - k)| - |w(0, TAPS/2 + k)|)``
+
+The middle of the span is tap ``TAPS/2``, where the reset peak stands, and the taps are taken in pairs about it, so tap 0, which has no partner, is left out with the middle tap. A peak that has drifted toward the early taps means that the samples come early, and the term then raises ``integ_t`` as the detector does for early samples, so both terms move the sampling clock the same way.
 
 ``cterm = 0`` when ``CENTRE`` is 0, otherwise ``centre * 2^(CENTRE - 1)``, with ``CENTRE`` at most 8.
 
@@ -248,7 +250,7 @@ On entry to FADE the hold counter returns to zero and a restore is prepared for 
 Snapshots and restore
 ---------------------
 
-Each branch has a ring of snapshots in its own single-port SRAM (``u_snap_0`` to ``u_snap_3``). A snapshot is the set of window values of one symbol. The ring holds 16 entries at ``TAPS`` = 4 or 8 and 8 entries at ``TAPS`` = 12. The pointer ``newest`` and the count ``valid`` (saturating at the ring size) are zero after reset, and the first save goes to entry 0.
+Each branch has a ring of snapshots in its own single-port SRAM (``u_snap_0`` to ``u_snap_3``). A snapshot is the set of window values of one symbol. The ring holds 16 entries at ``TAPS`` = 4 or 8 and 10 entries at ``TAPS`` = 12, where an entry takes six 64-bit words. The pointer ``newest`` and the count ``valid`` (saturating at the ring size) are zero after reset, and the first save goes to entry 0.
 
 A restore is prepared on every entry to FADE, including one commanded by ``CTRL.RESTORE``. It selects the entry ``newest - RESTORE_AGE`` (modulo the ring size) when ``valid > RESTORE_AGE``, the oldest valid entry when ``0 < valid <= RESTORE_AGE``, and nothing when ``valid`` is 0. The selection is made in the monitor step that enters FADE, after that step's save. The restore is performed in the update window of the next symbol, in which every tap of every branch takes its saved value (unless a configuration tap load for that tap is pending). Snapshots are saved only in TRACK, so a long fade never overwrites the taps saved before it. A restore is repeated on every entry to FADE, which includes an acquisition that times out.
 
@@ -257,27 +259,27 @@ Alignment buffers
 
 Each branch has an alignment buffer: an SRAM of 256 words, one sample per word, and a four-word register stage behind its read port. The core domain sees a count of samples that are visible and not yet consumed or discarded.
 
-A co-polar sample presented with ``valid`` high in cycle t is captured by the input register at the end of cycle t and accepted for writing at the end of cycle t + 1, unless the count in cycle t + 1 is 259 or more, in which case it is dropped. An accepted sample is visible from cycle t + 2, and the SRAM write itself follows a cycle later from a register at the macro pins.
+A co-polar sample presented with ``valid`` high in cycle t is captured by the input register at the end of cycle t and accepted for writing at the end of cycle t + 1. It is dropped when the count in cycle t + 1, as it stands before that cycle's restarts, joins and takes, is 259 or more and no frame that starts in cycle t + 1 takes samples from the branch. A frame that takes from it leaves at most 257 samples, so the sample fits. The sample of the next cycle is then dropped as well unless a frame takes from the branch, because its SRAM word would be written while the word it replaces is still being read. An accepted sample is visible from cycle t + 2, and the SRAM write itself follows a cycle later from a register at the macro pins. A dropped sample is seen in cycle t + 2, when the drop count has changed and the branch restarts.
 
 A cross-polar sample is captured by its input register at the ``clk_xpol`` edge that ends its cycle and written at the next ``clk_xpol`` edge unless the write side sees the buffer full. The write pointer is Gray coded and passes through a two-stage synchronizer into ``clk_core``. The sample becomes visible in the ``clk_core`` cycle that follows the third ``clk_core`` rising edge strictly after the write edge: two edges for the synchronizer and one for a register that decodes the Gray pointer into the arrival count, so that no frame decision depends on a synchronizer output through logic in the same cycle. The SRAM read pointer advances at the end of every cycle in which the register stage, counting a read in flight, holds fewer than four samples and a visible sample is not yet in it, and it moves up to the oldest kept sample when a discard passes it. Because a discard can move it by many words, a released pointer follows it by at most one word per cycle, stepping toward the SRAM read pointer as it stands in that cycle, and only the released pointer is Gray coded and passed to ``clk_xpol`` through a two-stage synchronizer. The write side sees the buffer full when the write pointer less the synchronized released pointer is 256 or more. The released pointer lags, so the full flag is conservative.
 
 A dropped sample increments the branch's drop count (``DROP_b``, eight bits, wrapping). The cross-polar drop counts are kept in ``clk_xpol`` as Gray codes and are seen in ``clk_core`` through synchronizers, with the same delay as the write pointer.
 
-The capacity is 259 visible samples, enough for the largest delay of 256 samples, the two samples of the next frame and one sample of arrival jitter. ``DELAY_b`` is clamped to 256 when written.
+The capacity is 259 visible samples, enough for the largest delay of 256 samples, the two samples of the next frame and one sample of arrival jitter. ``DELAY_b`` is clamped to 256 when written. A branch in FILL gains two samples between frames, so it can hold ``DELAY_b`` + m + 1 samples before it joins. When the running branches start their frames with slack 3 (m = 3), a branch at delay 256 can therefore exceed the capacity while it waits, and it then overflows and restarts instead of joining.
 
 Frame sequencer
 ---------------
 
-Each branch is OFF, FILL or RUN in the core domain. A branch is OFF while ``CTRL.ENABLE[b]`` is 0, and the cross-polar branches are also OFF while the ``clk_xpol`` reset is seen in the core domain. An OFF branch discards every visible sample. A branch leaves OFF to FILL. A branch in FILL collects samples until it joins a frame, and a branch in RUN is present in every frame. The slack of a branch is ``count_b - DELAY_b``.
+Each branch is OFF, FILL or RUN in the core domain. A branch is OFF while ``CTRL.ENABLE[b]`` is 0, and the cross-polar branches are also OFF while the ``clk_xpol`` reset is seen in the core domain (section Resets). An OFF branch discards every visible sample. OFF wins over a restart in the same cycle, and an overflow is still counted. A branch leaves OFF to FILL. A branch in FILL collects samples until it joins a frame, and a branch in RUN is present in every frame. The slack of a branch is ``count_b - DELAY_b``.
 
 A restart discards every sample visible in the cycle of the restart and puts the branch in FILL. Samples that become visible in the next cycle are kept. A branch restarts when
 
 * ``DELAY_b`` is written (processed by the configuration port in that cycle),
-* ``CTRL.ENABLE[b]`` goes from 0 to 1 (the branch leaves OFF),
+* ``CTRL.ENABLE[b]`` goes from 0 to 1 (the branch leaves OFF in the cycle after the write),
 * its drop count, as seen in the core domain, changes (an overflow, counted in ``OVERFLOW_b``),
 * it is in RUN and starves (counted in ``STARVED_b``).
 
-The silence of a branch is the number of cycles since a sample last became visible on it. It returns to zero on a restart and saturates at 4095. A branch in RUN starves when its silence reaches 16 ``STARVE`` cycles (``STARVE`` of zero disables this), or, in a cycle in which some branch in RUN holds 258 or more samples, when its slack is below 2 and its silence is 16 or more. The second rule keeps a silent branch from filling the buffers of the healthy ones.
+The silence of a branch is the number of cycles since a sample last became visible on it. It is zero in the cycle after a restart and saturates at 4095. A branch in RUN starves when its silence reaches 16 ``STARVE`` cycles (``STARVE`` of zero disables this), or, in a cycle in which some branch in RUN holds 258 or more samples, when its slack is below 2 and its silence is 16 or more. The second rule keeps a silent branch from filling the buffers of the healthy ones.
 
 In each cycle t, after the restarts of that cycle have removed their branches from RUN and FILL, a frame starts when at least 16 cycles have passed since the previous start and
 
@@ -286,16 +288,16 @@ In each cycle t, after the restarts of that cycle have removed their branches fr
 
 The reference slack m is the least slack in RUN, or, when RUN is empty, the least slack among the FILL branches with slack 2 or more. Every FILL branch with slack m or more joins: it discards its oldest ``slack - m`` samples, moves to RUN and is present in this frame. Every present branch then takes its two oldest samples. The present mask of the frame is RUN after the joins.
 
-Because a joining branch waits until its slack matches that of the running branches, a branch that rejoins after starvation, a restart, a delay change or a reset returns to the alignment that its delay sets, whatever backlog the running branches have built up meanwhile.
+Because a joining branch waits until its slack matches that of the running branches, a branch that rejoins after starvation, a restart, a delay change or a reset returns to the alignment that its delay sets, whatever backlog the running branches have built up meanwhile. It is met to within one sample (T/2), and the offset depends on when the branch's samples become visible relative to the frame start.
 
 Resets
 ------
 
 Each clock domain has an active-low reset pin, asserted asynchronously and released through a two-stage reset synchronizer. Logic acts from the third rising edge of its clock after the pin rises. The first ``clk_core`` edge that acts captures the inputs of the cycle before it, so a sample or configuration word presented in that cycle is the first one accepted. ``scan_mode`` bypasses the synchronizers.
 
-A ``clk_core`` reset returns every register of the core to its reset value, empties the co-polar buffers and the read side of the cross-polar buffers, and holds the cross-polar write side in reset through its own synchronizer in ``clk_xpol``, so cross-polar samples are discarded. ``cfg_in_ready`` is low and no sample is accepted while the core is in reset. When the reset ends, ``cfg_out`` sends the sync word and a status packet (interface, packets).
+A ``clk_core`` reset returns every register of the core to its reset value, empties the co-polar buffers and the read side of the cross-polar buffers, and holds the cross-polar write side in reset through its own synchronizer in ``clk_xpol``, so cross-polar samples are discarded. The cross-polar inputs stay stopped for two ``clk_xpol`` edges more, through the synchronizer that a ``clk_xpol`` reset also uses. ``cfg_in_ready`` is low and no sample is accepted while the core is in reset. When the reset ends, ``cfg_out`` sends the sync word and a status packet (interface, packets).
 
-A ``clk_xpol`` reset empties both sides of the two cross-polar buffers and, through a synchronizer in ``clk_core``, turns the cross-polar branches OFF. The core keeps running on the co-polar branches, and the cross-polar branches rejoin through FILL once the reset has ended in both domains.
+A ``clk_xpol`` reset stops the cross-polar input registers through its reset synchronizer and a further two-stage synchronizer in ``clk_xpol``. The inputs are stopped from the cycle that follows the second ``clk_xpol`` rising edge after the pin falls, up to the cycle that follows the fourth such edge after it rises, so even a short pulse stops them for two cycles. A sample offered while they are stopped is dropped and not counted. The core sees the stop through a two-stage synchronizer in ``clk_core``. The cross-polar branches are OFF from the cycle that follows the second ``clk_core`` rising edge after the inputs stop, up to the cycle that follows the second such edge after they restart. A frame that starts before the first OFF cycle includes the cross-polar branches, and a frame that has started keeps its cross-polar samples. While OFF, the cross-polar branches discard every visible sample, which empties both buffers. The write pointers and drop counts keep their values, because only a ``clk_core`` reset clears them, so no register sees the cross-polar reset pin between its clock edges except those of its reset synchronizer. The core keeps running on the co-polar branches, and the cross-polar branches rejoin through FILL.
 
 Samples offered while their domain is in reset are dropped and not counted.
 

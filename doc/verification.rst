@@ -70,21 +70,21 @@ Runs
    * - ``orders``
      - every slicer order from 4 to 1024, rejoins that discard odd and even counts on every branch, a delay write to every branch while the frames wait on a short branch and a restarted branch already holds a pair, and delay writes in the frame start at which a restarted branch joins
    * - ``max_delay``
-     - a branch at delay 256 with no drop, a delay write above 256 read back as 256, a delay change in traffic that re-aligns the branch, restarts of the co-polar diversity branch to smaller delays in the cycle before a sample becomes visible, and a cross-polar branch refilled by a burst that joins with a skip of several samples while its write side is one word short of full
+     - a branch at delay 256 with no drop, a delay write above 256 read back as 256, a delay change in traffic that re-aligns the branch, restarts of the co-polar diversity branch to smaller delays in the cycle before a sample becomes visible, a cross-polar branch refilled by a burst that joins with a skip of several samples while its write side is one word short of full, and joins at delay 256 without a drop, first of the co-polar pair to the running cross-polar pair and then the other way round, each at all 16 arrival phases against the frame starts and with one branch of the pair joining with 258 samples and the other with 259, and both branches still in RUN 2,000 cycles after the last join. Between the two, co-polar main at delay 256 gets two samples in consecutive cycles, judged in a frame start and in the cycle after it. With 258 samples held at the frame both are written. With 259 the first is written because the frame takes from the branch and the second is dropped, counted in ``DROP_0`` and ``OVERFLOW_0``, and the branch rejoins
    * - ``starve``
      - a silenced branch that starves and rejoins aligned, an overflow on each of the four branches, a starvation count driven to saturation
    * - ``pause``
      - a cross-polar pause with co-polar main at delay 256, starved at once by the 258 rule without an overflow
    * - ``fade``
-     - a short and a long fade with a carrier offset, restore, hold, acquisition time-out and relock, snapshot reads at a save, restores with several ages
+     - a short and a long fade with a carrier offset, restore, hold, acquisition time-out and relock, snapshot reads at a save, restores with several ages, and after a core reset the snapshot ring filled past its size with a save in every symbol and ``SNAPSHOT`` read in every symbol, ending in a commanded restore with ``RESTORE_AGE`` 5 at ``newest`` 3, which selects past the end of the ring. Tap 0 of co-polar main is loaded with a new value in every window, so the restored value shows which entry was taken
    * - ``core_reset``
      - a ``clk_core`` reset in mid-traffic with a request and a response cut in half, the held word accepted in the first cycle after reset, the sync word and status packet, no spurious write
    * - ``xpol_reset``
-     - a ``clk_xpol`` reset alone on a drifting ``clk_xpol``, traffic continuing on the co-polar branches, a sample accepted in the first cycle after the reset
+     - a ``clk_xpol`` reset alone on a drifting ``clk_xpol``, traffic continuing on the co-polar branches, a sample accepted in the first cycle after the reset, bursts that drop samples on both cross-polar branches shortly before it, with ``DROP_2`` and ``DROP_3`` read unchanged after the reset and equal to their overflow counts, a sample offered in the last ``clk_xpol`` cycle before the inputs act again, which is neither written nor dropped, and twelve resets whose pin falls in each cycle from F - 3 to F + 8 around a frame start F, with taps loaded so that the two newest samples of both cross-polar branches show in every symbol, each followed by a rejoin. The last reset holds the pin low for one ``clk_xpol`` cycle while all four branches run. It stops one cross-polar sample, a frame that starts between the pin fall and the first OFF cycle keeps both cross-polar branches, and the next frame goes without them before they rejoin
    * - ``config``
      - back-pressure on ``cfg_out``, long reads, a read header held back while the output queue is full, escaped data both ways, bad headers and address words, writes to read-only addresses, an events clear in the cycle of an event
    * - ``taps``
-     - tap load, capture and read-back, a load against an LMS update, a commanded restore, snapshot save and restore, integrator writes
+     - tap load, capture and read-back, a load against an LMS update, a commanded restore, snapshot save and restore, integrator writes, and after a core reset the direction of both timing-loop terms on co-polar main alone, fed with 4-point symbols through a raised-cosine pulse of roll-off 0.5 and sampled a fraction tau of a symbol late. With the reset taps and ``CENTRE`` 0, ``TIMING_INTEG`` must rise at tau = -0.25 and fall at tau = 0.25. With ``TI`` 31 and ``CENTRE`` 1 it must rise by 16384 per symbol with the peak on tap ``TAPS/2 - 1`` at tau = -0.5, fall as fast with the peak on tap ``TAPS/2 + 1`` at tau = 0.5, and hold with the reset peak at tau = 0
 
 Sign-off and project checks
 ---------------------------
@@ -108,6 +108,8 @@ The project's own checks cover what the command does not measure. Each has a ``t
      - pin tables of the base and reduced layouts, which fail if a pin off the east edge has moved or if an east pin has changed its y or its place in the order
    * - ``make check-joins``
      - every signal net of the final database, whose pins must all be joined by the net's own wire and via shapes where they touch on one layer. It was written when the sign-off extraction read an SRAM tie net of route-5 as two pieces; on that database it found all 67,424 signal nets whole, the tie net included, whose two pins the router had joined at a point inside another of the net's segments. Its ``test-`` target removes the first shape of each SRAM tie net's wire. It does not look for shorts, which LVS judges
+   * - ``make check-taps``
+     - the ``taps`` and ``fade`` runs at ``TAPS`` 4, 8 and 12, each on a copy of the RTL, model and testbench in ``build/taps/`` whose cases are written by the copy's model. It fails when a run does not end with BENCH PASS or cannot run. Its ``test-`` target cuts the snapshot ring to 8 entries at 4 taps
    * - ``make clock-report``
      - skew and insertion delay of each clock at each corner over every register and SRAM clock pin (a report, with no pass or fail)
 

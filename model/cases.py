@@ -1,7 +1,10 @@
+import bisect
 import cmath
+import math
 
-from demod_model import SYNC, ESC, ACQUIRE, TRACK, FADE, TAPS, BRANCHES, FILL, RUN, Demodulator, header_word
-from stimulus import Link, Stimulus, regular_visible, xpol_cycle_for
+from demod_model import (SYNC, ESC, ACQUIRE, TRACK, FADE, TAPS, BRANCHES, FILL, RUN, SNAP_ENTRIES, Demodulator,
+                         header_word, signed)
+from stimulus import CORE_PERIOD, Link, PulseLink, Stimulus, regular_visible, xpol_cycle_for
 
 # four-branch hop: a clean main path, a dispersive diversity path and the
 # partner polarization on the cross-polar pair
@@ -327,9 +330,132 @@ def orders():
     return stimulus, False, check
 
 
+JOIN_ROUNDS = 8
+JOIN_SPAN = 270
+JOIN_LEAD = 16
+JOIN_SETTLE = 250
+JOIN_BETWEEN = 330
+
+
+def join_rounds(first):
+    """Visible cycles of the delay-256 joins from core cycle first, and the restarts of each role.
+
+    The co-polar pair joins the running cross-polar pair in eight rounds, then the roles swap.
+    In every round the joining pair restarts at delay 256, main in the cycle before one of its
+    arrivals and diversity in the cycle of it, so that one joins with 258 samples and the other
+    with 259. Between rounds every stream steps one cycle ahead, which moves the arrivals one
+    cycle earlier against the frame starts. The roles are JOIN_BETWEEN slots apart, in which the
+    co-polar pair stays at delay 256."""
+    visible = []
+    roles = []
+    cycle = first
+    for pair in (0, 2):
+        base = len(visible)
+        rounds_end = JOIN_LEAD + JOIN_ROUNDS * JOIN_SPAN
+        for s in range(rounds_end + JOIN_SETTLE):
+            if JOIN_LEAD < s < rounds_end and (s - JOIN_LEAD) % JOIN_SPAN == 0:
+                cycle -= 1
+            visible.append(cycle)
+            cycle += 8
+        # a cross-polar sample is visible one cycle ahead of the co-polar one of its slot
+        lag = 1 if pair == 2 else 0
+        restarts = [visible[base + JOIN_LEAD + k * JOIN_SPAN + 2] - lag - 1 for k in range(JOIN_ROUNDS)]
+        roles.append({'pair': pair, 'base': base, 'restarts': restarts, 'end': cycle})
+        if pair == 0:
+            roles[0]['between'] = len(visible)
+            for s in range(JOIN_BETWEEN):
+                visible.append(cycle)
+                cycle += 8
+    return visible, roles
+
+
+def place_join_rounds(stimulus, link, visible, roles):
+    # each cross-polar sample is offered four cycles ahead of the co-polar one of its slot
+    stimulus.place(link, visible, [0, 0, 0, 0], enabled=lambda b, s, when: b < 2)
+    stimulus.place(link, [when - 1 for when in visible], [0, 0, 0, 0], enabled=lambda b, s, when: b >= 2)
+    stimulus.write(visible[0] + 8, 0x0E, 0)
+    for role in roles:
+        pair = role['pair']
+        base = role['base']
+        for k, cycle in enumerate(role['restarts']):
+            stimulus.write(cycle - 3, 0x10 + pair, [256, 256])
+            # The running pair restarts at delay 0 while the joining one fills, so the frames
+            # start on its arrivals again.
+            if k == 0:
+                stimulus.write(cycle + 17, 0x12 - pair, [0, 0])
+            stimulus.read(visible[base + JOIN_LEAD + (k + 1) * JOIN_SPAN - 4], 0x02, 1)
+        stimulus.read(role['end'] - 40, 0x02, 1)
+        stimulus.read(role['end'] - 40, 0x14 + pair, 2)
+        stimulus.read(role['end'] - 40, 0x18 + pair, 2)
+
+
+def arrival_cycles(model, branch):
+    if branch < 2:
+        return model.copolar_visible_at[branch]
+    return [time // model.core_period + 3 for time in model.writers[branch - 2].write_times]
+
+
+def check_join_rounds(model, roles):
+    cycles = [entry[0] for entry in model.log if entry[1] == 'read' and entry[2] == 0x02]
+    values = [data[0] for address, data in reads(model) if address == 0x02]
+    status = list(zip(cycles[-len(values):], values))
+    phases = []
+    for role in roles:
+        pair = role['pair']
+        first = role['restarts'][0] - 4
+        end = role['end']
+        expect(all((cycle, 0x10 + pair) in model.processed for cycle in role['restarts']), 'restarts moved')
+        events = [entry for entry in model.log
+                  if first <= entry[0] < end and entry[1] in ('drop', 'overflow', 'starve')]
+        expect(not events, 'events %s' % events[:4])
+        joins = [entry for entry in model.log
+                 if first <= entry[0] < end and entry[1] == 'join' and entry[2] in (pair, pair + 1)]
+        expect(len(joins) == 2 * JOIN_ROUNDS, 'joins %s' % joins)
+
+        # the phase of a join is the cycle, modulo 16 from its frame start, in which the first
+        # sample kept after the restart arrived
+        found = []
+        for cycle, _, branch, discard in joins:
+            times = arrival_cycles(model, branch)
+            kept = times[bisect.bisect_right(times, cycle) - 258 - discard]
+            found.append(((kept - cycle) % 16, branch, discard))
+        expect(sorted(phase for phase, _, _ in found) == list(range(16)), 'arrival phases %s' % found)
+        expect(sorted(discard for _, _, discard in found) == [0] * JOIN_ROUNDS + [1] * JOIN_ROUNDS,
+               'join counts %s' % found)
+        phases.append(found)
+
+        read = [value for cycle, value in status if first < cycle < end]
+        expect(len(read) == JOIN_ROUNDS + 1, 'STATUS reads %s' % read)
+        mask = 3 << (2 + pair)
+        expect(all(value & mask == mask for value in read), 'STATUS %s' % ['%04x' % value for value in read])
+        settled = [cycle for cycle, value in status if first < cycle < end][-1]
+        expect(read[-1] >> 2 & 0xF == 0xF and settled - joins[-1][0] >= 2000, 'RUN mask at the end')
+        expect([data for address, data in reads(model) if address == 0x14 + pair][-1] == [0, 0], 'DROP counts')
+        expect([data for address, data in reads(model) if address == 0x18 + pair][-1] == [0, 0], 'EVENTS counts')
+    return phases
+
+
+def copolar_bursts(stimulus, link, visible, starts):
+    """Two samples of cp_main in consecutive cycles, judged in a frame start F and in F + 1.
+
+    The branch runs at delay 256 and holds 258 samples in the first F, so both samples are
+    written. Before the second F the sample due after it is moved ahead of it, so the branch
+    holds 259 there. The first sample is then written only because the frame takes from the
+    branch, and the second is dropped. The samples keep their order and data."""
+    for frame_start, extra in zip(starts, (0, 1)):
+        slot = bisect.bisect_right(visible, frame_start) + extra
+        moved = [(slot, frame_start + 1), (slot + 1, frame_start + 2)]
+        if extra:
+            moved.append((slot - 1, frame_start - 3))
+        for s, when in moved:
+            stimulus.cp[0][visible[s] - 2] = None
+        for s, when in moved:
+            stimulus.place_one(link, 0, s, when, 0)
+
+
 def max_delay():
     symbols = 900
-    stimulus = standard(symbols * 16 + 2540)
+    end = symbols * 16 + 2540
     link = hop_link(15, symbols + 300)
     jump_slot = 1200
     jump = 6
@@ -341,6 +467,8 @@ def max_delay():
 
     start = 200
     visible = regular_visible(start, 2 * symbols + 2 * 140)
+    join_visible, roles = join_rounds(visible[-1] + 8)
+    stimulus = standard(roles[-1]['end'] + 40)
 
     # Before that, the cross-polar diversity delay is moved up to 246 and its front end
     # delivers the backlog in one burst, one sample per cycle. The branch joins with a skip
@@ -382,35 +510,79 @@ def max_delay():
     for slot, delay in moves:
         stimulus.write(visible[slot] - 4, 0x11, delay)
     stimulus.read(visible[jump_slot] + 200, 0x02, 1)
-    end = stimulus.core_cycles
     stimulus.read(end - 200, 0x10, 4)
     stimulus.read(end - 170, 0x14, 4)
     stimulus.read(end - 140, 0x18, 4)
     stimulus.read(end - 110, 0x02, 1)
+
+    # then the joins at delay 256, on streams of their own
+    join_link = hop_link(24, len(join_visible) // 2 + 10)
+    place_join_rounds(stimulus, join_link, join_visible, roles)
+
+    # between the roles, two bursts on cp_main at delay 256 and its rejoin
+    from generate import simulate
+    between = roles[0]['between']
+    gap = (join_visible[between], join_visible[between + JOIN_BETWEEN - 1])
+    starts = [frame.start for frame in simulate(stimulus).history if gap[0] + 100 < frame.start < gap[1]]
+    bursts = [starts[3], starts[12]]
+    copolar_bursts(stimulus, join_link, join_visible, bursts)
+    count = len(stimulus.requests)
+    for frame_start in bursts:
+        stimulus.read(frame_start + 40, 0x11, 8)
+    stimulus.read(gap[1] - 40, 0x02, 1)
+    # requests are offered in list order, so these go ahead of the second role's
+    added = stimulus.requests[count:]
+    del stimulus.requests[count:]
+    position = count
+    while stimulus.requests[position - 1][0] > added[0][0]:
+        position -= 1
+    stimulus.requests[position:position] = added
 
     def check(model):
         joins = [entry for entry in model.log if entry[1] == 'join']
         expect(any(entry[2] == 2 for entry in joins), 'xp_main never joined')
         expect(read_of(model, 0x12)[0] == 256, 'clamp')
         expect(read_of(model, 0x14)[2] == 0 and read_of(model, 0x18)[2] == 0, 'xp_main dropped')
-        expect(not [entry for entry in model.log if entry[1] in ('drop', 'overflow', 'starve')], 'events')
+        expect(not [entry for entry in model.log if entry[0] < end and entry[1] in ('drop', 'overflow', 'starve')],
+               'events')
         rejoin = [entry for entry in joins if entry[2] == 1 and visible[jump_slot] < entry[0] < visible[moves[0][0]]]
         expect(len(rejoin) == 1, 'cp_div rejoin %s' % rejoin)
-        later = [entry for entry in joins if entry[2] == 1 and entry[0] > visible[moves[0][0]]]
+        later = [entry for entry in joins if entry[2] == 1 and visible[moves[0][0]] < entry[0] < end]
         expect(len(later) == len(moves), 'cp_div rejoins %s' % later)
-        restarts = [cycle for cycle, address in model.processed if address == 0x11][1:]
+        restarts = [cycle for cycle, address in model.processed if address == 0x11 and cycle < end][1:]
         expect(restarts == [visible[slot] - 1 for slot, delay in moves], 'DELAY_1 writes at %s' % restarts)
-        expect(model.history[-1].present == [True] * 4, 'not all present')
+        expect([frame for frame in model.history if frame.start < end][-1].present == [True] * 4, 'not all present')
         refill = [entry for entry in joins if entry[2] == 3 and entry[0] > visible[refill_slot]]
         expect(refill and refill[0][3] >= 3, 'xp_div refill join %s' % refill[:1])
         writer = model.writers[1]
         fill = 0
         for index, time in enumerate(writer.write_times):
-            if time > visible[refill_slot] * stimulus.core_period:
+            if visible[refill_slot] * stimulus.core_period < time < end * stimulus.core_period:
                 edge = (time - stimulus.xpol_offset) // stimulus.xpol_period
                 synced = model.released_at(3, stimulus.xpol_offset + (edge - 2) * stimulus.xpol_period)
                 fill = max(fill, index - synced)
         expect(fill == 255, 'xp_div write side at %d words' % fill)
+        max_delay.phases = check_join_rounds(model, roles)
+
+        # the co-polar bursts at delay 256
+        events = [entry for entry in model.log
+                  if gap[0] <= entry[0] < gap[1] and entry[1] in ('excepted', 'drop', 'overflow', 'starve')]
+        kept, dropped = bursts
+        expect(events == [(dropped, 'excepted', 0), (dropped + 1, 'drop', 0), (dropped + 2, 'overflow', 0)],
+               'burst events %s' % events)
+        arrivals = model.copolar_visible_at[0]
+        expect(kept + 1 in arrivals and kept + 2 in arrivals and dropped + 1 in arrivals and dropped + 2 not in arrivals,
+               'burst writes')
+        frames = {frame.start: frame for frame in model.history}
+        expect(frames[kept].present[0] and frames[dropped].present[0], 'bursts not in frame starts')
+        before, after = read_of(model, 0x11, 0), read_of(model, 0x11, 1)
+        expect(before[3] == 0 and before[7] == 0, 'DROP_0 and EVENTS_0 after the first burst %s' % before)
+        expect(after[3] == 1 and after[7] == 0x0100, 'DROP_0 and EVENTS_0 after the second burst %s' % after)
+        rejoin = [entry for entry in model.log if entry[1] == 'join' and dropped < entry[0] < gap[1]]
+        expect([entry[2] for entry in rejoin] == [0], 'cp_main rejoins %s' % rejoin)
+        status = [data[0] for address, data in reads(model) if address == 0x02][-JOIN_ROUNDS - 2]
+        expect(status >> 2 & 0xF == 0xF, 'RUN mask before the second role %04x' % status)
+        max_delay.bursts = (kept, dropped, rejoin)
     return stimulus, False, check
 
 
@@ -528,6 +700,46 @@ def pause():
     return stimulus, False, check
 
 
+# The snapshot ring filled past its size on branch 0 alone after a core reset, in TRACK with a save in
+# every symbol. Tap 0 of branch 0 is loaded with a count in each window, so that every entry holds its own
+# value, and a commanded restore with RESTORE_AGE 5 falls where newest is 3 and selects past the ring's end.
+RING_SYMBOLS = SNAP_ENTRIES + 16
+RING_CYCLES = 200 + 16 * RING_SYMBOLS + 100
+
+
+def snapshot_ring(stimulus, reset, starts=None, last=None):
+    for t in range(reset, reset + 4):
+        stimulus.core_reset[t] = 0
+    stimulus.sync(reset + 10)
+    control = ctrl(enable=1, order=1, adapt=0)
+    stimulus.write(reset + 10, 0x04, [control, 12, 0x1F1F, 0x1F1F, 0xFFFF, 0xFFFF, 0x0050])
+    stimulus.write(reset + 10, 0x0C, [8, 1])
+    link = PulseLink(24, RING_SYMBOLS, [(0, 0.0)])
+    stimulus.place(link, regular_visible(reset + 200, 2 * RING_SYMBOLS), [0, 0, 0, 0],
+                   enabled=lambda b, s, when: b == 0)
+    if starts is None:
+        return
+
+    # A load is applied at the first slot 0 after it, so it is written after the window of the frame
+    # before. The restore command goes ahead of the last load, to be pending at this frame's monitor step.
+    for index, start in enumerate(starts[:last + 1]):
+        stimulus.read(start + 4, 0x1F, 1)
+        if index == last:
+            stimulus.write(start + 12, 0x04, ctrl(enable=1, order=1, adapt=0, restore=1))
+        stimulus.write(start + 20, 0x21, [16 * (index + 1), 0, 1])
+    after = starts[last + 1] + 60
+    stimulus.read(after, 0x21, 1)
+    stimulus.read(after, 0x1F, 1)
+    stimulus.read(after, 0x02, 1)
+
+
+def ring_frames(model, reset):
+    """Frame starts after the reset, and the index of the save that makes newest 3 for the second time."""
+    frames = [frame for frame in model.history if frame.start > reset]
+    saves = [index for index, frame in enumerate(frames) if frame.save_entry is not None]
+    return [frame.start for frame in frames], saves[SNAP_ENTRIES + 3]
+
+
 def fade():
     symbols = 1900
     order = 3
@@ -537,8 +749,10 @@ def fade():
     def cycle_of(symbol):
         return 200 + 16 * (symbol + 2) + 60
 
-    def build(saves):
-        stimulus = standard(symbols * 16 + 400)
+    end = symbols * 16 + 400
+
+    def build(saves, ring=(None, None)):
+        stimulus = standard(end + RING_CYCLES)
         link = hop_link(18, symbols + 10, order=order, fades=[(short[0], short[1], 0.05), (long[0], long[1], 0.05)],
                         steps=[(1300, 0.5)])
         # 64 points: the acquisition level is 2/3 * 128 * (8 - 1/8) = 672
@@ -563,20 +777,22 @@ def fade():
         stimulus.read(cycle_of(long[0] + 300), 0x1F, 1)
         stimulus.read(cycle_of(long[0] + 300) + 20, 0x02, 1)
         stimulus.read(cycle_of(long[1] - 20), 0x1F, 1)
-        stimulus.read(stimulus.core_cycles - 120, 0x1F, 1)
-        stimulus.read(stimulus.core_cycles - 100, 0x02, 1)
+        stimulus.read(end - 120, 0x1F, 1)
+        stimulus.read(end - 100, 0x02, 1)
+        snapshot_ring(stimulus, end, *ring)
         stimulus.requests.sort(key=lambda request: request[0])
         return stimulus
 
     from generate import simulate
     model = simulate(build([]))
-    saved = [frame for frame in model.history if frame.save_entry]
+    saved = [frame for frame in model.history if frame.save_entry and frame.start < end]
     picks = [saved[0], saved[len(saved) // 2], saved[-1]]
     saves = [frame.start + 26 for frame in picks]
-    stimulus = build(saves)
+    ring = ring_frames(model, end)
+    stimulus = build(saves, ring)
 
     def check(model):
-        changes = states(model)
+        changes = [entry for entry in states(model) if entry[0] < end]
         expect(changes[0][1] == TRACK, 'first lock')
         fades = [entry for entry in changes if entry[1] == FADE]
         expect(len(fades) >= 5, 'fades %s' % changes)
@@ -584,7 +800,7 @@ def fade():
         snapshot = dict(zip(cycles, (data[0] for a, data in reads(model) if a == 0x1F)))
         during = [value for cycle, value in snapshot.items() if cycle_of(long[0]) < cycle < cycle_of(long[1])]
         expect(len(during) == 3 and len(set(during)) == 1, 'snapshots moved during the fade %s' % during)
-        expect(snapshot[max(cycles)] != during[0], 'no save after relock')
+        expect(snapshot[max(cycle for cycle in cycles if cycle < end)] != during[0], 'no save after relock')
         expect([snapshot.get(c0 + 5, -1) & 0xF for c0 in saves] == [frame.save_entry for frame in picks],
                'SNAPSHOT reads off the save cycle')
         restores = [entry[2:] for entry in model.log if entry[1] == 'restore']
@@ -598,6 +814,25 @@ def fade():
         fade.relocks = relocks
         fade.changes = changes
         expect(changes[-1][1] == TRACK, 'not relocked')
+
+        # ring reads, one a symbol, and the restore past the end of the ring
+        ring_reads = [value for cycle, value in snapshot.items() if cycle > end]
+        valid = [value >> 4 for value in ring_reads[:-1]]
+        expect(valid == sorted(valid) and valid.count(SNAP_ENTRIES) >= 3 and ring_reads[-1] >> 4 == SNAP_ENTRIES,
+               'valid does not saturate at %d: %s' % (SNAP_ENTRIES, valid))
+        newest = [value & 0xF for value in ring_reads]
+        expect(max(newest) == SNAP_ENTRIES - 1 and newest[-1] == 3, 'newest %s' % newest)
+        restore = [entry for entry in model.log if entry[1] == 'restore' and entry[0] > end]
+        expect(len(restore) == 1 and restore[0][2:] == ((3 - 5) % SNAP_ENTRIES, 3, SNAP_ENTRIES),
+               'restore %s' % restore)
+        contents = {}
+        for frame in model.history:
+            if end < frame.start < restore[0][0] and frame.save_entry is not None:
+                contents[frame.save_entry] = frame.window[0][0][0]
+        expect(len(set(contents.values())) == SNAP_ENTRIES, 'ring entries alike %s' % contents)
+        expect(read_of(model, 0x21, 0) == [contents[restore[0][2]]], 'restored tap %s' % read_of(model, 0x21, 0))
+        expect(read_of(model, 0x02, 2)[0] & 3 == FADE, 'not in FADE after the restore')
+        fade.ring = (newest, valid, restore[0][2:], contents)
     return stimulus, False, check
 
 
@@ -649,36 +884,163 @@ def xpol_reset():
     period = 7519
     offset = 210
     cycles = 6900
-    stimulus = standard(cycles, xpol_period=period, xpol_offset=offset)
     symbols = (cycles - 300) // 16
     link = hop_link(20, symbols + 10)
-    initialize(stimulus, 10, timing=0x0A04)
     visible = regular_visible(200, 2 * symbols)
 
-    # the reset ends so that the first acting clk_xpol cycle offers an older sample
+    # The reset ends so that the first acting clk_xpol cycle offers an older sample. The input
+    # registers act again four edges after the pin rises, two for the reset synchronizer and
+    # two for xpol_running.
     slot = 2 * 230
-    first_acting = xpol_cycle_for(visible[slot], stimulus.core_period, period, offset)
-    rise = first_acting - 2
+    first_acting = xpol_cycle_for(visible[slot], CORE_PERIOD, period, offset)
+    rise = first_acting - 4
     fall = rise - 40
-    for j in range(fall, rise):
-        stimulus.xpol_reset[j] = 0
-    start_xp = 12
-    stimulus.place(link, visible, [0, 0, 0, 0],
-                   enabled=lambda b, s, when: b < 2 or s >= start_xp)
-    stimulus.link = link
-    fall_core = int((offset + fall * period) // stimulus.core_period)
-    stimulus.read(fall_core + 20, 0x02, 1)
-    stimulus.read(stimulus.core_cycles - 100, 0x02, 1)
-    stimulus.read(stimulus.core_cycles - 80, 0x14, 8)
+    fall_core = int((offset + fall * period) // CORE_PERIOD)
+    rise_core = int((offset + rise * period) // CORE_PERIOD)
+
+    # dense bursts on both cross-polar branches drop samples shortly before that reset
+    burst = range(fall - 500, fall - 100)
+
+    # Before that reset the taps of the cross-polar branches are loaded, so that both new
+    # samples of each branch show in every symbol. After it the pin falls once in each
+    # cycle from F - 3 to F + 8 around a frame start F, and at last for a single clk_xpol
+    # cycle while all four branches run.
+    setup = 2000
+    loads = [(2, 0, 16384, 0), (2, 1, 0, 16384), (3, 0, 9000, 0), (3, 1, 0, 9000)]
+    offsets = range(-3, 9)
+    hold = 50
+    settle = 200
+
+    def pin_time(j):
+        return offset + j * period + 1000
+
+    def clear_of_core_edge(j):
+        phase = pin_time(j) % CORE_PERIOD
+        return 200 <= phase <= CORE_PERIOD - 200
+
+    def build(pulses):
+        stimulus = standard(cycles, xpol_period=period, xpol_offset=offset)
+        initialize(stimulus, 10, timing=0x0A04)
+        for j in range(fall, rise):
+            stimulus.xpol_reset[j] = 0
+        for first, last in pulses:
+            for j in range(first, last):
+                stimulus.xpol_reset[j] = 0
+        start_xp = 12
+        stimulus.place(link, visible, [0, 0, 0, 0],
+                       enabled=lambda b, s, when: b < 2 or s >= start_xp)
+        for j in burst:
+            for samples in stimulus.xp:
+                if samples[j] is None:
+                    samples[j] = junk(j)
+
+        # a sample offered in the last cycle before the inputs act again is neither written nor dropped
+        for samples in stimulus.xp:
+            expect(samples[first_acting - 1] is None and samples[first_acting] is not None, 'first acting slot')
+            samples[first_acting - 1] = junk(first_acting)
+        stimulus.link = link
+        stimulus.write(setup, 0x04, ctrl(adapt=0))
+        stimulus.write(setup, 0x06, 0x1F1F)
+        for k, (branch, tap, value_i, value_q) in enumerate(loads):
+            stimulus.write(setup + 100 * (k + 1), 0x20, branch | (tap << 2))
+            stimulus.write(setup + 100 * (k + 1), 0x21, [value_i, value_q, 1])
+        stimulus.read(fall_core - 40, 0x14, 8)
+        stimulus.read(fall_core + 20, 0x02, 1)
+        stimulus.read(rise_core + 20, 0x14, 8)
+        stimulus.read(stimulus.core_cycles - 100, 0x02, 1)
+        stimulus.read(stimulus.core_cycles - 80, 0x14, 8)
+        return stimulus
+
+    # Frame starts follow the co-polar pairs, which the resets leave alone, so one run
+    # without them places every reset.
+    from generate import simulate
+    starts = [frame.start for frame in simulate(build([])).history]
+    pulses = []
+    earliest = (offset + rise * period) // CORE_PERIOD + 64
+    for shift in offsets:
+        for start in starts:
+            cycle = start + shift
+            j = math.ceil((cycle * CORE_PERIOD - offset - 1000) / period)
+            if start >= earliest and pin_time(j) // CORE_PERIOD == cycle and clear_of_core_edge(j):
+                break
+        last = j + hold
+        while not clear_of_core_edge(last):
+            last += 1
+        pulses.append((j, last))
+        earliest = pin_time(last) // CORE_PERIOD + 64
+
+    # The short pulse stops the inputs for three clk_xpol cycles, placed so that they cover
+    # a cross-polar sample and that a frame starts after the pin falls but before the first
+    # OFF cycle.
+    offers = [j for j, sample in enumerate(build([]).xp[0]) if sample is not None]
+
+    def first_off(j):
+        return (offset + (j + 2) * period) // CORE_PERIOD + 2
+
+    j = math.ceil((earliest + settle - 1) * CORE_PERIOD / period)
+    while not (clear_of_core_edge(j) and clear_of_core_edge(j + 1) and set(offers) & {j + 2, j + 3, j + 4} and
+               [start for start in starts if pin_time(j) // CORE_PERIOD < start < first_off(j)]):
+        j += 1
+        expect(j < cycles - 400, 'no place for the short pulse')
+    pulses.append((j, j + 1))
+    stimulus = build(pulses)
+    windows = [(pin_time(first) // CORE_PERIOD, pin_time(last) // CORE_PERIOD) for first, last in pulses]
 
     def check(model):
+        # joins at the start, after the bursts and after the first reset
         xpol = [entry for entry in model.log if entry[1] == 'join' and entry[2] in (2, 3)]
-        expect(len(xpol) == 4, 'joins %s' % xpol)
+        expect(len([entry for entry in xpol if entry[0] < windows[0][0]]) == 6, 'joins %s' % xpol)
+
+        # drop counts survive every reset and each drop counted one overflow
+        overflow = [entry for entry in model.log if entry[1] == 'overflow']
+        expect(all(entry[0] < fall_core for entry in overflow), 'overflow %s' % overflow)
+        counts = [read_of(model, 0x14, k) for k in range(3)]
+        expect(counts[0][2] > 0 and counts[0][3] > 0, 'no cross-polar drop before the reset %s' % counts[0])
+        expect(counts[1] == counts[0] and counts[2] == counts[0], 'drop counts %s' % counts)
+        expect([counts[0][b + 4] >> 8 for b in (2, 3)] == counts[0][2:4], 'OVERFLOW counts %s' % counts[0])
+        xpol_reset.drops = counts[0][2:4]
         expect(read_of(model, 0x02, 0)[0] >> 2 & 0xF == 0x3, 'RUN mask during the reset')
         expect(model.history[-1].present == [True] * 4, 'not all present')
         written = model.xpol_writes
         when = offset + (first_acting + 2) * period
         expect(when in written, 'sample of the first acting cycle lost')
+        expect(when - period not in written, 'sample offered before the inputs act written')
+        expect([model.taps[b][p] for b, p, _, _ in loads] == [(i, q) for _, _, i, q in loads], 'tap loads')
+
+        # The branches are OFF from the second clk_core edge after xpol_running falls, two
+        # clk_xpol edges after the pin, up to the second clk_core edge after it rises, four
+        # clk_xpol edges after the pin. The frame that starts before the first OFF cycle keeps
+        # its cross-polar samples.
+        found = []
+        ends = [first for first, _ in windows[1:]] + [stimulus.core_cycles]
+        for (first, last), (down, up), end in zip(pulses, windows, ends):
+            off = first_off(first)
+            on = (offset + (last + 4) * period) // CORE_PERIOD + 2
+            seen = [t for t in range(down, end) if model.xpol_seen[t]]
+            expect(seen == list(range(off, on)), 'OFF in %s after a fall in %d' % (seen[:1] + seen[-1:], down))
+            near = [frame for frame in model.history if down - 8 <= frame.start < down + 8]
+            found.append(down - near[0].start)
+            before = [frame for frame in model.history if frame.start < off][-1]
+            expect(before.present[2] and before.present[3], 'frame %d before OFF in %d' % (before.start, off))
+            rejoined = set(entry[2] for entry in xpol if up < entry[0] < end)
+            expect(rejoined == {2, 3}, 'no rejoin after the reset in %d' % down)
+        expect(found[:-1] == list(offsets), 'falls at %s from a frame start' % found)
+        xpol_reset.falls = found
+
+        # the short pulse: all four branches in the frame before, a frame without the
+        # cross-polar pair, the rejoin, and no frame start missed
+        down, up = windows[-1]
+        off = first_off(pulses[-1][0])
+        around = [frame for frame in model.history if down - 160 <= frame.start < down + 160]
+        expect(all(frame.present == [True] * 4 for frame in around if frame.start < off), 'not all running')
+        expect([frame for frame in around if down < frame.start < off], 'no frame start between fall and OFF')
+        expect([frame for frame in around if frame.start >= off and frame.present == [True, True, False, False]],
+               'cross-polar pair never left out')
+        expect(around[-1].present == [True] * 4, 'no rejoin after the short pulse')
+        expect(set(b.start - a.start for a, b in zip(around, around[1:])) == {16}, 'frame starts missed')
+        stopped = [j for j in offers if pulses[-1][0] + 2 <= j < pulses[-1][0] + 5]
+        expect(offset + (stopped[0] + 2) * period not in written, 'sample written through the short pulse')
+        xpol_reset.pulse = (down, off, around)
     return stimulus, False, check
 
 
@@ -793,6 +1155,62 @@ def config_case():
     return stimulus, False, check
 
 
+# Both timing-loop terms in both directions, on branch 0 alone after a core reset. Each segment gives
+# tau, its register writes, its tap loads and the symbols between its two TIMING_INTEG reads, which
+# follow SETTLE symbols into it. The detector runs with the reset taps and no centring term, the
+# centring term with TI 31 and the peak moved by one sample against tau, so the detector sees
+# on-time samples.
+SETTLE = 8
+MIDDLE = TAPS // 2
+TIMING_SEGMENTS = [
+    (-0.25, [], [], 200),
+    (0.25, [], [], 200),
+    (-0.5, [(0x07, 0x1F1F), (0x0A, 0x0104)], [(MIDDLE, 0), (MIDDLE - 1, 16384)], 24),
+    (0.5, [], [(MIDDLE - 1, 0), (MIDDLE + 1, 16384)], 24),
+    (0.0, [], [(MIDDLE + 1, 0), (MIDDLE, 16384)], 24),
+]
+TIMING_SYMBOLS = sum(2 * SETTLE + span for _, _, _, span in TIMING_SEGMENTS)
+TIMING_CYCLES = 200 + 16 * TIMING_SYMBOLS + 100
+
+
+def timing_directions(stimulus, reset):
+    for t in range(reset, reset + 4):
+        stimulus.core_reset[t] = 0
+    stimulus.sync(reset + 10)
+    stimulus.write(reset + 10, 0x04, [ctrl(enable=1, order=1, adapt=0), 12, 0x1F1F, 0x081F, 0, 512, 0x0004])
+    stimulus.write(reset + 10, 0x0F, 512)
+
+    first = reset + 200
+    offsets = []
+    start = 0
+    for tau, settings, loads, span in TIMING_SEGMENTS:
+        offsets.append((start, tau))
+        at = first + 16 * start - 16
+        for address, value in settings:
+            stimulus.write(at, address, value)
+        for tap, value in loads:
+            stimulus.write(at, 0x20, [tap << 2, value, 0, 1])
+            at += 40
+        for symbol in (start + SETTLE, start + SETTLE + span):
+            stimulus.read(first + 16 * symbol + 20, 0x1E, 1)
+        start += 2 * SETTLE + span
+    link = PulseLink(23, TIMING_SYMBOLS, offsets)
+    stimulus.place(link, regular_visible(first, 2 * TIMING_SYMBOLS), [0, 0, 0, 0],
+                   enabled=lambda b, s, when: b == 0)
+
+
+def timing_reads(model, reset):
+    """TIMING_INTEG reads after the reset, each with the loop updates between it and the next."""
+    cycles = [entry[0] for entry in model.log if entry[1] == 'read' and entry[2] == 0x1E and entry[0] > reset]
+    values = [signed(data[0], 16) for address, data in reads(model) if address == 0x1E]
+    updates = [frame.start + 37 for frame in model.history if frame.start > reset]
+    pairs = []
+    for k in range(0, len(cycles), 2):
+        count = sum(1 for update in updates if cycles[k] <= update < cycles[k + 1])
+        pairs.append((values[k], values[k + 1], count))
+    return pairs
+
+
 def taps():
     symbols = 800
     pause = 100
@@ -805,7 +1223,8 @@ def taps():
             cycle += pause
         visible.append(cycle)
         cycle += 8
-    stimulus = standard(visible[-1] + 100)
+    end = visible[-1] + 100
+    stimulus = standard(end + TIMING_CYCLES)
     link = hop_link(22, symbols + 10)
     initialize(stimulus, 10, carrier=0x0E07, timing=0x0A04, monitor=0x0010)
     stimulus.write(10, 0x0C, [8, 16])
@@ -834,8 +1253,9 @@ def taps():
     stimulus.read(at, 0x04, 1)
     stimulus.read(marks[1] + pause + 80, 0x02, 1)
     stimulus.read(marks[1] + pause + 100, 0x21, 2)
-    stimulus.read(stimulus.core_cycles - 100, 0x02, 1)
-    stimulus.read(stimulus.core_cycles - 80, 0x1F, 1)
+    stimulus.read(end - 100, 0x02, 1)
+    stimulus.read(end - 80, 0x1F, 1)
+    timing_directions(stimulus, end)
 
     def check(model):
         changes = states(model)
@@ -848,6 +1268,17 @@ def taps():
         expect(read_of(model, 0x1D, 0) == [2, 0x0123], 'loop writes')
         expect(read_of(model, 0x02, 1)[0] & 3 == FADE, 'not in FADE after the command')
         expect(not [entry for entry in model.log if entry[1] == 'starve'], 'starved in a pause')
+
+        pairs = timing_reads(model, end)
+        expect(len(pairs) == len(TIMING_SEGMENTS), 'TIMING_INTEG reads %s' % pairs)
+        (early, later, _), (late, sooner, _) = pairs[:2]
+        expect(later > early, 'detector does not raise integ_t on early samples %s' % pairs)
+        expect(sooner < late, 'detector does not lower integ_t on late samples %s' % pairs)
+        for (before, after, count), sign in zip(pairs[2:4], (1, -1)):
+            expect(count >= 16 and abs((after - before) * 65536 - sign * 16384 * count) < 65536,
+                   'centring term %s' % pairs)
+        expect(pairs[4][0] == pairs[4][1], 'centring term with the peak in the middle %s' % pairs)
+        taps.timing = pairs
     return stimulus, False, check
 
 

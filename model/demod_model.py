@@ -20,7 +20,7 @@ TAPS = package_taps()
 TILES = TAPS // 4
 LINE = TAPS + 4
 BRANCHES = 4
-SNAP_ENTRIES = 64 // (4 * ((TILES + 1) // 2))
+SNAP_ENTRIES = 10 if TAPS == 12 else 16
 
 SYNC = 0xC35A
 ESC = 0xC35B
@@ -112,6 +112,30 @@ def reset_windows(pin, period, offset, target_period, target_offset, cycles):
     return in_reset
 
 
+def xpol_running(own, from_core):
+    """xpol_running at the end of each clk_xpol cycle.
+
+    It is the synchronized clk_xpol reset passed through two more flops, which
+    the core reset window clears."""
+    def held(window, j):
+        return j < 0 or window[j]
+
+    return bytearray(0 if held(from_core, j) or held(from_core, j - 1) or held(from_core, j - 2) or held(own, j - 2)
+                     else 1 for j in range(len(own)))
+
+
+def running_seen(running, xpol_period, xpol_offset, core_period, cycles):
+    """Core cycles in which the cross-polar branches are OFF.
+
+    The core samples xpol_running through two flops with no reset, so cycle t
+    shows the value that stood at edge t - 1."""
+    seen = bytearray(cycles)
+    for t in range(cycles):
+        j = math.floor(((t - 1) * core_period - xpol_offset) / xpol_period)
+        seen[t] = 1 if j < 0 or not running[min(j, len(running) - 1)] else 0
+    return seen
+
+
 class Frame:
     __slots__ = ('index', 'start', 'present', 'line', 'taps_read', 'y', 'z', 'decision',
                  'error', 'monitor_error', 'state', 'config', 'cosine', 'sine', 'rotated',
@@ -156,10 +180,12 @@ class Demodulator:
         core_pin = [entry[0] for entry in core_inputs]
         xpol_pin = [entry[0] for entry in xpol_inputs]
         self.core_reset = reset_windows(core_pin, core_period, 0, core_period, 0, cycles)
-        self.xpol_seen = reset_windows(xpol_pin, xpol_period, xpol_offset, core_period, 0, cycles)
+
+        # only a core reset clears the write side, a clk_xpol reset stops its input registers
         own = reset_windows(xpol_pin, xpol_period, xpol_offset, xpol_period, xpol_offset, xcycles)
-        from_core = reset_windows(core_pin, core_period, 0, xpol_period, xpol_offset, xcycles)
-        self.writer_reset = bytearray(a | b for a, b in zip(own, from_core))
+        self.writer_reset = reset_windows(core_pin, core_period, 0, xpol_period, xpol_offset, xcycles)
+        self.running = xpol_running(own, self.writer_reset)
+        self.xpol_seen = running_seen(self.running, xpol_period, xpol_offset, core_period, cycles)
 
         self.writers = [CrossPolarWriter(), CrossPolarWriter()]
         self.next_xpol_edge = 1
@@ -237,6 +263,7 @@ class Demodulator:
         self.copolar_visible_at = [[], []]
         self.copolar_drops = [0, 0]
         self.copolar_captured = [None, None]
+        self.copolar_excepted = [False, False]
         self.last_start = None
         self.symbol_count = 0
         self.frames = []
@@ -286,7 +313,7 @@ class Demodulator:
                             self.xpol_writes.add(time)
                         writer.captured = None
                     valid, data = entry[1 + 2 * index], entry[2 + 2 * index]
-                    if valid:
+                    if valid and self.running[ended]:
                         writer.captured = unpack_sample(data)
             self.next_xpol_edge += 1
 
@@ -294,16 +321,12 @@ class Demodulator:
     def visible(self, branch, t):
         if branch < 2:
             return bisect.bisect_right(self.copolar_visible_at[branch], t)
-        if self.xpol_seen[t]:
-            return 0
         writer = self.writers[branch - 2]
         return bisect.bisect_left(writer.write_times, (t - 2) * self.core_period)
 
     def drop_seen(self, branch, t):
         if branch < 2:
             return self.copolar_drops[branch] & 0xFF
-        if self.xpol_seen[t]:
-            return 0
         writer = self.writers[branch - 2]
         return bisect.bisect_left(writer.drop_times, (t - 2) * self.core_period) & 0xFF
 
@@ -574,18 +597,6 @@ class Demodulator:
         for b in (2, 3):
             self.released_history[b - 2].append(self.released[b])
 
-        # co-polar writes at the end of this cycle
-        for b in range(2):
-            captured = self.copolar_captured[b]
-            if captured is None:
-                continue
-            if visible[b] - self.head[b] >= CAPACITY:
-                self.copolar_drops[b] += 1
-                self.log.append((t, 'drop', b))
-            else:
-                self.copolar_values[b].append(captured)
-                self.copolar_visible_at[b].append(t + 1)
-
         # silence
         for b in range(BRANCHES):
             if self.restarted[b] or visible[b] > self.previous_visible[b]:
@@ -658,6 +669,7 @@ class Demodulator:
                 if ready:
                     start = True
                     reference = min(ready)
+        present = [False] * BRANCHES
         if start:
             for b in filling:
                 if slack[b] >= reference:
@@ -675,21 +687,36 @@ class Demodulator:
                 self.lines[b] = [newer, older] + self.lines[b][:-2]
             self.start_frame(t, present)
 
+        # Co-polar writes at the end of this cycle. The count is taken before the restarts,
+        # joins and takes of the cycle, and a frame that takes from the branch leaves room.
+        # A sample written only for that reason overwrites a word that is still being read,
+        # so the sample after it is dropped unless a frame takes again.
+        for b in range(2):
+            captured = self.copolar_captured[b]
+            excepted = self.copolar_excepted[b]
+            self.copolar_excepted[b] = False
+            if captured is None:
+                continue
+            if (counts[b] >= CAPACITY or excepted) and not present[b]:
+                self.copolar_drops[b] += 1
+                self.log.append((t, 'drop', b))
+            else:
+                if counts[b] >= CAPACITY:
+                    self.copolar_excepted[b] = True
+                    self.log.append((t, 'excepted', b))
+                self.copolar_values[b].append(captured)
+                self.copolar_visible_at[b].append(t + 1)
+
         # sram read pointers of the cross-polar buffers
         for b in (2, 3):
             pointer = self.read_pointer[b]
-            if xoff:
-                self.read_pointer[b] = 0
-                self.released[b] = 0
-                self.head[b] = 0
-            else:
-                # a discard can move the read pointer by many words, so the pointer that
-                # the write side sees is released one word per cycle behind it
-                if self.released[b] < pointer:
-                    self.released[b] += 1
-                if pointer - start_head[b] < 4 and pointer < visible[b]:
-                    pointer += 1
-                self.read_pointer[b] = max(pointer, self.head[b])
+            # a discard can move the read pointer by many words, so the pointer that
+            # the write side sees is released one word per cycle behind it
+            if self.released[b] < pointer:
+                self.released[b] += 1
+            if pointer - start_head[b] < 4 and pointer < visible[b]:
+                pointer += 1
+            self.read_pointer[b] = max(pointer, self.head[b])
         return events
 
     def start_frame(self, t, present):
@@ -869,10 +896,10 @@ class Demodulator:
         else:
             centre = 0
             if previous is not None:
-                for p in range(TAPS):
-                    w_i, w_q = previous.window[0][p]
-                    magnitude = abs(w_i) + abs(w_q)
-                    centre += magnitude if p >= TAPS // 2 else -magnitude
+                for k in range(1, TAPS // 2):
+                    for p, sign in ((TAPS // 2 - k, 1), (TAPS // 2 + k, -1)):
+                        w_i, w_q = previous.window[0][p]
+                        centre += sign * (abs(w_i) + abs(w_q))
             cterm = centre << (config['centre'] - 1) if config['centre'] else 0
             self.integ_t = sat(self.integ_t + (ted >> config['ti']) + cterm, 32)
             control = sat(self.integ_t + (ted >> config['tp']), 32)

@@ -98,6 +98,38 @@ class Link:
         return self.symbols_h[index - self.first]
 
 
+def raised_cosine(time, rolloff):
+    time = np.asarray(time, float)
+    edge = np.isclose(np.abs(2 * rolloff * time), 1.0)
+    inner = np.where(edge, 0.0, time)
+    value = np.sinc(inner) * np.cos(np.pi * rolloff * inner) / (1 - (2 * rolloff * inner) ** 2)
+    return np.where(edge, np.pi / 4 * np.sinc(1 / (2 * rolloff)), value)
+
+
+class PulseLink:
+    """4-point symbols on branch 0 through a raised-cosine pulse, sampled at T/2.
+
+    Sample 2i + h is taken at i + h/2 + tau symbols, with tau (positive when
+    late) from the last entry of offsets that starts at or before symbol i."""
+
+    def __init__(self, seed, symbols, offsets, level=256, rolloff=0.5, span=8):
+        rng = np.random.default_rng(seed)
+        data = level * ((2 * rng.integers(0, 2, symbols) - 1) + 1j * (2 * rng.integers(0, 2, symbols) - 1))
+        values = np.zeros(2 * symbols, complex)
+        for index in range(2 * symbols):
+            tau = [value for start, value in offsets if start <= index // 2][-1]
+            time = index / 2 + tau
+            near = np.arange(max(0, math.floor(time) - span), min(symbols, math.floor(time) + span + 1))
+            values[index] = np.sum(data[near] * raised_cosine(time - near, rolloff))
+        self.i = np.clip(np.round(values.real), -512, 511).astype(int)
+        self.q = np.clip(np.round(values.imag), -512, 511).astype(int)
+
+    def sample(self, branch, index):
+        if branch or index < 0 or index >= len(self.i):
+            return 0
+        return ((int(self.i[index]) & 0x3FF) << 10) | (int(self.q[index]) & 0x3FF)
+
+
 def xpol_cycle_for(visible, core_period, xpol_period, xpol_offset):
     """Latest clk_xpol cycle whose sample is visible in the core by cycle visible."""
     # visible(j) = floor((offset + (j + 2) * period) / core_period) + 3

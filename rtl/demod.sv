@@ -34,9 +34,10 @@ module demod
 
   // resets
   logic core_rst_n;
-  logic xpol_seen_rst_n;
-  logic xpol_side_rst_n;
   logic xpol_rst_n;
+  logic xpol_write_rst_n;
+  logic xpol_running;
+  logic xpol_active;
 
   demod_reset_sync u_reset_core (
     .clk         (clk_core),
@@ -45,22 +46,41 @@ module demod
     .rst_n       (core_rst_n)
   );
 
-  demod_reset_sync u_reset_xpol_in_core (
-    .clk         (clk_core),
-    .async_rst_n (rst_xpol_n),
+  // Only a core reset clears the cross-polar write side, because the core keeps counting
+  // its pointers through a cross-polar reset.
+  demod_reset_sync u_reset_xpol_write (
+    .clk         (clk_xpol),
+    .async_rst_n (rst_core_n),
     .scan_mode   (scan_mode),
-    .rst_n       (xpol_seen_rst_n)
+    .rst_n       (xpol_write_rst_n)
   );
 
-  // the cross-polar write side stops for either reset
+  // The cross-polar reset stops the cross-polar input registers through a synchronizer, so
+  // that the pointers behind them never see it between clock edges. The reset synchronizer
+  // in front holds it for two clk_xpol edges after the pin rises, so even a short pulse
+  // stops the inputs for long enough that the core sees it too.
   demod_reset_sync u_reset_xpol (
     .clk         (clk_xpol),
-    .async_rst_n (rst_xpol_n & rst_core_n),
+    .async_rst_n (rst_xpol_n),
     .scan_mode   (scan_mode),
     .rst_n       (xpol_rst_n)
   );
 
-  assign xpol_side_rst_n = core_rst_n & xpol_seen_rst_n;
+  demod_sync #(.WIDTH(1)) u_sync_xpol_running (
+    .clk      (clk_xpol),
+    .rst_n    (xpol_write_rst_n),
+    .async_in (xpol_rst_n),
+    .sync_out (xpol_running)
+  );
+
+  // The core sees the cross-polar inputs stopped through a synchronizer as well. Its flops
+  // have no reset, so the view holds across a core reset.
+  demod_sync #(.WIDTH(1)) u_sync_xpol_reset (
+    .clk      (clk_core),
+    .rst_n    (1'b1),
+    .async_in (xpol_running),
+    .sync_out (xpol_active)
+  );
 
   // frame sequencer to engine
   logic        line_shift;
@@ -134,9 +154,10 @@ module demod
   demod_frontend u_frontend (
     .clk_core        (clk_core),
     .core_rst_n      (core_rst_n),
-    .xpol_side_rst_n (xpol_side_rst_n),
+    .xpol_active     (xpol_active),
     .clk_xpol        (clk_xpol),
-    .xpol_rst_n      (xpol_rst_n),
+    .xpol_write_rst_n (xpol_write_rst_n),
+    .xpol_running    (xpol_running),
     .cp_main_valid   (cp_main_valid),
     .cp_main_data    (cp_main_data),
     .cp_div_valid    (cp_div_valid),

@@ -5,7 +5,8 @@ module demod_align_buffer (
   input  logic        in_valid,
   input  logic [19:0] in_data,
 
-  input  logic        accept,
+  input  logic        room,
+  input  logic        taking,
   input  logic        discard_all,
   input  logic        take,
   input  logic [8:0]  skip,
@@ -28,6 +29,11 @@ module demod_align_buffer (
   logic        input_valid;
   logic [19:0] input_data;
   logic [8:0]  write_pointer;
+  logic [8:0]  write_pointer_plus;
+  logic [7:0]  drop_count_plus;
+  logic        drop;
+  logic        accept;
+  logic        taken_full;
   logic        arrival;
   logic [8:0]  released_unused;
 
@@ -42,23 +48,32 @@ module demod_align_buffer (
     end
   end
 
-  // write or drop one cycle after capture, as the sequencer's count allows
+  // Write or drop one cycle after capture, as the sequencer's count allows. A frame that
+  // takes from a full buffer makes room for the sample, but the word that the next sample
+  // would overwrite is then still being read, so that sample is dropped. The frame decision
+  // comes late, so it only selects between prepared values.
+  assign accept = room && !taken_full || taking;
   assign write_enable = input_valid && accept;
+  assign drop = input_valid && !accept;
   assign write_addr = write_pointer[7:0];
   assign write_data = {12'd0, input_data};
   assign arrival_count = {2'd0, arrival};
+  assign write_pointer_plus = write_pointer + 9'd1;
+  assign drop_count_plus = drop_count + 8'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= '0;
+      taken_full <= 1'b0;
       arrival <= 1'b0;
       drop_count <= '0;
       drop_change <= 1'b0;
     end else begin
-      write_pointer <= write_pointer + {8'd0, write_enable};
+      write_pointer <= write_enable ? write_pointer_plus : write_pointer;
+      taken_full <= input_valid && taking && !room;
       arrival <= write_enable;
-      drop_count <= drop_count + {7'd0, input_valid && !accept};
-      drop_change <= input_valid && !accept;
+      drop_count <= drop ? drop_count_plus : drop_count;
+      drop_change <= drop;
     end
   end
 

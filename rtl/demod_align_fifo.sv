@@ -1,6 +1,7 @@
 module demod_align_fifo (
   input  logic        clk_xpol,
   input  logic        xpol_rst_n,
+  input  logic        running,
   input  logic        in_valid,
   input  logic [19:0] in_data,
 
@@ -53,13 +54,13 @@ module demod_align_fifo (
     return binary;
   endfunction
 
-  // input register
+  // input register, stopped by the synchronized cross-polar reset
   always_ff @(posedge clk_xpol or negedge xpol_rst_n) begin
     if (!xpol_rst_n) begin
       input_valid <= 1'b0;
       input_data <= '0;
     end else begin
-      input_valid <= in_valid;
+      input_valid <= in_valid && running;
       input_data <= in_data;
     end
   end

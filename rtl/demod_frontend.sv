@@ -3,9 +3,10 @@ module demod_frontend
 (
   input  logic        clk_core,
   input  logic        core_rst_n,
-  input  logic        xpol_side_rst_n,
+  input  logic        xpol_active,
   input  logic        clk_xpol,
-  input  logic        xpol_rst_n,
+  input  logic        xpol_write_rst_n,
+  input  logic        xpol_running,
 
   input  logic        cp_main_valid,
   input  logic [19:0] cp_main_data,
@@ -40,12 +41,12 @@ module demod_frontend
 );
 
   logic [2:0]  arrival_count [BRANCHES];
-  logic [1:0]  accept;
+  logic [1:0]  room;
+  logic [1:0]  taking;
   logic [3:0]  drop_change;
   logic [3:0]  discard_all;
   logic [3:0]  take;
   logic [8:0]  skip [BRANCHES];
-  logic        xpol_active;
 
   logic        write_enable [BRANCHES];
   logic [7:0]  write_addr [BRANCHES];
@@ -60,7 +61,8 @@ module demod_frontend
     .rst_n          (core_rst_n),
     .in_valid       (cp_main_valid),
     .in_data        (cp_main_data),
-    .accept         (accept[0]),
+    .room           (room[0]),
+    .taking         (taking[0]),
     .discard_all    (discard_all[0]),
     .take           (take[0]),
     .skip           (skip[0]),
@@ -82,7 +84,8 @@ module demod_frontend
     .rst_n          (core_rst_n),
     .in_valid       (cp_div_valid),
     .in_data        (cp_div_data),
-    .accept         (accept[1]),
+    .room           (room[1]),
+    .taking         (taking[1]),
     .discard_all    (discard_all[1]),
     .take           (take[1]),
     .skip           (skip[1]),
@@ -102,11 +105,12 @@ module demod_frontend
   // cross-polar buffers
   demod_align_fifo u_xp_main (
     .clk_xpol       (clk_xpol),
-    .xpol_rst_n     (xpol_rst_n),
+    .xpol_rst_n     (xpol_write_rst_n),
+    .running        (xpol_running),
     .in_valid       (xp_main_valid),
     .in_data        (xp_main_data),
     .clk_core       (clk_core),
-    .core_rst_n     (xpol_side_rst_n),
+    .core_rst_n     (core_rst_n),
     .discard_all    (discard_all[2]),
     .take           (take[2]),
     .skip           (skip[2]),
@@ -125,11 +129,12 @@ module demod_frontend
 
   demod_align_fifo u_xp_div (
     .clk_xpol       (clk_xpol),
-    .xpol_rst_n     (xpol_rst_n),
+    .xpol_rst_n     (xpol_write_rst_n),
+    .running        (xpol_running),
     .in_valid       (xp_div_valid),
     .in_data        (xp_div_data),
     .clk_core       (clk_core),
-    .core_rst_n     (xpol_side_rst_n),
+    .core_rst_n     (core_rst_n),
     .discard_all    (discard_all[3]),
     .take           (take[3]),
     .skip           (skip[3]),
@@ -173,14 +178,15 @@ module demod_frontend
     .read_data    (read_data[1])
   );
 
+  // a write that the buffer has counted completes through a cross-polar reset
   demod_sram_2p u_align_xp_main (
     .write_clk    (clk_xpol),
-    .write_rst_n  (xpol_rst_n),
+    .write_rst_n  (xpol_write_rst_n),
     .write_enable (write_enable[2]),
     .write_addr   (write_addr[2]),
     .write_data   (write_data[2]),
     .read_clk     (clk_core),
-    .read_rst_n   (xpol_side_rst_n),
+    .read_rst_n   (core_rst_n),
     .read_enable  (read_enable[2]),
     .read_addr    (read_addr[2]),
     .read_data    (read_data[2])
@@ -188,19 +194,16 @@ module demod_frontend
 
   demod_sram_2p u_align_xp_div (
     .write_clk    (clk_xpol),
-    .write_rst_n  (xpol_rst_n),
+    .write_rst_n  (xpol_write_rst_n),
     .write_enable (write_enable[3]),
     .write_addr   (write_addr[3]),
     .write_data   (write_data[3]),
     .read_clk     (clk_core),
-    .read_rst_n   (xpol_side_rst_n),
+    .read_rst_n   (core_rst_n),
     .read_enable  (read_enable[3]),
     .read_addr    (read_addr[3]),
     .read_data    (read_data[3])
   );
-
-  // the cross-polar branches stay off while either reset holds their read side
-  assign xpol_active = xpol_side_rst_n;
 
   demod_sequencer u_sequencer (
     .clk            (clk_core),
@@ -213,7 +216,8 @@ module demod_frontend
     .starve_periods (starve_periods),
     .events_clear   (events_clear),
     .arrival_count  (arrival_count),
-    .accept         (accept),
+    .room           (room),
+    .taking         (taking),
     .drop_change    (drop_change),
     .discard_all    (discard_all),
     .take           (take),

@@ -29,7 +29,7 @@ module demod_monitor
   localparam logic [1:0] ACQUIRE = 2'd0;
   localparam logic [1:0] TRACK = 2'd1;
   localparam logic [1:0] FADE = 2'd2;
-  localparam logic [3:0] ENTRY_MASK = 4'(SNAP_ENTRIES - 1);
+  localparam logic [3:0] ENTRY_LAST = 4'(SNAP_ENTRIES - 1);
   localparam logic [4:0] ENTRY_COUNT = 5'(SNAP_ENTRIES);
 
   // Booth sign corrections of twelve partial products
@@ -250,7 +250,7 @@ module demod_monitor
     if (state == TRACK) begin
       if (save_due) begin
         save_now = 1'b1;
-        newest_new = (valid == 5'd0) ? 4'd0 : (newest + 4'd1) & ENTRY_MASK;
+        newest_new = (valid == 5'd0 || newest == ENTRY_LAST) ? 4'd0 : newest + 4'd1;
         valid_new = (valid == ENTRY_COUNT) ? valid : valid + 5'd1;
       end else begin
         save_count_new = save_count_next;
@@ -258,12 +258,19 @@ module demod_monitor
     end
   end
 
+  // ring position a number of entries before another, the ring size being no power of two at 12 taps
+  function automatic logic [3:0] entry_before(input logic [3:0] entry, input logic [3:0] back);
+    logic [4:0] difference;
+    difference = {1'b0, entry} - {1'b0, back};
+    return difference[4] ? 4'(difference + ENTRY_COUNT) : difference[3:0];
+  endfunction
+
   // restore entry, chosen after this step's save
   always_comb begin
     if (valid_new > {1'b0, restore_age})
-      selected_entry = (newest_new - restore_age) & ENTRY_MASK;
+      selected_entry = entry_before(newest_new, restore_age);
     else
-      selected_entry = (newest_new - 4'(valid_new - 5'd1)) & ENTRY_MASK;
+      selected_entry = entry_before(newest_new, 4'(valid_new - 5'd1));
   end
 
   assign acquire_count_next = (acquire_count == 16'hffff) ? acquire_count : acquire_count + 16'd1;

@@ -15,7 +15,8 @@ module demod_sequencer
   // buffers
   input  logic [2:0]  arrival_count [BRANCHES],
   input  logic [3:0]  drop_change,
-  output logic [1:0]  accept,
+  output logic [1:0]  room,
+  output logic [1:0]  taking,
   output logic [3:0]  discard_all,
   output logic [3:0]  take,
   output logic [8:0]  skip [BRANCHES],
@@ -152,9 +153,10 @@ module demod_sequencer
     end
   end
 
-  // the co-polar input registers write while the count is below 259
-  assign accept[0] = !reaches(accept_margin[0], arrival_count[0]);
-  assign accept[1] = !reaches(accept_margin[1], arrival_count[1]);
+  // the co-polar input registers write while the count is below 259, or when a frame of this cycle takes from the branch
+  assign room[0] = !reaches(accept_margin[0], arrival_count[0]);
+  assign room[1] = !reaches(accept_margin[1], arrival_count[1]);
+  assign taking = present[1:0];
 
   // pairwise slack differences
   always_comb begin

@@ -39,18 +39,22 @@ module demod_snapshot
   logic [63:0] sram_write_mask [BRANCHES];
   logic [63:0] sram_read_data [BRANCHES];
 
-  // second word of a slot, used only at three tiles
+  // At three tiles an entry is six words: the first tiles of each slot in words 0 to 3,
+  // and the third tiles of slots 0 and 1 in word 4 and of slots 2 and 3 in word 5.
   logic        second_read [BRANCHES];
   logic [5:0]  second_read_addr;
   logic        second_write [BRANCHES];
   logic [5:0]  second_write_addr;
   logic [31:0] second_write_data;
+  logic        second_write_high;
 
   function automatic logic [5:0] word_address(input logic [3:0] entry, input logic [1:0] slot, input logic second);
-    if (SNAP_WORDS_PER_SLOT == 1)
+    if (SNAP_WORDS == 4)
       return {entry, slot};
+    else if (second)
+      return 6'({entry, 2'b00} + {entry, 1'b0} + 6'd4 + {5'd0, slot[1]});
     else
-      return {entry[2:0], slot, second};
+      return 6'({entry, 2'b00} + {entry, 1'b0} + {4'd0, slot});
   endfunction
 
   // restore of this symbol, as prepared by the previous monitor step
@@ -134,8 +138,8 @@ module demod_snapshot
         sram_enable[b] = 1'b1;
         sram_write[b] = 1'b1;
         sram_addr[b] = second_write_addr;
-        sram_write_data[b] = {32'd0, second_write_data};
-        sram_write_mask[b] = {32'd0, 32'hffff_ffff};
+        sram_write_data[b] = {second_write_data, second_write_data};
+        sram_write_mask[b] = second_write_high ? {32'hffff_ffff, 32'd0} : {32'd0, 32'hffff_ffff};
       end else if (second_read[b]) begin
         sram_enable[b] = 1'b1;
         sram_addr[b] = second_read_addr;
@@ -203,10 +207,12 @@ module demod_snapshot
     logic [1:0]  second_branch_d1;
     logic [1:0]  second_branch_d2;
     logic [1:0]  second_branch_d3;
+    logic [2:0]  second_high_delay;
     logic [31:0] second_value [4];
     logic [3:0]  delay_valid;
     logic [1:0]  delay_branch [4];
     logic [5:0]  delay_addr [4];
+    logic [3:0]  delay_high;
     logic [31:0] delay_data [4];
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -236,13 +242,15 @@ module demod_snapshot
         second_branch_d1 <= '0;
         second_branch_d2 <= '0;
         second_branch_d3 <= '0;
+        second_high_delay <= '0;
         for (int i = 0; i < 4; i++)
           second_value[i] <= '0;
       end else begin
         second_branch_d1 <= second_slot[3:2];
         second_branch_d2 <= second_branch_d1;
         second_branch_d3 <= second_branch_d2;
-        second_value[0] <= sram_read_data[second_branch_d3][31:0];
+        second_high_delay <= {second_high_delay[1:0], second_slot[0]};
+        second_value[0] <= sram_read_data[second_branch_d3][32 * second_high_delay[2] +: 32];
         for (int i = 1; i < 4; i++)
           second_value[i] <= second_value[i - 1];
       end
@@ -253,6 +261,7 @@ module demod_snapshot
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         delay_valid <= '0;
+        delay_high <= '0;
         for (int i = 0; i < 4; i++) begin
           delay_branch[i] <= '0;
           delay_addr[i] <= '0;
@@ -260,6 +269,7 @@ module demod_snapshot
         end
       end else begin
         delay_valid <= {delay_valid[2:0], save_now};
+        delay_high <= {delay_high[2:0], window_slot[0]};
         delay_branch[0] <= window_slot[3:2];
         delay_addr[0] <= word_address(save_entry_now, window_slot[1:0], 1'b1);
         delay_data[0] <= window_value[TILES - 1];
@@ -273,6 +283,7 @@ module demod_snapshot
 
     assign second_write_addr = delay_addr[3];
     assign second_write_data = delay_data[3];
+    assign second_write_high = delay_high[3];
 
     for (genvar b = 0; b < BRANCHES; b++) begin : g_write
       assign second_write[b] = delay_valid[3] && delay_branch[3] == 2'(b);
@@ -281,6 +292,7 @@ module demod_snapshot
     assign second_read_addr = '0;
     assign second_write_addr = '0;
     assign second_write_data = '0;
+    assign second_write_high = 1'b0;
     for (genvar b = 0; b < BRANCHES; b++) begin : g_none
       assign second_read[b] = 1'b0;
       assign second_write[b] = 1'b0;

@@ -68,13 +68,14 @@ module demod_timing_loop
       return value[15:0];
   endfunction
 
-  // branch 0 tap magnitudes, late half counted positive
+  // Branch 0 tap magnitudes in pairs about the middle tap, the early one counted positive.
+  // The middle tap and tap 0, which has no partner, are left out.
   always_comb begin
     slot_sum = '0;
     for (int j = 0; j < TILES; j++) begin
-      if (4 * j + int'(window_slot[1:0]) >= TAPS / 2)
+      if (4 * j + int'(window_slot[1:0]) > 0 && 4 * j + int'(window_slot[1:0]) < TAPS / 2)
         slot_sum = slot_sum + 21'(magnitude(window_value[j][31:16])) + 21'(magnitude(window_value[j][15:0]));
-      else
+      else if (4 * j + int'(window_slot[1:0]) > TAPS / 2)
         slot_sum = slot_sum - 21'(magnitude(window_value[j][31:16])) - 21'(magnitude(window_value[j][15:0]));
     end
   end

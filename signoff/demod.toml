@@ -55,12 +55,18 @@ reason = "Gray pointers of the words that the cross-polar read side has released
 scheme = "reset"
 modes = ["func"]
 from = ["rst_core_n"]
-to = ["u_reset_core.reset_stage1", "u_reset_core.reset_stage2", "u_reset_xpol.reset_stage1", "u_reset_xpol.reset_stage2"]
-reason = "asynchronous core reset pin, released through the clk_core reset synchronizer and through the clk_xpol one that holds the cross-polar write side"
+to = ["u_reset_core.reset_stage1", "u_reset_core.reset_stage2", "u_reset_xpol_write.reset_stage1", "u_reset_xpol_write.reset_stage2"]
+reason = "asynchronous core reset pin, released through the clk_core reset synchronizer and through the clk_xpol one that clears the cross-polar write side"
 
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
 from = ["rst_xpol_n"]
-to = ["u_reset_xpol.reset_stage1", "u_reset_xpol.reset_stage2", "u_reset_xpol_in_core.reset_stage1", "u_reset_xpol_in_core.reset_stage2"]
-reason = "asynchronous cross-polar reset pin, released through the clk_xpol reset synchronizer and through the clk_core one that turns the cross-polar branches off"
+to = ["u_reset_xpol.reset_stage1", "u_reset_xpol.reset_stage2"]
+reason = "asynchronous cross-polar reset pin, released through a clk_xpol reset synchronizer whose output stops the cross-polar input registers through a further clk_xpol synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sync_xpol_running.sync_stage2"]
+to = ["u_sync_xpol_reset.sync_stage1"]
+reason = "cross-polar inputs stopped by the cross-polar reset, from clk_xpol into clk_core, where the two-stage synchronizer's output turns the cross-polar branches off, so that no core register sees the reset between its clock edges"

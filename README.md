@@ -63,7 +63,7 @@ The project needs the machine's sign-off command `signoff`, which is its only si
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: checks the generated cases against the model, runs `signoff` on lock, design, bench, coverage and mutants, and takes the flow through placement with the floorplan check and `signoff run --early` |
+| `make ci` | the test command: checks the generated cases against the model, runs the `taps` and `fade` cases at every accepted `TAPS` (`make check-taps`), runs `signoff` on lock, design, bench, coverage and mutants, and takes the flow through placement with the floorplan check and `signoff run --early` |
 | `make cases` | regenerates the bench cases in `tests/cases/` from the reference model |
 | `make bench` | the twelve testbench runs under `signoff` |
 | `make synth`, `make floorplan`, `make place` | flow stages; each reruns only when the content of its inputs changes |
@@ -76,9 +76,11 @@ The project needs the machine's sign-off command `signoff`, which is its only si
 | `make release` | on each final database, `signoff run --record` on the checks that give the recorded figures (`runs/signoff.csv`), then `signoff run --release` in full; the sign-off command refuses `--record` and `--release` in one run |
 | `make views` | hand-off views in `build/views/VARIANT` (GDS, LEF abstract, Liberty models per mode and corner, netlists with and without supplies, SPEF per corner, self-contained SDC per mode, pin table), read back by OpenROAD and KLayout; without `VARIANT` both outlines |
 | `make hold-census` | the hold repairs' delay cells of a layout's final database (or `HOLD_ODB`) by what starts and ends their paths, with the hold slack of their loads without them (`scripts/hold_census.tcl`) |
-| `make check-xprop`, `make check-scan`, `make check-joins` | the four-state reset check, the scan flush and the geometric join check of every routed net, with `test-` targets that run them on spoiled inputs |
+| `make check-xprop`, `make check-scan`, `make check-joins`, `make check-taps` | the four-state reset check, the scan flush, the geometric join check of every routed net and the `taps` and `fade` cases at `TAPS` 4, 8 and 12, with `test-` targets that run them on spoiled inputs |
 
 `build/` holds every result and is made anew by `make`.
+
+Scripts and patches of trial runs stay in the tree but are not part of the flow, the build or CI: `scripts/eco_incremental_*` ran at commit 7fe2f4e on reduced-2's final database (`runs/eco-incremental-1.rst`), `runs/skew-2-t4.patch` and `runs/skew-2-t5.patch` apply to commit ac9ce9e (`runs/skew-2.rst`), and `runs/rebuild-6.patch` to commit 1c52ca2 (`runs/rebuild-6.rst`); the flow took that last change over in release-6. No ECO script or patch is applied to the released layouts beyond the flow's own stages.
 
 ## Layout of the repository
 
@@ -92,4 +94,4 @@ The project needs the machine's sign-off command `signoff`, which is its only si
 | `scripts/` | project checks and tools (floorplan check, sizing, slack by group, the NCO table generator) |
 | `signoff/` | sign-off configuration, the locked limits and the open sign-off items (`pending`) |
 | `doc/` | specification, interface, floorplan, verification, integration notes, design review |
-| `runs/` | run table and records with layout pictures |
+| `runs/` | run table and records with layout pictures, and the patches of trial runs that are not part of the flow |
