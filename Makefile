@@ -37,13 +37,14 @@ CTS_INPUTS = flow/cts_sram.tcl flow/cts.tcl scripts/clock_report.tcl $(wildcard 
 ROUTE_INPUTS = flow/global_route.tcl flow/antenna.tcl
 ECO_INPUTS = flow/eco.tcl flow/wire_rc.tcl
 RESIZE_INPUTS = flow/eco_resize.tcl
+CLOSE_INPUTS = flow/eco_close.tcl
 ifeq ($(VARIANT),reduced)
 PLACE_INPUTS += flow/column_density.tcl
 endif
 FINISH_INPUTS = flow/final_report.tcl
 FINAL = $(RESULTS)/6_final.odb
 
-.PHONY: synth floorplan place cts route eco resize gds ci-flow check-floorplan test-check-floorplan early image clock-report hold-census route-image clean-flow FORCE
+.PHONY: synth floorplan place cts route eco resize close gds ci-flow check-floorplan test-check-floorplan early image clock-report hold-census route-image clean-flow FORCE
 
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
@@ -52,6 +53,7 @@ cts: $(STAMPS)/cts.done
 route: $(STAMPS)/route.done
 eco: $(STAMPS)/eco.done
 resize: $(STAMPS)/resize.done
+close: $(STAMPS)/close.done
 gds: $(STAMPS)/gds.done
 
 # content stamps
@@ -88,7 +90,11 @@ $(STAMPS)/resize.sum: $(STAMPS)/eco.sum FORCE
 	@{ cat $<; echo "RESIZE_ROUNDS=$(RESIZE_ROUNDS)"; sha256sum $(RESIZE_INPUTS); } | sha256sum >$@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(STAMPS)/gds.sum: $(STAMPS)/resize.sum FORCE
+$(STAMPS)/close.sum: $(STAMPS)/resize.sum FORCE
+	@{ cat $<; sha256sum $(CLOSE_INPUTS); } | sha256sum >$@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(STAMPS)/gds.sum: $(STAMPS)/close.sum FORCE
 	@{ cat $<; sed -n '/^# finishing$$/,$$p' flow/config.mk; sha256sum $(FINISH_INPUTS); } | sha256sum >$@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
@@ -151,7 +157,7 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.sum $(STAMPS)/route.done
 RESIZE_ROUNDS = 3
 LOGS = $(BUILD)/logs/ihp-sg13g2/demod/$(VARIANT)
 $(STAMPS)/resize.done: $(STAMPS)/resize.sum $(STAMPS)/eco.done
-	rm -f $(STAMPS)/gds.done
+	rm -f $(STAMPS)/close.done $(STAMPS)/gds.done
 	from=6_1_eco; spef=6_eco_after; \
 	for round in $$(seq $(RESIZE_ROUNDS)); do \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_resize.tcl RUN_LOG_NAME_STEM=6_eco_resize_$$round \
@@ -160,10 +166,19 @@ $(STAMPS)/resize.done: $(STAMPS)/resize.sum $(STAMPS)/eco.done
 	  cp $(RESULTS)/6_1_fill.odb $(RESULTS)/6_1_resize_$$round.odb; \
 	  from=6_1_resize_$$round; spef=6_eco_resize_$$round; \
 	done
+	cp $(RESULTS)/6_1_fill.odb $(RESULTS)/6_1_resized.odb
+	touch $@
+
+# the last hold, clock edge and slew misses of the final extraction, mended on the resized database, the extraction
+# in a session of its own
+$(STAMPS)/close.done: $(STAMPS)/close.sum $(STAMPS)/resize.done
+	rm -f $(STAMPS)/gds.done
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_close.tcl RUN_LOG_NAME_STEM=6_eco_close_extract DEMOD_CLOSE_STEP=extract
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_close.tcl RUN_LOG_NAME_STEM=6_eco_close DEMOD_CLOSE_STEP=repair
 	touch $@
 
 # final report on the repaired database, then the GDS with the SRAM layouts merged
-$(STAMPS)/gds.done: $(STAMPS)/gds.sum $(STAMPS)/resize.done
+$(STAMPS)/gds.done: $(STAMPS)/gds.sum $(STAMPS)/close.done
 	$(ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	touch $@
 

@@ -67,6 +67,6 @@ reason = "asynchronous cross-polar reset pin, released through a clk_xpol reset 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_sync_xpol_running.sync_stage2"]
+from = ["u_sync_xpol_running.sync_out"]
 to = ["u_sync_xpol_reset.sync_stage1"]
 reason = "cross-polar inputs stopped by the cross-polar reset, from clk_xpol into clk_core, where the two-stage synchronizer's output turns the cross-polar branches off, so that no core register sees the reset between its clock edges"
