@@ -399,3 +399,15 @@ Each run that decided something has a record in this folder. WNS and TNS are set
      - base 1,038,049, reduced 1,042,732 final
      - every database equal to release-6's (GDS but for its dates); ``tool:`` row tried again and still failing;
        the stricter antenna deck reads 3 reduced nets at 200.1 to 201.9 against 200
+   * - release-9
+     - 7d1507b to the resize stage, 8ab5660 from the closing stage
+     - both: synthesis to GDS of the mended RTL and ``make signoff``; base SIGNOFF PASS (29 passed), reduced SIGNOFF
+       PASS (30 passed); the project's checks and the pin comparison pass
+     - base +0.079, reduced +0.079 (-0.041 before the closing stage)
+     - 0 in both
+     - base +0.023 (-0.010 before the closing stage), reduced +0.040 at fast
+     - 0 in both
+     - 0 router violations, sign-off DRC passes in both
+     - base 1,041,692, reduced 1,049,868 final
+     - closing ECO stage mends the last hold, clock edge, slew and setup misses; the parasitics item passes on both
+       layouts and the ``tool:`` row is removed; ``clk_core`` skew 0.495 and 0.327 ns by sign-off

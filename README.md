@@ -2,58 +2,45 @@
 
 Quillota-DEMOD is the four-branch, space-diversity, cross-polar-canceling QAM demodulator of one polarization of a licensed-band microwave modem. Two co-polar and two cross-polar branches of T/2 samples are aligned, equalized by fractionally spaced LMS equalizers and summed into one symbol, which is derotated by a decision-directed carrier loop, sliced for square QAM of 4 to 1024 points and sent to the LDPC decoder as a 24-bit soft symbol, one every 16 cycles. A Mueller and Muller timing loop drives the sampling-clock steering word, and configuration travels as framed packets on 16-bit streams. The block is one flat level, `demod`, in IHP SG13G2 at 133 MHz with eight kit SRAMs in an L-shaped outline.
 
-![routed layout](runs/release-6-base.png)
+![routed layout](runs/release-9-base.png)
 
 ## Status
 
-The design is not signed off. Release 1.2 (tag `v1.2`) hands over the layouts of run release-6 (`runs/release-6.rst`), built with the flow of commit 00368a8. The base outline passes sign-off. The reduced outline fails it on one item, the parasitics item, which is a fault of the sign-off command: its extraction reads one SRAM tie net (`sram_tie_net_87`) as partial, which LVS and the project's net join check find whole (`signoff/pending`). The RTL is complete at full size and agrees with the reference model bit for bit and cycle for cycle on twelve testbench runs.
+Both outlines are signed off. Run release-9 (`runs/release-9.rst`) laid out the RTL of commit 7d1507b in both outlines from synthesis, and `make signoff` at commit 8ab5660, whose closing ECO stage mended the last misses on the routed databases, ended with SIGNOFF PASS on both:
 
-Run release-7 (`runs/release-7.rst`) ran `make signoff` at commit 8e12b4f on those layouts, the release bars (`signoff run --release`) on each, `make views` and the pin comparison:
+| layout | `make signoff` | project's checks |
+|---|---|---|
+| base | SIGNOFF PASS, 29 passed | scan flush, four-state, floorplan and net join checks pass |
+| reduced | SIGNOFF PASS, 30 passed | the same checks pass; the pin comparison passes |
 
-| layout | `make signoff` | `signoff run --release` | project's checks |
-|---|---|---|---|
-| base | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed | scan flush, four-state, floorplan and net join checks pass |
-| reduced | SIGNOFF OPEN, 29 passed, the parasitics item open (listed in `signoff/pending`) | SIGNOFF FAIL on parasitics alone (a release allows no open item), 30 passed | the same checks pass; the pin comparison passes |
-
-Run release-8 (`runs/release-8.rst`) then ran `make signoff` from a clean checkout of the commit tagged `v1.2` with an empty build folder (5 h 11 min at 7 threads for each outline). It rebuilt every database of both outlines equal to release-6's and gave the same verdicts, so the figures below hold for it too.
-
-The table gives the figures of release-6's layouts from the sign-off reports of release-7, whose checks ran at commit 8e12b4f; the base outline first, the reduced outline in the row of its own.
+The RTL is complete at full size and agrees with the reference model bit for bit and cycle for cycle on twelve testbench runs, and the `taps` and `fade` runs also pass at `TAPS` 8 and 12 (`make check-taps`). The figures below come from the sign-off reports of release-9 at commit 8ab5660; the base outline first, the reduced outline in the row of its own.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput | 16 cycles per symbol or fewer | 16.0 (`bench_cycles_per_symbol`) | release-7 |
-| `clk_core` setup | 7.518 ns at slow, 1.08 V, 125 C, 5 % OCV, 0.2 ns uncertainty | +0.070 ns (the ECO ended at -0.194 ns by its own extraction, and the resize stage took it to +0.070 ns) | release-6, release-7 |
-| hold | 0.05 ns uncertainty, slow and fast | +0.052 ns at fast, +0.193 ns at slow | release-7 |
-| clock skew | | `clk_core` 0.451 ns by sign-off's clock check, 0.460 ns by the project's clock report at slow; SRAM clock pins 0.74 to 1.35 ns ahead of the registers' mean at slow | release-7 |
-| cells | about 31,000 as placed | 58,309 at `TAPS` = 4 by sign-off's count (buffers and ties aside; 62,000 planned), 69,069 in the final layout | release-7 |
-| utilization | 50 % over the L free area | 49.1 % in the final layout by sign-off's count; the reduced outline 51.3 % by the same count | release-7 |
-| outline | L, twice as wide as tall | 2,600 x 1,300 um bounding box, `die_area_um2` 3,380,000; reduced 2,497.28 x 1,300 um, 3,246,464 | release-7 |
-| pins | 183 on their planned edges; none off the east edge moved in the reduced outline | 183, floorplan check passes; the pin comparison passes (158 pins off the east edge in place, 25 east pins in order) | release-7 |
-| routing | Metal1 to Metal5, no violation | no overflow, no router violation; routing, antenna, DRC and LVS checks pass | release-7 |
-| electrical | Liberty and SRAM slew, capacitance and fanout limits | every limit met | release-7 |
-| static IR drop | 2.5 % per rail | 0.152 % (1.82 mV) | release-7 |
-| power | | 86.0 mW at the sign-off workload, 36.7 mW of it in the clock network | release-7 |
-| coverage | 90 % of lines and branches | 98.2 % of lines and 96.1 % of branches | release-7 |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | release-7 |
-| scan | eight chains, lockup latch at the clock change | 8 chains of 824 and 823 flops flushed in 1,080 cycles on the final netlist of each outline | release-7 |
-| reduced outline | the same limits | setup +0.058 ns, hold +0.031 ns at fast, `clk_core` skew 0.301 ns, every electrical limit met, IR drop 0.190 %, DRC, LVS and the frozen checks pass; parasitics fails (the command's fault) | release-7 |
-| reset | no control output unknown after reset | `make check-xprop` passes (Icarus, 500 cycles) | release-7 |
-| CI | about 20 minutes | 875 s in the CI service for commit 8e12b4f; 981 s for `.ci/run` on this machine with nothing else running, at `NUM_CORES=8` (its default) and an empty HOME, from a fresh clone of commit 8410208 | |
+| throughput | 16 cycles per symbol or fewer | 16.0 (`bench_cycles_per_symbol`) | release-9 |
+| `clk_core` setup | 7.518 ns at slow, 1.08 V, 125 C, 5 % OCV, 0.2 ns uncertainty | +0.079 ns | release-9 |
+| hold | 0.05 ns uncertainty, slow and fast | +0.023 ns at fast, +0.193 ns at slow | release-9 |
+| clock skew | | `clk_core` 0.495 ns by sign-off's clock check, 0.488 ns by the project's clock report at slow; SRAM clock pins 0.84 to 1.29 ns ahead of the registers' mean at slow | release-9 |
+| cells | about 31,000 as placed | 57,850 at `TAPS` = 4 by sign-off's count (buffers and ties aside; 62,000 planned), 68,601 in the final layout | release-9 |
+| utilization | 50 % over the L free area | 49.2 % in the final layout by sign-off's count; the reduced outline 51.5 % by the same count | release-9 |
+| outline | L, twice as wide as tall | 2,600 x 1,300 um bounding box, `die_area_um2` 3,380,000; reduced 2,497.28 x 1,300 um, 3,246,464 | release-9 |
+| pins | 183 on their planned edges; none off the east edge moved in the reduced outline | 183, floorplan check passes; the pin comparison passes (158 pins off the east edge in place, 25 east pins in order) | release-9 |
+| routing | Metal1 to Metal5, no violation | no overflow, no router violation; routing, antenna, DRC and LVS checks pass | release-9 |
+| electrical | Liberty and SRAM slew, capacitance and fanout limits | every limit met | release-9 |
+| static IR drop | 2.5 % per rail | 0.144 % (1.73 mV) | release-9 |
+| power | | 86.7 mW at the sign-off workload, 37.0 mW of it in the clock network | release-9 |
+| coverage | 90 % of lines and branches | 98.2 % of lines and 96.1 % of branches | release-9 |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | release-9 |
+| scan | eight chains, lockup latch at the clock change | 8 chains of 824 and 823 flops flushed in 1,080 cycles on the final netlist of each outline | release-9 |
+| reduced outline | the same limits | setup +0.079 ns, hold +0.040 ns at fast, `clk_core` skew 0.327 ns, every electrical limit met, IR drop 0.198 %, DRC, LVS and the frozen checks pass | release-9 |
+| reset | no control output unknown after reset | `make check-xprop` passes (Icarus, 500 cycles) | release-9 |
+| CI | about 20 minutes | 839 s in the CI service for commit df15f84; not yet measured for this RTL | |
 
-The open items, with their causes, are in `signoff/pending`, in the run records and in the known gaps of the verification document. The parasitics item is a fault of the sign-off command's extraction, and the project's net join check (`make check-joins`) stands in for it. The reduced outline's hold margin at fast (+0.031 ns from `cp_main_data[15]` to its input register) is the thinnest figure of either layout. The stricter antenna deck of the sign-off command's notes reads three nets of the reduced layout at ratios of 200.1 to 201.9 against 200, which that note allows to stand; they were not repaired (release-8).
+`signoff/pending` is empty. The known gaps, with their causes, are in the verification document and the run records. A branch at delay 256 that waits to join running branches which start their frames with slack 3 overflows instead of joining (specification, Alignment buffers); this was found by the design review of the mend and is not fixed. The stages up to the resize stage ran at 7d1507b and the closing stage at 8ab5660 in one checkout, carried over by the content stamps; no `make signoff` from a clean checkout of 8ab5660 has run yet.
 
-## Release 1.2
+## Releases
 
-Release 1.2 is the commit tagged `v1.2`. It hands over both layouts of run release-6 from one netlist, with the views that `make views` writes for each (GDS, LEF abstract, Liberty models for `func` and `shift` at slow and fast, netlists with and without supply pins, SPEF per extraction corner, self-contained SDC per mode and the pin table), all read back, and the integration notes in `doc/integration.rst`. It is not signed off, because the reduced layout is not at SIGNOFF PASS:
-
-| layout | sign-off verdict | open item |
-|---|---|---|
-| base | SIGNOFF PASS | none |
-| reduced | SIGNOFF OPEN (release bars: SIGNOFF FAIL) | parasitics: the sign-off extraction reads `sram_tie_net_87` as partial (a fault of the command's extraction; the net join check stands in) |
-
-Both layouts were built by `make`. A clean build of commit 648a2eb made every stage up to the ECO, and the content stamps carried them over to commit 00368a8, whose resize stage made the final databases (release-6). `make signoff` at 8e12b4f, whose flow inputs have 00368a8's content, found every stage up to date and ran the checks (release-7). A `make signoff` from a clean checkout of the release commit, with an empty build folder, rebuilt both layouts to the same databases (GDS but for its dates) and gave the same verdicts (release-8).
-
-Release 1.1 (tag `v1.1`) handed over the layouts of release-4, in which the base layout failed sign-off on the same fault of the extraction. Release 1.0 (tag `v1.0`) handed over the layouts of release-3, in which the reduced outline missed setup by 0.290 ns.
+Release 1.2 (tag `v1.2`) handed over the layouts of release-6, in which the reduced layout failed sign-off only on the sign-off command's extraction of one SRAM tie net; its RTL has the four defects that 7d1507b mends. Release 1.1 (tag `v1.1`) handed over the layouts of release-4, and release 1.0 (tag `v1.0`) those of release-3.
 
 ## Tools
 
@@ -92,6 +79,6 @@ Scripts and patches of trial runs stay in the tree but are not part of the flow,
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | flow settings and Tcl hooks: outline, macros, pins, scan, power grid, checks |
 | `scripts/` | project checks and tools (floorplan check, sizing, slack by group, the NCO table generator) |
-| `signoff/` | sign-off configuration, the locked limits and the open sign-off items (`pending`) |
+| `signoff/` | sign-off configuration, the locked limits and the open sign-off items (`pending`, empty) |
 | `doc/` | specification, interface, floorplan, verification, integration notes, design review |
 | `runs/` | run table and records with layout pictures, and the patches of trial runs that are not part of the flow |
