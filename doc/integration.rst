@@ -7,12 +7,11 @@ of scan chains. The base outline is 2,600 um wide. The reduced outline gives a s
 east edge to the LDPC decoder and keeps every pin off the east edge where it was. This note gives what the chip
 level must provide to the block and what it can rely on, for both outlines.
 
-The layouts described here are those of run release-6 (release 1.2, built with the flow of commit 00368a8), and
-every figure below comes from them. With sign-off's extraction corners the base layout meets setup with 0.070 ns at
-the slow corner and hold with 0.052 ns at the fast corner, and its sign-off passes. The reduced layout meets setup
-with 0.058 ns at the slow corner and hold with 0.031 ns at the fast corner, and its sign-off fails only on the
-extraction of one SRAM tie net, which the sign-off command reads as partial and LVS finds whole. Every port group of
-both layouts has positive slack at both corners.
+The layouts described here are those of run release-9 (built with the flow of commit 8ab5660), and every figure
+below comes from them unless it names another run. With sign-off's extraction corners the base layout meets setup
+with 0.079 ns at the slow corner and hold with 0.023 ns at the fast corner, and the reduced layout setup with
+0.079 ns and hold with 0.040 ns. Both pass sign-off. Every port group of both layouts has positive slack at both
+corners.
 
 Outlines
 --------
@@ -173,7 +172,7 @@ Clocks
      - 133 MHz (7.518 ns) in operation, 50 MHz in scan shift. It enters at the notch's inner corner.
    * - ``clk_xpol``
      - 133 MHz nominal with a period of 7.5 ns or more, from the partner-link receiver, asynchronous to ``clk_core``.
-       It clocks only the write side of the two cross-polar alignment buffers, 202 flops and the scan lockup latch in
+       It clocks only the write side of the two cross-polar alignment buffers, 206 flops and the scan lockup latch in
        the north-west quarter. In scan shift it runs at 50 MHz from the same source as ``clk_core``.
 
 The block needs no relation between the two clocks in operation. Every crossing is a Gray-coded pointer or a
@@ -196,51 +195,51 @@ extraction.
    * - base
      - ``clk_core``
      - slow
-     - 6,383
-     - 1.924 / 2.093 / 2.384
-     - 0.460
+     - 6,385
+     - 2.148 / 2.216 / 2.636
+     - 0.488
    * - base
      - ``clk_core``
      - fast
-     - 6,383
-     - 0.892 / 0.943 / 1.172
-     - 0.280
+     - 6,385
+     - 0.962 / 1.004 / 1.234
+     - 0.272
    * - base
      - ``clk_xpol``
      - slow
-     - 203
-     - 0.894 / 1.031 / 1.073
-     - 0.179
+     - 207
+     - 0.912 / 0.953 / 1.057
+     - 0.144
    * - base
      - ``clk_xpol``
      - fast
-     - 203
-     - 0.381 / 0.440 / 0.459
-     - 0.078
+     - 207
+     - 0.380 / 0.405 / 0.452
+     - 0.072
    * - reduced
      - ``clk_core``
      - slow
-     - 6,383
-     - 1.798 / 1.994 / 2.125
-     - 0.328
+     - 6,385
+     - 1.899 / 1.995 / 2.274
+     - 0.376
    * - reduced
      - ``clk_core``
      - fast
-     - 6,383
-     - 0.851 / 0.900 / 1.014
-     - 0.163
+     - 6,385
+     - 0.859 / 0.897 / 1.037
+     - 0.178
    * - reduced
      - ``clk_xpol``
      - slow
-     - 203
-     - 1.092 / 1.157 / 1.314
-     - 0.222
+     - 207
+     - 1.122 / 1.309 / 1.437
+     - 0.315
    * - reduced
      - ``clk_xpol``
      - fast
-     - 203
-     - 0.476 / 0.550 / 0.674
-     - 0.198
+     - 207
+     - 0.495 / 0.585 / 0.645
+     - 0.149
 
 The SRAM clock pins are clocked early, each from its own buffer, to give the read paths margin. Ten of the twelve
 SRAM clock pins are on ``clk_core`` (the read side of all four alignment buffers and the four snapshot memories),
@@ -256,20 +255,20 @@ mean of their clock:
      - ``clk_xpol`` SRAM pins (ns before the mean)
    * - base
      - slow
-     - 0.736 to 1.349
-     - 0.496 to 0.497
+     - 0.841 to 1.293
+     - 0.418
    * - base
      - fast
-     - 0.288 to 0.584
-     - 0.207 to 0.208
+     - 0.357 to 0.579
+     - 0.170
    * - reduced
      - slow
-     - 0.994 to 1.271
-     - 0.637
+     - 1.069 to 1.248
+     - 0.796 to 0.797
    * - reduced
      - fast
-     - 0.447 to 0.545
-     - 0.309
+     - 0.444 to 0.569
+     - 0.353 to 0.354
 
 The timing models carry each clock's insertion delay on its pin (``min_clock_tree_path`` and
 ``max_clock_tree_path``), and their arcs already count the tree. A chip-level tree that balances the block against
@@ -353,11 +352,11 @@ early at the fast corner for ``-min``. Both modes assume the same arrivals, whic
      - ``clk_core`` late at slow / early at fast (ns)
      - ``clk_xpol`` late at slow / early at fast (ns)
    * - base
-     - 2.122 / 0.867
-     - 1.059 / 0.397
+     - 2.248 / 0.922
+     - 0.988 / 0.365
    * - reduced
      - 2.025 / 0.825
-     - 1.188 / 0.487
+     - 1.349 / 0.532
 
 A chip-level
 analysis that reads these files times setup at slow and hold at fast as the block was signed off. Setup at fast
@@ -368,7 +367,7 @@ Test
 ----
 
 Full scan runs on eight chains. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``, and every scan enable is on
-``scan_en``. Chains 1 to 7 hold 823 flops each and chain 0 holds 824. Chain 0 begins with the 202 ``clk_xpol``
+``scan_en``. Chains 1 to 7 hold 823 flops each and chain 0 holds 824. Chain 0 begins with the 206 ``clk_xpol``
 flops and passes to its ``clk_core`` flops through one lockup latch (``scan_lockup_xpol``, ``sg13g2_dllrq_1``),
 which is open while ``clk_xpol`` is low. Both outlines have the same chains in the same order. The order is written
 by the flow to ``scan_chains.txt`` beside the final database.
@@ -431,12 +430,12 @@ point, so its figures hold only where the chip joins its straps to the stripes a
      - run
    * - base
      - 307 / 299
-     - 0.149 % (1.79 mV) / 0.152 % (1.82 mV) (estimate)
-     - release-6
+     - 0.144 % (1.73 mV) / 0.142 % (1.70 mV) (estimate)
+     - release-9
    * - reduced
      - 289 / 290
-     - 0.162 % (1.94 mV) / 0.190 % (2.27 mV) (estimate)
-     - release-6
+     - 0.154 % (1.85 mV) / 0.198 % (2.37 mV) (estimate)
+     - release-9
 
 The limit of 2.5 % per rail is the block's share of the chip's budget, because the drops of the chip's grid and the
 block's grid add. The chip's own grid, down to the TopVia2 arrays, must stay within the rest. The drop figures are
@@ -447,9 +446,9 @@ Power
 -----
 
 At the sign-off workload (the testbench's ``workload`` case, one symbol every 16 cycles, both clocks at 7.518 ns,
-mode ``func``, typical corner) the base layout draws 86.0 mW and the reduced layout
-86.0 mW. In the base layout 63.6 mW is internal power, 22.4 mW switching and 0.015 mW leakage, and the clock network
-takes 36.7 mW (36.1 mW in the reduced layout). The eight SRAMs draw 0.66 mW, an estimate from the kit's Liberty models at the typical corner. The
+mode ``func``, typical corner) the base layout draws 86.7 mW and the reduced layout
+87.5 mW. In the base layout 63.8 mW is internal power, 22.9 mW switching and 0.015 mW leakage, and the clock network
+takes 37.0 mW (37.1 mW in the reduced layout). The eight SRAMs draw 0.66 mW, an estimate from the kit's Liberty models at the typical corner. The
 activity comes from a simulation without cell delays, so glitch power is left out.
 
 Views
@@ -499,8 +498,8 @@ hand-off constraints apply to the model as to any cell. It leaves out the follow
 - the slew at each pin, because the input arcs are scalars taken with an ideal transition at the pin
 - the clock period and the uncertainty, which the top's constraints give
 
-Read against the hand-off constraints, setup at slow and hold at fast, the base layout's models differ from its flat
-netlist with its SPEF as follows (in the reduced layout, +0.03 to +0.20 ns of setup at the inputs,
+Read against the hand-off constraints, setup at slow and hold at fast, the models of release-6's base layout
+differed from its flat netlist with its SPEF as follows; this comparison was not repeated on release-9's layouts (in the reduced layout, +0.03 to +0.20 ns of setup at the inputs,
 +0.06 ns at the outputs and +0.93 ns at the reset pins at slow, and at fast +0.01 to +0.06 ns of hold at the inputs and
 -0.01 ns at the outputs). The models take an ideal transition at every pin, the clock pins included, while a
 driver at the chip level sees only a pin's capacitance and not the block's wire behind it.
