@@ -176,6 +176,19 @@ net of release-6's reduced layout that the command's extraction read as partial,
 reduced layout is now a scan link (``u_sync_xpol_running.sync_stage1`` to ``scan_lockup_xpol``, +0.040 ns); the
 input path that was its thinnest margin in release-6 (+0.031 ns) is no longer the worst.
 
+Release bars and views
+----------------------
+
+With the files of ca9a890 (the flow of 8ab5660, the recorded figures and the empty pending list, in the working
+tree just before that commit), on the same databases: ``signoff run --release`` on each layout (03:08 to 03:25)
+and ``make views`` on both (03:08 to 03:19)::
+
+    SIGNOFF PASS demod-base: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS demod-reduced: 31 passed; not applicable: rebuilt, levels, faults
+    READBACK PASS func at slow, func at fast, shift at slow, shift at fast (both layouts)
+    GDS PASS build/views/base/demod.gds: top cell demod of 2600.0 by 1300.0 um with 8 SRAMs merged
+    GDS PASS build/views/reduced/demod.gds: top cell demod of 2497.28 by 1300.0 um with 8 SRAMs merged
+
 Not run or not checked
 ----------------------
 

@@ -40,6 +40,8 @@ The RTL is complete at full size and agrees with the reference model bit for bit
 
 ## Releases
 
+Release 1.3 is the commit tagged `v1.3`. It hands over both layouts of run release-9 from one netlist, with the views that `make views` writes for each (GDS, LEF abstract, Liberty models for `func` and `shift` at slow and fast, netlists with and without supply pins, SPEF per extraction corner, self-contained SDC per mode and the pin table), all read back, and the integration notes in `doc/integration.rst`. Both layouts pass the release bars (`signoff run --release`: base 30 passed, reduced 31 passed) and `make signoff`. The stages up to the resize stage were built at 7d1507b and the closing stage at 8ab5660 in one checkout; a `make signoff` from a clean checkout of the release commit has not run yet.
+
 Release 1.2 (tag `v1.2`) handed over the layouts of release-6, in which the reduced layout failed sign-off only on the sign-off command's extraction of one SRAM tie net; its RTL has the four defects that 7d1507b mends. Release 1.1 (tag `v1.1`) handed over the layouts of release-4, and release 1.0 (tag `v1.0`) those of release-3.
 
 ## Tools
