@@ -34,7 +34,7 @@ The RTL is complete at full size and agrees with the reference model bit for bit
 | scan | eight chains, lockup latch at the clock change | 8 chains of 824 and 823 flops flushed in 1,080 cycles on the final netlist of each outline | release-9 |
 | reduced outline | the same limits | setup +0.079 ns, hold +0.040 ns at fast, `clk_core` skew 0.327 ns, every electrical limit met, IR drop 0.198 %, DRC, LVS and the frozen checks pass | release-9 |
 | reset | no control output unknown after reset | `make check-xprop` passes (Icarus, 500 cycles) | release-9 |
-| CI | about 20 minutes | 839 s in the CI service for commit df15f84; not yet measured for this RTL | |
+| CI | about 20 minutes | 505 s for `.ci/run` on this machine at `NUM_CORES=8` and an empty HOME, from a fresh clone of commit ccfaf3f, beside two sign-off runs; 839 s in the CI service for commit df15f84 | |
 
 `signoff/pending` is empty. The known gaps, with their causes, are in the verification document and the run records. A branch at delay 256 that waits to join running branches which start their frames with slack 3 overflows instead of joining (specification, Alignment buffers); this was found by the design review of the mend and is not fixed. The stages up to the resize stage ran at 7d1507b and the closing stage at 8ab5660 in one checkout, carried over by the content stamps; no `make signoff` from a clean checkout of 8ab5660 has run yet.
 
