@@ -178,7 +178,7 @@ The fixes above were reviewed by a reader who had no part in them and was given 
    * - A restart of a branch that is OFF in the same cycle (a drop seen after ``CTRL.ENABLE`` is cleared, or during a cross-polar reset) was not defined.
      - low
      - OFF wins, and the overflow is still counted (Frame sequencer).
-     - ``xpol_reset`` (drops seen around a reset).
+     - Not covered: in ``xpol_reset`` every drop is seen before the reset, while the branches still run.
    * - The cross-polar input register was cleared asynchronously by the reset pin while the write pointer and drop count, which it feeds, were no longer reset with it, so a pin edge near a ``clk_xpol`` edge could split their bits.
      - low
      - The input register is stopped through a synchronizer, and everything on the write side is reset by the core reset alone.
