@@ -123,7 +123,7 @@ wire after routing. The other two have not been seen to fail, since no spoiled i
 Known gaps
 ----------
 
-The mutation check draws three mutants that no input can expose: a flipped bit of the constant -2 in the updater's saturation, which only acts where both designs already saturate, a stuck bit in the low-side saturation of the slicer error, which cannot be reached because decisions lie within plus and minus 1023, and an inverted bit in the cross-polar released pointer's comparison with the new head after a take. With that bit inverted the comparison holds only when the released pointer stands one word past the new head, but a take that moves the read pointer forward finds the released pointer at or behind the old read pointer, and so behind the new head. Two mutants in control logic also survive. The following reasoning, which no proof has checked, shows that neither can change an output. A missing reset of the co-polar arrival flag is harmless because the input register is held in reset, so the flag clears at the first of the two or more clock edges that every reset spans. A redundant fetch of a newer sample that already stands in the read data register only delays a regular fetch by one cycle, and the sample is still captured from that register. The four-state check runs on a copy of the RTL with four patches in ``tests/xprop`` for limitations of Icarus 13, and it fails when a patch no longer applies. One of them passes the read stage's module variables to its functions as arguments, because Icarus leaves a variable that a function reads out of the caller's sensitivity. Without it the check reported unknown soft symbols from the front end's second timing round on, while Verilator gave the expected samples for the same stimulus. A branch at delay 256 that waits to join running branches which start their frames with slack 3 overflows instead of joining (specification, Alignment buffers), and no case runs that state. The sample that follows one written by the acceptance exception is dropped even where the frame's skip of three or more samples has left its SRAM word free, which no case reaches. In ``xpol_reset`` the cross-polar branches are OFF only from about four cycles after the pin falls, so the first OFF cycle of the twelve resets around a frame start falls between F + 1 and F + 12 and none removes the branches from frame F itself. The cases do not exercise a ``CARRIER_FREQ`` write in cycle c0 + 5, a ``TIMING_INTEG`` write in c0 + 11 or a restore command while in FADE. A slow drift of the sampling phase over many seconds, which the centring term is there to hold, is far beyond any simulated run. The carrier integrator is not part of a snapshot, so after a fade the acquisition starts from the integrator as it was held.
+The mutation check draws three mutants that no input can expose: a flipped bit of the constant -2 in the updater's saturation, which only acts where both designs already saturate, a stuck bit in the low-side saturation of the slicer error, which cannot be reached because decisions lie within plus and minus 1023, and an inverted bit in the cross-polar released pointer's comparison with the new head after a take. With that bit inverted the comparison holds only when the released pointer stands one word past the new head, but a take that moves the read pointer forward finds the released pointer at or behind the old read pointer, and so behind the new head. Two mutants in control logic also survive. The following reasoning, which no proof has checked, shows that neither can change an output. A missing reset of the co-polar arrival flag is harmless because the input register is held in reset, so the flag clears at the first of the two or more clock edges that every reset spans. A redundant fetch of a newer sample that already stands in the read data register only delays a regular fetch by one cycle, and the sample is still captured from that register. The four-state check runs on a copy of the RTL with four patches in ``tests/xprop`` for limitations of Icarus 13, and it fails when a patch no longer applies. One of them passes the read stage's module variables to its functions as arguments, because Icarus leaves a variable that a function reads out of the caller's sensitivity. Without it the check reported unknown soft symbols from the front end's second timing round on, while Verilator gave the expected samples for the same stimulus. A branch at delay 256 that waits to join running branches which start their frames with slack 3 overflows instead of joining (specification, Alignment buffers), and no case runs that state. The sample that follows one written by the acceptance exception is dropped even where the frame's skip of three or more samples has left its SRAM word free, which no case reaches. In ``xpol_reset`` the cross-polar branches are OFF only from about four cycles after the pin falls, so the first OFF cycle of the twelve resets around a frame start falls between F + 1 and F + 12 and none removes the branches from frame F itself. No case sees a drop in a cycle in which its branch is OFF, so the rule that OFF wins over that restart is not exercised. The cases do not exercise a ``CARRIER_FREQ`` write in cycle c0 + 5, a ``TIMING_INTEG`` write in c0 + 11 or a restore command while in FADE. A slow drift of the sampling phase over many seconds, which the centring term is there to hold, is far beyond any simulated run. The carrier integrator is not part of a snapshot, so after a fade the acquisition starts from the integrator as it was held.
 
 The ECO stage's closing table comes from an extraction in the session that made the changes. Up to eco-3 every
 extraction after the first in that session compounded the corner factors of ``adjust_rc`` (1.27 times nominal
