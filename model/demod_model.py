@@ -160,9 +160,11 @@ class CrossPolarWriter:
 
     def reset(self):
         self.captured = None
+        self.held = None
         self.write_times = []
         self.values = []
         self.drop_times = []
+        self.wait_times = []
 
 
 class Demodulator:
@@ -254,6 +256,7 @@ class Demodulator:
         self.lines = [[(0, 0)] * LINE for _ in range(BRANCHES)]
         self.head = [0] * BRANCHES
         self.read_pointer = [0] * BRANCHES
+        self.read_front = [0] * BRANCHES
         self.released = [0] * BRANCHES
         self.silence = [0] * BRANCHES
         self.previous_visible = [0] * BRANCHES
@@ -263,7 +266,7 @@ class Demodulator:
         self.copolar_visible_at = [[], []]
         self.copolar_drops = [0, 0]
         self.copolar_captured = [None, None]
-        self.copolar_excepted = [False, False]
+        self.copolar_held = [None, None]
         self.last_start = None
         self.symbol_count = 0
         self.frames = []
@@ -303,14 +306,21 @@ class Demodulator:
                 entry = self.xpol_inputs[ended]
                 for index, writer in enumerate(self.writers):
                     branch = index + 2
-                    if writer.captured is not None:
+                    # a sample that meets a full buffer waits, and one that arrives meanwhile is dropped
+                    pending = writer.held if writer.held is not None else writer.captured
+                    if pending is not None:
                         synced = self.released_at(branch, self.xpol_offset + (edge - 2) * self.xpol_period)
                         if len(writer.values) - synced >= 256:
-                            writer.drop_times.append(time)
+                            writer.wait_times.append(time)
+                            if writer.held is None:
+                                writer.held = writer.captured
+                            elif writer.captured is not None:
+                                writer.drop_times.append(time)
                         else:
-                            writer.values.append(writer.captured)
+                            writer.values.append(pending)
                             writer.write_times.append(time)
                             self.xpol_writes.add(time)
+                            writer.held = writer.captured if writer.held is not None else None
                         writer.captured = None
                     valid, data = entry[1 + 2 * index], entry[2 + 2 * index]
                     if valid and self.running[ended]:
@@ -605,8 +615,11 @@ class Demodulator:
                 self.silence[b] = min(self.silence[b] + 1, 4095)
             self.restarted[b] = False
         start_head = list(self.head)
+        start_state = list(self.branch_state)
         for b in range(BRANCHES):
             counts[b] = visible[b] - self.head[b]
+        # counts without the samples that become visible in this cycle
+        counts_before = [self.previous_visible[b] - self.head[b] for b in range(BRANCHES)]
 
         # restarts
         delay_written = set()
@@ -687,35 +700,52 @@ class Demodulator:
                 self.lines[b] = [newer, older] + self.lines[b][:-2]
             self.start_frame(t, present)
 
+        # a FILL branch beyond the capacity discards its oldest sample unless it joined
+        for b in filling:
+            if not present[b] and counts_before[b] > CAPACITY:
+                self.head[b] += 1
+                self.log.append((t, 'shed', b))
+
         # Co-polar writes at the end of this cycle. The count is taken before the restarts,
-        # joins and takes of the cycle, and a frame that takes from the branch leaves room.
-        # A sample written only for that reason overwrites a word that is still being read,
-        # so the sample after it is dropped unless a frame takes again.
+        # joins and takes of the cycle, and a frame that takes from the branch, or FILL, keeps
+        # the sample. It is written once the read side has fetched the word that it
+        # overwrites, and waits in the holding register until then.
         for b in range(2):
             captured = self.copolar_captured[b]
-            excepted = self.copolar_excepted[b]
-            self.copolar_excepted[b] = False
-            if captured is None:
+            held = self.copolar_held[b]
+            pending = held if held is not None else captured
+            if pending is None:
                 continue
-            if (counts[b] >= CAPACITY or excepted) and not present[b]:
+            fill = start_state[b] == FILL and (self.ctrl_enable >> b) & 1
+            keep = counts[b] < CAPACITY or present[b] or fill
+            free = len(self.copolar_values[b]) - self.read_front[b] < 256
+            if keep and not free:
+                self.log.append((t, 'wait', b))
+                if held is None:
+                    self.copolar_held[b] = captured
+                elif captured is not None:
+                    self.copolar_drops[b] += 1
+                    self.log.append((t, 'drop', b))
+                continue
+            if keep:
+                self.copolar_values[b].append(pending)
+                self.copolar_visible_at[b].append(t + 1)
+            else:
                 self.copolar_drops[b] += 1
                 self.log.append((t, 'drop', b))
-            else:
-                if counts[b] >= CAPACITY:
-                    self.copolar_excepted[b] = True
-                    self.log.append((t, 'excepted', b))
-                self.copolar_values[b].append(captured)
-                self.copolar_visible_at[b].append(t + 1)
+            if held is not None:
+                self.copolar_held[b] = captured
 
-        # sram read pointers of the cross-polar buffers
-        for b in (2, 3):
+        # Sram read pointers. A discard can move the read pointer by many words, so the
+        # pointer that the cross-polar write side sees is released one word per cycle behind
+        # it. The co-polar write side compares with the pointer before a jump of this cycle.
+        for b in range(BRANCHES):
             pointer = self.read_pointer[b]
-            # a discard can move the read pointer by many words, so the pointer that
-            # the write side sees is released one word per cycle behind it
-            if self.released[b] < pointer:
+            if b >= 2 and self.released[b] < pointer:
                 self.released[b] += 1
             if pointer - start_head[b] < 4 and pointer < visible[b]:
                 pointer += 1
+            self.read_front[b] = pointer
             self.read_pointer[b] = max(pointer, self.head[b])
         return events
 

@@ -7,9 +7,11 @@ module demod_align_buffer (
 
   input  logic        room,
   input  logic        taking,
+  input  logic        filling,
   input  logic        discard_all,
   input  logic        take,
   input  logic [8:0]  skip,
+  input  logic        shed,
   output logic [2:0]  arrival_count,
   output logic        drop_change,
   output logic [7:0]  drop_count,
@@ -28,12 +30,19 @@ module demod_align_buffer (
 
   logic        input_valid;
   logic [19:0] input_data;
+  logic        held_valid;
+  logic [19:0] held_data;
+  logic        pending;
+  logic [19:0] pending_data;
   logic [8:0]  write_pointer;
   logic [8:0]  write_pointer_plus;
+  logic [8:0]  read_front;
+  logic [8:0]  occupied;
+  logic        word_free;
   logic [7:0]  drop_count_plus;
+  logic        keep;
+  logic        wait_word;
   logic        drop;
-  logic        accept;
-  logic        taken_full;
   logic        arrival;
   logic [8:0]  released_unused;
 
@@ -48,15 +57,21 @@ module demod_align_buffer (
     end
   end
 
-  // Write or drop one cycle after capture, as the sequencer's count allows. A frame that
-  // takes from a full buffer makes room for the sample, but the word that the next sample
-  // would overwrite is then still being read, so that sample is dropped. The frame decision
-  // comes late, so it only selects between prepared values.
-  assign accept = room && !taken_full || taking;
-  assign write_enable = input_valid && accept;
-  assign drop = input_valid && !accept;
+  // The held sample goes first. It is kept while the count allows, a frame takes from the
+  // branch or the branch fills, and it is written once the read side has fetched the word it
+  // overwrites. A write to a word that the sram reads at the same edge would corrupt the read,
+  // so until then the sample waits in the holding register. The frame decision comes late, so
+  // it only selects between prepared values.
+  assign pending = held_valid || input_valid;
+  assign pending_data = held_valid ? held_data : input_data;
+  assign occupied = write_pointer - read_front;
+  assign word_free = !occupied[8];
+  assign keep = room || taking || filling;
+  assign write_enable = pending && keep && word_free;
+  assign wait_word = pending && keep && !word_free;
+  assign drop = pending && !keep || held_valid && wait_word && input_valid;
   assign write_addr = write_pointer[7:0];
-  assign write_data = {12'd0, input_data};
+  assign write_data = {12'd0, pending_data};
   assign arrival_count = {2'd0, arrival};
   assign write_pointer_plus = write_pointer + 9'd1;
   assign drop_count_plus = drop_count + 8'd1;
@@ -64,13 +79,20 @@ module demod_align_buffer (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= '0;
-      taken_full <= 1'b0;
+      held_valid <= 1'b0;
+      held_data <= '0;
       arrival <= 1'b0;
       drop_count <= '0;
       drop_change <= 1'b0;
     end else begin
       write_pointer <= write_enable ? write_pointer_plus : write_pointer;
-      taken_full <= input_valid && taking && !room;
+
+      // holding register, refilled from the input register once the held sample has gone
+      if (!(held_valid && wait_word)) begin
+        held_valid <= held_valid ? input_valid : wait_word;
+        held_data <= input_data;
+      end
+
       arrival <= write_enable;
       drop_count <= drop ? drop_count_plus : drop_count;
       drop_change <= drop;
@@ -85,10 +107,12 @@ module demod_align_buffer (
     .discard_all    (discard_all),
     .take           (take),
     .skip           (skip),
+    .shed           (shed),
     .read_enable    (read_enable),
     .read_addr      (read_addr),
     .read_data      (read_data),
     .released_next  (released_unused),
+    .read_front     (read_front),
     .sample_older   (sample_older),
     .sample_newer   (sample_newer)
   );

@@ -10,6 +10,7 @@ module demod_align_fifo (
   input  logic        discard_all,
   input  logic        take,
   input  logic [8:0]  skip,
+  input  logic        shed,
   output logic [2:0]  arrival_count,
   output logic        drop_change,
   output logic [7:0]  drop_count,
@@ -29,6 +30,10 @@ module demod_align_fifo (
   // write side
   logic        input_valid;
   logic [19:0] input_data;
+  logic        held_valid;
+  logic [19:0] held_data;
+  logic        pending;
+  logic        wait_room;
   logic [8:0]  write_pointer;
   logic [8:0]  write_gray;
   logic [7:0]  drop_binary;
@@ -46,6 +51,7 @@ module demod_align_fifo (
   logic [7:0]  drop_gray_last;
   logic [8:0]  released_next;
   logic [8:0]  released_gray;
+  logic [8:0]  read_front_unused;
 
   function automatic logic [8:0] gray_to_binary(input logic [8:0] gray);
     logic [8:0] binary;
@@ -69,19 +75,32 @@ module demod_align_fifo (
   // the buffer is full exactly when the two differ in the top bit only. In gray code that
   // flips the top two bits, which avoids converting the synchronized pointer.
   assign full = released_gray_xpol == {~write_gray[8:7], write_gray[6:0]};
-  assign write_enable = input_valid && !full;
-  assign drop = input_valid && full;
+
+  // The released pointer reaches this side some cycles after a frame has freed words, so a
+  // sample that meets a full buffer waits in the holding register. A sample that arrives
+  // while one waits is dropped.
+  assign pending = held_valid || input_valid;
+  assign write_enable = pending && !full;
+  assign wait_room = pending && full;
+  assign drop = held_valid && full && input_valid;
   assign write_addr = write_pointer[7:0];
-  assign write_data = {12'd0, input_data};
+  assign write_data = {12'd0, held_valid ? held_data : input_data};
 
   // the incremented values are formed from the registers, so the full flag only selects them
   always_ff @(posedge clk_xpol or negedge xpol_rst_n) begin
     if (!xpol_rst_n) begin
       write_pointer <= '0;
       write_gray <= '0;
+      held_valid <= 1'b0;
+      held_data <= '0;
       drop_binary <= '0;
       drop_gray <= '0;
     end else begin
+      if (!(held_valid && full)) begin
+        held_valid <= held_valid ? input_valid : wait_room;
+        held_data <= input_data;
+      end
+
       if (write_enable) begin
         write_pointer <= write_pointer + 9'd1;
         write_gray <= (write_pointer + 9'd1) ^ ((write_pointer + 9'd1) >> 1);
@@ -149,10 +168,12 @@ module demod_align_fifo (
     .discard_all    (discard_all),
     .take           (take),
     .skip           (skip),
+    .shed           (shed),
     .read_enable    (read_enable),
     .read_addr      (read_addr),
     .read_data      (read_data),
     .released_next  (released_next),
+    .read_front     (read_front_unused),
     .sample_older   (sample_older),
     .sample_newer   (sample_newer)
   );

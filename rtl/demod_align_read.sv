@@ -10,12 +10,14 @@ module demod_align_read (
   input  logic        discard_all,
   input  logic        take,
   input  logic [8:0]  skip,
+  input  logic        shed,
 
   // sram read port
   output logic        read_enable,
   output logic [7:0]  read_addr,
   input  logic [19:0] read_data,
   output logic [8:0]  released_next,
+  output logic [8:0]  read_front,
 
   output logic [19:0] sample_older,
   output logic [19:0] sample_newer
@@ -121,10 +123,10 @@ module demod_align_read (
     return sum_equals(partial, carry, value);
   endfunction
 
-  // A taken frame moves the head by its skip and two samples. The head and the word after
-  // it are formed directly, so no increment follows an add.
-  assign head = discard_all ? visible_last : take ? skip_sum(2'd2) : head_last;
-  assign head_plus = discard_all ? visible_plus_last : take ? skip_sum(2'd3) : head_last + 9'd1;
+  // A taken frame moves the head by its skip and two samples, and a shed by one. The head
+  // and the word after it are formed directly, so no increment follows an add.
+  assign head = discard_all ? visible_last : take ? skip_sum(2'd2) : shed ? head_last + 9'd1 : head_last;
+  assign head_plus = discard_all ? visible_plus_last : take ? skip_sum(2'd3) : shed ? head_last + 9'd2 : head_last + 9'd1;
 
   // The sram read pointer is the advanced pointer of the previous cycle, moved up to the
   // head when a discard has passed it. A discard of a full cross-polar buffer moves the
@@ -135,15 +137,18 @@ module demod_align_read (
   assign jump = visible_last - advanced_last;
   assign jump_forward = discard_all ? jump != 9'd0 && jump[8:2] != 7'h7F
                       : take ? skip[8:3] != 6'd0 || head_step_low > 4'(read_lead)
+                      : shed ? read_lead == 3'd0
                       : read_lead > 3'd4;
   assign read_pointer = jump_forward ? head : advanced_last;
-  assign held = jump_forward ? 3'd0 : discard_all ? 3'(-jump[2:0]) : take ? read_lead - head_step_low[2:0] : read_lead;
+  assign held = jump_forward ? 3'd0 : discard_all ? 3'(-jump[2:0]) : take ? read_lead - head_step_low[2:0]
+              : shed ? read_lead - 3'd1 : read_lead;
   assign held_plus = held + 3'd1;
   assign read_pointer_plus = jump_forward ? head_plus : advanced_last + 9'd1;
 
   // end of the buffer, compared without forming the head
   assign head_end = discard_all ? visible_last == visible_end
                   : take ? skip_sum_equals(2'd2, visible_end)
+                  : shed ? head_last + 9'd1 == visible_end
                   : head_last == visible_end;
   assign at_end = jump_forward ? head_end : (advanced_last ^ (advanced_last >> 1)) == visible_gray;
   assign advance = held < 3'd4 && !at_end;
@@ -154,8 +159,10 @@ module demod_align_read (
   assign released_behind = !jump_forward ? released != advanced_last
                          : discard_all ? released != visible_last
                          : take ? !skip_sum_equals(2'd2, released)
+                         : shed ? released != head_last + 9'd1
                          : released != head_last;
   assign released_next = released_behind ? released + 9'd1 : released;
+  assign read_front = advanced_last;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -180,10 +187,12 @@ module demod_align_read (
   assign fetch_jump = visible_last - fetch_last;
   assign fetch_forward = discard_all ? fetch_jump != 9'd0 && fetch_jump[8:2] != 7'h7F
                        : take ? skip[8:3] != 6'd0 || head_step_low > 4'(fetch_lead)
+                       : shed ? fetch_lead == 3'd0
                        : fetch_lead > 3'd4;
   assign fetch = fetch_forward ? head : fetch_last;
   assign fetch_plus = fetch_forward ? head_plus : fetch_last + 9'd1;
-  assign fetch_ahead = fetch_forward ? 3'd0 : discard_all ? 3'(-fetch_jump[2:0]) : take ? fetch_lead - head_step_low[2:0] : fetch_lead;
+  assign fetch_ahead = fetch_forward ? 3'd0 : discard_all ? 3'(-fetch_jump[2:0]) : take ? fetch_lead - head_step_low[2:0]
+                     : shed ? fetch_lead - 3'd1 : fetch_lead;
   assign fetch_issue = !extra_issue && fetch_ahead != read_lead_next;
   assign fetch_lead_next = fetch_issue ? fetch_ahead + 3'd1 : fetch_ahead;
 

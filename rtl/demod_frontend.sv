@@ -43,6 +43,8 @@ module demod_frontend
   logic [2:0]  arrival_count [BRANCHES];
   logic [1:0]  room;
   logic [1:0]  taking;
+  logic [1:0]  filling;
+  logic [3:0]  shed;
   logic [3:0]  drop_change;
   logic [3:0]  discard_all;
   logic [3:0]  take;
@@ -63,9 +65,11 @@ module demod_frontend
     .in_data        (cp_main_data),
     .room           (room[0]),
     .taking         (taking[0]),
+    .filling        (filling[0]),
     .discard_all    (discard_all[0]),
     .take           (take[0]),
     .skip           (skip[0]),
+    .shed           (shed[0]),
     .arrival_count  (arrival_count[0]),
     .drop_change    (drop_change[0]),
     .drop_count     (drop_count[0]),
@@ -86,9 +90,11 @@ module demod_frontend
     .in_data        (cp_div_data),
     .room           (room[1]),
     .taking         (taking[1]),
+    .filling        (filling[1]),
     .discard_all    (discard_all[1]),
     .take           (take[1]),
     .skip           (skip[1]),
+    .shed           (shed[1]),
     .arrival_count  (arrival_count[1]),
     .drop_change    (drop_change[1]),
     .drop_count     (drop_count[1]),
@@ -114,6 +120,7 @@ module demod_frontend
     .discard_all    (discard_all[2]),
     .take           (take[2]),
     .skip           (skip[2]),
+    .shed           (shed[2]),
     .arrival_count  (arrival_count[2]),
     .drop_change    (drop_change[2]),
     .drop_count     (drop_count[2]),
@@ -138,6 +145,7 @@ module demod_frontend
     .discard_all    (discard_all[3]),
     .take           (take[3]),
     .skip           (skip[3]),
+    .shed           (shed[3]),
     .arrival_count  (arrival_count[3]),
     .drop_change    (drop_change[3]),
     .drop_count     (drop_count[3]),
@@ -218,10 +226,12 @@ module demod_frontend
     .arrival_count  (arrival_count),
     .room           (room),
     .taking         (taking),
+    .accept_fill    (filling),
     .drop_change    (drop_change),
     .discard_all    (discard_all),
     .take           (take),
     .skip           (skip),
+    .shed           (shed),
     .line_shift     (line_shift),
     .line_present   (line_present),
     .run_mask       (run_mask),

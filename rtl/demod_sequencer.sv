@@ -17,9 +17,11 @@ module demod_sequencer
   input  logic [3:0]  drop_change,
   output logic [1:0]  room,
   output logic [1:0]  taking,
+  output logic [1:0]  accept_fill,
   output logic [3:0]  discard_all,
   output logic [3:0]  take,
   output logic [8:0]  skip [BRANCHES],
+  output logic [3:0]  shed,
 
   output logic        line_shift,
   output logic [3:0]  line_present,
@@ -49,6 +51,8 @@ module demod_sequencer
   logic [3:0]  starve;
   logic [3:0]  restart_early;
   logic [3:0]  restart;
+  logic [3:0]  over_limit;
+  logic [3:0]  shed_now;
   logic        no_delay_write;
   logic        trial_start [BRANCHES + 1];
   logic [3:0]  trial_present [BRANCHES + 1];
@@ -61,6 +65,7 @@ module demod_sequencer
   logic signed [11:0] base [BRANCHES];
   logic signed [11:0] slack [BRANCHES];
   logic signed [11:0] slack_taken [BRANCHES];
+  logic signed [11:0] slack_shed [BRANCHES];
   logic signed [11:0] ready_base [BRANCHES];
   logic signed [5:0]  ready_margin [BRANCHES];
   logic signed [5:0]  full_margin [BRANCHES];
@@ -72,6 +77,9 @@ module demod_sequencer
   logic signed [5:0]  ready_taken [BRANCHES];
   logic signed [5:0]  full_kept [BRANCHES];
   logic signed [5:0]  accept_kept [BRANCHES];
+  logic signed [5:0]  ready_shed [BRANCHES];
+  logic signed [5:0]  full_shed [BRANCHES];
+  logic signed [5:0]  accept_shed [BRANCHES];
   logic signed [5:0]  full_joined [BRANCHES][BRANCHES];
   logic signed [5:0]  accept_joined [BRANCHES][BRANCHES];
   logic signed [5:0]  ready_next [BRANCHES];
@@ -135,6 +143,7 @@ module demod_sequencer
       base[b] = fresh[b] ? 12'(delay_negative[b]) : 12'(slack_base[b]);
       slack[b] = base[b] + $signed({9'd0, arrival_count[b]});
       slack_taken[b] = base[b] + ($signed({9'd0, arrival_count[b]}) - 12'sd2);
+      slack_shed[b] = base[b] + ($signed({9'd0, arrival_count[b]}) - 12'sd1);
     end
   end
 
@@ -150,6 +159,7 @@ module demod_sequencer
       accept_margin[b] = fresh[b] ? -6'sd16 : accept_held[b];
       slack_ready[b] = reaches(ready_margin[b], arrival_count[b]);
       count_full[b] = reaches(full_margin[b], arrival_count[b]);
+      over_limit[b] = !accept_margin[b][5] && accept_margin[b] != 6'sd0;
     end
   end
 
@@ -157,6 +167,11 @@ module demod_sequencer
   assign room[0] = !reaches(accept_margin[0], arrival_count[0]);
   assign room[1] = !reaches(accept_margin[1], arrival_count[1]);
   assign taking = present[1:0];
+  assign accept_fill = filling[1:0];
+
+  // A branch in FILL that holds 260 samples or more, without this cycle's arrivals, discards
+  // its oldest sample unless it joins, so it never holds more than a join can use.
+  assign shed_now = filling & ~restart & ~present & over_limit;
 
   // pairwise slack differences
   always_comb begin
@@ -287,6 +302,9 @@ module demod_sequencer
       ready_taken[b] = margin(12'($signed(slack_taken[b][10:0])) - 12'sd2);
       full_kept[b] = margin(sum3(12'($signed(slack[b][10:0])), {3'd0, delay[b]}, -12'sd258, 1'b0));
       accept_kept[b] = margin(sum3(12'($signed(slack[b][10:0])), {3'd0, delay[b]}, -12'sd259, 1'b0));
+      ready_shed[b] = margin(12'($signed(slack_shed[b][10:0])) - 12'sd2);
+      full_shed[b] = margin(sum3(12'($signed(slack_shed[b][10:0])), {3'd0, delay[b]}, -12'sd258, 1'b0));
+      accept_shed[b] = margin(sum3(12'($signed(slack_shed[b][10:0])), {3'd0, delay[b]}, -12'sd259, 1'b0));
       for (int c = 0; c < BRANCHES; c++) begin
         full_joined[b][c] = margin(sum3(12'($signed(slack_taken[c][10:0])), {3'd0, delay[b]}, -12'sd258, 1'b0));
         accept_joined[b][c] = margin(sum3(12'($signed(slack_taken[c][10:0])), {3'd0, delay[b]}, -12'sd259, 1'b0));
@@ -322,6 +340,10 @@ module demod_sequencer
           ready_held[b] <= ready_taken[b];
           full_held[b] <= full_joined[b][b];
           accept_held[b] <= accept_joined[b][b];
+        end else if (shed_now[b]) begin
+          ready_held[b] <= ready_shed[b];
+          full_held[b] <= full_shed[b];
+          accept_held[b] <= accept_shed[b];
         end else begin
           ready_held[b] <= ready_kept[b];
           full_held[b] <= full_kept[b];
@@ -345,6 +367,8 @@ module demod_sequencer
           slack_base[b] <= slack_joined;
         else if (present[b])
           slack_base[b] <= slack_taken[b][10:0];
+        else if (shed_now[b])
+          slack_base[b] <= slack_shed[b][10:0];
         else
           slack_base[b] <= slack[b][10:0];
       end
@@ -359,12 +383,14 @@ module demod_sequencer
     if (!rst_n) begin
       discard_all <= '0;
       take <= '0;
+      shed <= '0;
       for (int b = 0; b < BRANCHES; b++) begin
         skip[b] <= '0;
       end
     end else begin
       discard_all <= restart | off;
       take <= present;
+      shed <= shed_now;
       for (int b = 0; b < BRANCHES; b++) begin
         skip[b] <= skip_next[b];
       end
