@@ -91,7 +91,7 @@ Every output is driven from a register. No combinational path runs from an input
 Sample inputs
 -------------
 
-A sample is transferred in a cycle in which ``valid`` is high. There is no back-pressure. The nominal rate is two samples per branch in every 16 cycles. Samples offered while the domain is in reset, and samples that find their buffer full, are dropped (specification, alignment buffers).
+A sample is transferred in a cycle in which ``valid`` is high. There is no back-pressure. The nominal rate is two samples per branch in every 16 cycles. Samples offered while the domain is in reset are dropped. A sample that finds its buffer full can wait in a one-sample holding register, and a sample that the buffer cannot keep is dropped (specification, Alignment buffers).
 
 Soft symbol and steering outputs
 --------------------------------
@@ -358,6 +358,6 @@ Where requests meet
    * - commanded restore against a fade in the same monitor step
      - both lead to FADE, and one restore is performed
    * - the two ports of an alignment SRAM on one word
-     - never: the read side reads only words that the synchronized write pointer shows complete, and the write side stops at the synchronized read pointer
+     - never: the read side reads only visible words, a co-polar sample is written only after the read side has fetched the word that it overwrites, and a cross-polar sample only when the synchronized released pointer shows the word free (specification, Alignment buffers)
    * - snapshot SRAM
      - the snapshot controller is its only client, and a save and a restore never address one SRAM in the same cycle

@@ -257,15 +257,19 @@ A restore is prepared on every entry to FADE, including one commanded by ``CTRL.
 Alignment buffers
 -----------------
 
-Each branch has an alignment buffer: an SRAM of 256 words, one sample per word, and a four-word register stage behind its read port. The core domain sees a count of samples that are visible and not yet consumed or discarded.
+Each branch has an alignment buffer: an SRAM of 256 words, one sample per word, and a four-word register stage behind its read port. The core domain sees a count of samples that are visible and not yet consumed or discarded. A buffer can hold 260 visible samples, 256 in the SRAM and four in the register stage.
 
-A co-polar sample presented with ``valid`` high in cycle t is captured by the input register at the end of cycle t and accepted for writing at the end of cycle t + 1. It is dropped when the count in cycle t + 1, as it stands before that cycle's restarts, joins and takes, is 259 or more and no frame that starts in cycle t + 1 takes samples from the branch. A frame that takes from it leaves at most 257 samples, so the sample fits. The sample of the next cycle is then dropped as well unless a frame takes from the branch, because its SRAM word would be written while the word it replaces is still being read. An accepted sample is visible from cycle t + 2, and the SRAM write itself follows a cycle later from a register at the macro pins. A dropped sample is seen in cycle t + 2, when the drop count has changed and the branch restarts.
+At the nominal rate a branch presents one sample every 8 cycles. With one sample of arrival jitter each sample is presented up to 7 cycles before or after its nominal cycle, so at most three samples of a branch arrive in consecutive cycles. The capacity that the buffers guarantee is 259 visible samples, enough for the largest delay of 256 samples, the two samples of the next frame and one sample of arrival jitter. ``DELAY_b`` is clamped to 256 when written.
 
-A cross-polar sample is captured by its input register at the ``clk_xpol`` edge that ends its cycle and written at the next ``clk_xpol`` edge unless the write side sees the buffer full. The write pointer is Gray coded and passes through a two-stage synchronizer into ``clk_core``. The sample becomes visible in the ``clk_core`` cycle that follows the third ``clk_core`` rising edge strictly after the write edge: two edges for the synchronizer and one for a register that decodes the Gray pointer into the arrival count, so that no frame decision depends on a synchronizer output through logic in the same cycle. The SRAM read pointer advances at the end of every cycle in which the register stage, counting a read in flight, holds fewer than four samples and a visible sample is not yet in it, and it moves up to the oldest kept sample when a discard passes it. Because a discard can move it by many words, a released pointer follows it by at most one word per cycle, stepping toward the SRAM read pointer as it stands in that cycle, and only the released pointer is Gray coded and passed to ``clk_xpol`` through a two-stage synchronizer. The write side sees the buffer full when the write pointer less the synchronized released pointer is 256 or more. The released pointer lags, so the full flag is conservative.
+A co-polar sample presented with ``valid`` high in cycle t is captured by the input register at the end of cycle t and judged in cycle t + 1. It is dropped when the count in cycle t + 1, as it stands before that cycle's restarts, joins and takes, is 260 or more, no frame that starts in cycle t + 1 takes samples from the branch, and the branch is not in FILL. A kept sample is written at the end of the cycle in which it is judged if the read side has already fetched the SRAM word that it overwrites, that is, if the write pointer is less than 256 words ahead of the SRAM read pointer as it stands at the start of that cycle. Otherwise the sample waits in a one-sample holding register, because the SRAM has no collision handling and would read the word at the edge at which it is written. This happens when a frame takes from a branch, or a branch in FILL discards a sample, while the buffer is within one word of full. The held sample goes ahead of the input register. It waits, whatever the count, while its word is still to be fetched, and a sample captured while it waits is dropped. In the first cycle in which its word is free it is judged again by the count of that cycle and written or dropped, and the sample captured in that cycle moves into the holding register, to be judged in the next cycle. A written sample is visible from the cycle after the one in which it is written, t + 2 when it has not waited, and the SRAM write itself follows a cycle later from a register at the macro pins. A dropped sample is seen in the cycle after the drop, when the drop count has changed and the branch restarts.
+
+A cross-polar sample is captured by its input register at the ``clk_xpol`` edge that ends its cycle and written at the next ``clk_xpol`` edge unless the write side sees the buffer full. Samples that meet a full buffer wait in two holding registers and are written, oldest first and ahead of the input register, one at each edge at which the buffer is not full. A sample captured while both holding registers wait is dropped. The write pointer is Gray coded and passes through a two-stage synchronizer into ``clk_core``. The sample becomes visible in the ``clk_core`` cycle that follows the third ``clk_core`` rising edge strictly after the write edge: two edges for the synchronizer and one for a register that decodes the Gray pointer into the arrival count, so that no frame decision depends on a synchronizer output through logic in the same cycle.
+
+The SRAM read pointer of every buffer advances at the end of every cycle in which the register stage, counting a read in flight, holds fewer than four samples and a visible sample is not yet in it, and it moves up to the oldest kept sample when a discard passes it. A read reaches the SRAM at the end of the cycle after the one in which the pointer passes its word. A frame takes its samples from the register stage, or reads them from the SRAM in the two cycles after its start if they are not yet in it, and the samples reach the sample line before the first slot reads them. In the cross-polar buffers a released pointer follows the SRAM read pointer by at most one word per cycle, stepping toward it as it stands in that cycle, because a discard can move the read pointer by many words. Only the released pointer is Gray coded and passed to ``clk_xpol`` through a two-stage synchronizer. The write side sees the buffer full when the write pointer less the synchronized released pointer is 256 or more. The released pointer lags the read pointer, so the full flag is conservative, and the write side sees a freed word some cycles after the core frees it. The holding registers keep the samples that arrive in the meantime.
 
 A dropped sample increments the branch's drop count (``DROP_b``, eight bits, wrapping). The cross-polar drop counts are kept in ``clk_xpol`` as Gray codes and are seen in ``clk_core`` through synchronizers, with the same delay as the write pointer.
 
-The capacity is 259 visible samples, enough for the largest delay of 256 samples, the two samples of the next frame and one sample of arrival jitter. ``DELAY_b`` is clamped to 256 when written. A branch in FILL gains two samples between frames, so it can hold ``DELAY_b`` + m + 1 samples before it joins. When the running branches start their frames with slack 3 (m = 3), a branch at delay 256 can therefore exceed the capacity while it waits, and it then overflows and restarts instead of joining.
+A branch in FILL gains two samples between frames, and it joins only at a frame start at which its slack is at least the reference slack m. At delay 256 with m = 3 it therefore needs 259 samples at that frame start, and it must keep taking samples while it waits. A branch in FILL keeps its newest samples and discards its oldest, which a join would discard in any case, so the alignment that the join sets is unchanged. A co-polar branch in FILL writes every sample, and in a cycle in which it writes one at a count of 259 or more it discards its oldest sample, unless it joins a frame in that cycle. The cross-polar write side cannot see the branch state, so a cross-polar branch in FILL discards its oldest sample in every cycle in which its count, with the samples that become visible in that cycle, is 260 or more, unless it joins a frame in that cycle. A branch at delay 256 joins only at a frame whose reference slack is 3 or less.
 
 Frame sequencer
 ---------------
@@ -295,9 +299,9 @@ Resets
 
 Each clock domain has an active-low reset pin, asserted asynchronously and released through a two-stage reset synchronizer. Logic acts from the third rising edge of its clock after the pin rises. The first ``clk_core`` edge that acts captures the inputs of the cycle before it, so a sample or configuration word presented in that cycle is the first one accepted. ``scan_mode`` bypasses the synchronizers.
 
-A ``clk_core`` reset returns every register of the core to its reset value, empties the co-polar buffers and the read side of the cross-polar buffers, and holds the cross-polar write side in reset through its own synchronizer in ``clk_xpol``, so cross-polar samples are discarded. The cross-polar inputs stay stopped for two ``clk_xpol`` edges more, through the synchronizer that a ``clk_xpol`` reset also uses. ``cfg_in_ready`` is low and no sample is accepted while the core is in reset. When the reset ends, ``cfg_out`` sends the sync word and a status packet (interface, packets).
+A ``clk_core`` reset returns every register of the core to its reset value, empties the co-polar buffers, with their holding registers, and the read side of the cross-polar buffers, and holds the cross-polar write side, with its holding registers, in reset through its own synchronizer in ``clk_xpol``, so cross-polar samples are discarded. The cross-polar inputs stay stopped for two ``clk_xpol`` edges more, through the synchronizer that a ``clk_xpol`` reset also uses. ``cfg_in_ready`` is low and no sample is accepted while the core is in reset. When the reset ends, ``cfg_out`` sends the sync word and a status packet (interface, packets).
 
-A ``clk_xpol`` reset stops the cross-polar input registers through its reset synchronizer and a further two-stage synchronizer in ``clk_xpol``. The inputs are stopped from the cycle that follows the second ``clk_xpol`` rising edge after the pin falls, up to the cycle that follows the fourth such edge after it rises, so even a short pulse stops them for two cycles. A sample offered while they are stopped is dropped and not counted. The core sees the stop through a two-stage synchronizer in ``clk_core``. The cross-polar branches are OFF from the cycle that follows the second ``clk_core`` rising edge after the inputs stop, up to the cycle that follows the second such edge after they restart. A frame that starts before the first OFF cycle includes the cross-polar branches, and a frame that has started keeps its cross-polar samples. While OFF, the cross-polar branches discard every visible sample, which empties both buffers. The write pointers and drop counts keep their values, because only a ``clk_core`` reset clears them, so no register sees the cross-polar reset pin between its clock edges except those of its reset synchronizer. The core keeps running on the co-polar branches, and the cross-polar branches rejoin through FILL.
+A ``clk_xpol`` reset stops the cross-polar input registers through its reset synchronizer and a further two-stage synchronizer in ``clk_xpol``. The inputs are stopped from the cycle that follows the second ``clk_xpol`` rising edge after the pin falls, up to the cycle that follows the fourth such edge after it rises, so even a short pulse stops them for two cycles. A sample offered while they are stopped is dropped and not counted. The core sees the stop through a two-stage synchronizer in ``clk_core``. The cross-polar branches are OFF from the cycle that follows the second ``clk_core`` rising edge after the inputs stop, up to the cycle that follows the second such edge after they restart. A frame that starts before the first OFF cycle includes the cross-polar branches, and a frame that has started keeps its cross-polar samples. While OFF, the cross-polar branches discard every visible sample, which empties both buffers. Samples that wait in the holding registers when the inputs stop are still written as the buffers empty, and the OFF branches discard them. The write pointers, holding registers and drop counts keep their values, because only a ``clk_core`` reset clears them, so no register sees the cross-polar reset pin between its clock edges except those of its reset synchronizer. The core keeps running on the co-polar branches, and the cross-polar branches rejoin through FILL.
 
 Samples offered while their domain is in reset are dropped and not counted.
 

@@ -39,6 +39,7 @@ ADDRESS = 2
 DATA = 3
 
 CAPACITY = 259
+LIMIT = 260
 
 COSINE = [math.floor(2047 * math.cos(2 * math.pi * k / 1024) + 0.5) for k in range(1024)]
 SINE = [math.floor(2047 * math.sin(2 * math.pi * k / 1024) + 0.5) for k in range(1024)]
@@ -160,7 +161,7 @@ class CrossPolarWriter:
 
     def reset(self):
         self.captured = None
-        self.held = None
+        self.held = []
         self.write_times = []
         self.values = []
         self.drop_times = []
@@ -306,21 +307,20 @@ class Demodulator:
                 entry = self.xpol_inputs[ended]
                 for index, writer in enumerate(self.writers):
                     branch = index + 2
-                    # a sample that meets a full buffer waits, and one that arrives meanwhile is dropped
-                    pending = writer.held if writer.held is not None else writer.captured
-                    if pending is not None:
+                    # samples that meet a full buffer wait in two holding registers, oldest first
+                    queue = writer.held + ([writer.captured] if writer.captured is not None else [])
+                    if queue:
                         synced = self.released_at(branch, self.xpol_offset + (edge - 2) * self.xpol_period)
                         if len(writer.values) - synced >= 256:
                             writer.wait_times.append(time)
-                            if writer.held is None:
-                                writer.held = writer.captured
-                            elif writer.captured is not None:
+                            if len(queue) > 2:
                                 writer.drop_times.append(time)
+                                queue = queue[:2]
                         else:
-                            writer.values.append(pending)
+                            writer.values.append(queue.pop(0))
                             writer.write_times.append(time)
                             self.xpol_writes.add(time)
-                            writer.held = writer.captured if writer.held is not None else None
+                        writer.held = queue
                         writer.captured = None
                     valid, data = entry[1 + 2 * index], entry[2 + 2 * index]
                     if valid and self.running[ended]:
@@ -618,8 +618,6 @@ class Demodulator:
         start_state = list(self.branch_state)
         for b in range(BRANCHES):
             counts[b] = visible[b] - self.head[b]
-        # counts without the samples that become visible in this cycle
-        counts_before = [self.previous_visible[b] - self.head[b] for b in range(BRANCHES)]
 
         # restarts
         delay_written = set()
@@ -700,9 +698,9 @@ class Demodulator:
                 self.lines[b] = [newer, older] + self.lines[b][:-2]
             self.start_frame(t, present)
 
-        # a FILL branch beyond the capacity discards its oldest sample unless it joined
+        # a cross-polar FILL branch whose count passes the capacity discards its oldest sample unless it joined
         for b in filling:
-            if not present[b] and counts_before[b] > CAPACITY:
+            if b >= 2 and not present[b] and counts[b] >= LIMIT:
                 self.head[b] += 1
                 self.log.append((t, 'shed', b))
 
@@ -717,9 +715,10 @@ class Demodulator:
             if pending is None:
                 continue
             fill = start_state[b] == FILL and (self.ctrl_enable >> b) & 1
-            keep = counts[b] < CAPACITY or present[b] or fill
+            keep = counts[b] < LIMIT or present[b] or fill
             free = len(self.copolar_values[b]) - self.read_front[b] < 256
-            if keep and not free:
+            # a held sample waits for its word whatever the count
+            if (keep or held is not None) and not free:
                 self.log.append((t, 'wait', b))
                 if held is None:
                     self.copolar_held[b] = captured
@@ -730,6 +729,10 @@ class Demodulator:
             if keep:
                 self.copolar_values[b].append(pending)
                 self.copolar_visible_at[b].append(t + 1)
+                # a co-polar FILL branch discards its oldest sample as it writes one at the capacity
+                if b in filling and not present[b] and counts[b] >= CAPACITY:
+                    self.head[b] += 1
+                    self.log.append((t, 'shed', b))
             else:
                 self.copolar_drops[b] += 1
                 self.log.append((t, 'drop', b))

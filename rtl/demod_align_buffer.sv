@@ -12,6 +12,7 @@ module demod_align_buffer (
   input  logic        take,
   input  logic [8:0]  skip,
   input  logic        shed,
+  output logic        write_ready,
   output logic [2:0]  arrival_count,
   output logic        drop_change,
   output logic [7:0]  drop_count,
@@ -41,7 +42,8 @@ module demod_align_buffer (
   logic        word_free;
   logic [7:0]  drop_count_plus;
   logic        keep;
-  logic        wait_word;
+  logic        held_waits;
+  logic        input_waits;
   logic        drop;
   logic        arrival;
   logic [8:0]  released_unused;
@@ -57,19 +59,21 @@ module demod_align_buffer (
     end
   end
 
-  // The held sample goes first. It is kept while the count allows, a frame takes from the
-  // branch or the branch fills, and it is written once the read side has fetched the word it
-  // overwrites. A write to a word that the sram reads at the same edge would corrupt the read,
-  // so until then the sample waits in the holding register. The frame decision comes late, so
-  // it only selects between prepared values.
+  // A sample is written only once the read side has fetched the word that it overwrites,
+  // because a write to a word that the sram reads at the same edge corrupts the read. Until
+  // then it waits in the holding register, which goes ahead of the input register. A sample
+  // is kept while the count allows, a frame takes from the branch or the branch fills. The
+  // frame decision comes late, so it does not reach the holding register's data.
   assign pending = held_valid || input_valid;
   assign pending_data = held_valid ? held_data : input_data;
   assign occupied = write_pointer - read_front;
   assign word_free = !occupied[8];
   assign keep = room || taking || filling;
+  assign held_waits = held_valid && !word_free;
+  assign input_waits = !held_valid && input_valid && keep && !word_free;
   assign write_enable = pending && keep && word_free;
-  assign wait_word = pending && keep && !word_free;
-  assign drop = pending && !keep || held_valid && wait_word && input_valid;
+  assign write_ready = pending && word_free;
+  assign drop = held_waits ? input_valid : pending && !keep;
   assign write_addr = write_pointer[7:0];
   assign write_data = {12'd0, pending_data};
   assign arrival_count = {2'd0, arrival};
@@ -88,8 +92,8 @@ module demod_align_buffer (
       write_pointer <= write_enable ? write_pointer_plus : write_pointer;
 
       // holding register, refilled from the input register once the held sample has gone
-      if (!(held_valid && wait_word)) begin
-        held_valid <= held_valid ? input_valid : wait_word;
+      if (!held_waits) begin
+        held_valid <= held_valid ? input_valid : input_waits;
         held_data <= input_data;
       end
 

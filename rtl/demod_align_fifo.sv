@@ -30,10 +30,9 @@ module demod_align_fifo (
   // write side
   logic        input_valid;
   logic [19:0] input_data;
-  logic        held_valid;
-  logic [19:0] held_data;
+  logic [1:0]  held_valid;
+  logic [19:0] held_data [2];
   logic        pending;
-  logic        wait_room;
   logic [8:0]  write_pointer;
   logic [8:0]  write_gray;
   logic [7:0]  drop_binary;
@@ -76,29 +75,37 @@ module demod_align_fifo (
   // flips the top two bits, which avoids converting the synchronized pointer.
   assign full = released_gray_xpol == {~write_gray[8:7], write_gray[6:0]};
 
-  // The released pointer reaches this side some cycles after a frame has freed words, so a
-  // sample that meets a full buffer waits in the holding register. A sample that arrives
-  // while one waits is dropped.
-  assign pending = held_valid || input_valid;
+  // The released pointer reaches this side several cycles after the core has freed words,
+  // so samples that meet a full buffer wait in two holding registers, oldest first. A sample
+  // that arrives while both wait is dropped.
+  assign pending = held_valid[0] || input_valid;
   assign write_enable = pending && !full;
-  assign wait_room = pending && full;
-  assign drop = held_valid && full && input_valid;
+  assign drop = held_valid[1] && full && input_valid;
   assign write_addr = write_pointer[7:0];
-  assign write_data = {12'd0, held_valid ? held_data : input_data};
+  assign write_data = {12'd0, held_valid[0] ? held_data[0] : input_data};
 
   // the incremented values are formed from the registers, so the full flag only selects them
   always_ff @(posedge clk_xpol or negedge xpol_rst_n) begin
     if (!xpol_rst_n) begin
       write_pointer <= '0;
       write_gray <= '0;
-      held_valid <= 1'b0;
-      held_data <= '0;
+      held_valid <= '0;
+      held_data[0] <= '0;
+      held_data[1] <= '0;
       drop_binary <= '0;
       drop_gray <= '0;
     end else begin
-      if (!(held_valid && full)) begin
-        held_valid <= held_valid ? input_valid : wait_room;
-        held_data <= input_data;
+      // holding registers, refilled behind the sample written
+      if (full) begin
+        if (!held_valid[0])
+          held_data[0] <= input_data;
+        else if (!held_valid[1])
+          held_data[1] <= input_data;
+        held_valid <= held_valid[0] ? {held_valid[1] || input_valid, 1'b1} : {1'b0, input_valid};
+      end else if (held_valid[0]) begin
+        held_data[0] <= held_valid[1] ? held_data[1] : input_data;
+        held_data[1] <= input_data;
+        held_valid <= {held_valid[1] && input_valid, held_valid[1] || input_valid};
       end
 
       if (write_enable) begin

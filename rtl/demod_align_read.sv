@@ -162,6 +162,10 @@ module demod_align_read (
                          : shed ? released != head_last + 9'd1
                          : released != head_last;
   assign released_next = released_behind ? released + 9'd1 : released;
+
+  // The co-polar write side takes the rule pointer as its fetched end. Frame reads delay a
+  // physical fetch only after a skip of three or more, and a word that the write side may
+  // then overwrite is still read at least one edge before it is written.
   assign read_front = advanced_last;
 
   always_ff @(posedge clk or negedge rst_n) begin

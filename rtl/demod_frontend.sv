@@ -45,6 +45,7 @@ module demod_frontend
   logic [1:0]  taking;
   logic [1:0]  filling;
   logic [3:0]  shed;
+  logic [1:0]  write_ready;
   logic [3:0]  drop_change;
   logic [3:0]  discard_all;
   logic [3:0]  take;
@@ -66,6 +67,7 @@ module demod_frontend
     .room           (room[0]),
     .taking         (taking[0]),
     .filling        (filling[0]),
+    .write_ready    (write_ready[0]),
     .discard_all    (discard_all[0]),
     .take           (take[0]),
     .skip           (skip[0]),
@@ -91,6 +93,7 @@ module demod_frontend
     .room           (room[1]),
     .taking         (taking[1]),
     .filling        (filling[1]),
+    .write_ready    (write_ready[1]),
     .discard_all    (discard_all[1]),
     .take           (take[1]),
     .skip           (skip[1]),
@@ -228,6 +231,7 @@ module demod_frontend
     .taking         (taking),
     .accept_fill    (filling),
     .drop_change    (drop_change),
+    .write_ready    (write_ready),
     .discard_all    (discard_all),
     .take           (take),
     .skip           (skip),

@@ -15,6 +15,7 @@ module demod_sequencer
   // buffers
   input  logic [2:0]  arrival_count [BRANCHES],
   input  logic [3:0]  drop_change,
+  input  logic [1:0]  write_ready,
   output logic [1:0]  room,
   output logic [1:0]  taking,
   output logic [1:0]  accept_fill,
@@ -51,6 +52,9 @@ module demod_sequencer
   logic [3:0]  starve;
   logic [3:0]  restart_early;
   logic [3:0]  restart;
+  logic signed [5:0]  beyond_margin [BRANCHES];
+  logic [3:0]  at_capacity;
+  logic [3:0]  beyond_capacity;
   logic [3:0]  over_limit;
   logic [3:0]  shed_now;
   logic        no_delay_write;
@@ -159,18 +163,21 @@ module demod_sequencer
       accept_margin[b] = fresh[b] ? -6'sd16 : accept_held[b];
       slack_ready[b] = reaches(ready_margin[b], arrival_count[b]);
       count_full[b] = reaches(full_margin[b], arrival_count[b]);
-      over_limit[b] = !accept_margin[b][5] && accept_margin[b] != 6'sd0;
+      beyond_margin[b] = accept_margin[b] - 6'sd1;
+      at_capacity[b] = reaches(accept_margin[b], arrival_count[b]);
+      beyond_capacity[b] = reaches(beyond_margin[b], arrival_count[b]);
     end
   end
 
-  // the co-polar input registers write while the count is below 259, or when a frame of this cycle takes from the branch
-  assign room[0] = !reaches(accept_margin[0], arrival_count[0]);
-  assign room[1] = !reaches(accept_margin[1], arrival_count[1]);
+  // the co-polar input registers write while the count is below 260, when a frame of this cycle takes from the branch, or in FILL
+  assign room = ~beyond_capacity[1:0];
   assign taking = present[1:0];
   assign accept_fill = filling[1:0];
 
-  // A branch in FILL that holds 260 samples or more, without this cycle's arrivals, discards
-  // its oldest sample unless it joins, so it never holds more than a join can use.
+  // A branch in FILL keeps at most 259 samples unless it joins. A co-polar one discards its
+  // oldest sample as it writes one at 259 or more. The cross-polar write side cannot see the
+  // state, so a cross-polar one discards its oldest in the cycle in which its count passes 259.
+  assign over_limit = {beyond_capacity[3:2], at_capacity[1:0] & write_ready};
   assign shed_now = filling & ~restart & ~present & over_limit;
 
   // pairwise slack differences
