@@ -12,6 +12,7 @@ gds = "build/flow/results/ihp-sg13g2/demod/$variant/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = "tb/sram_2p_model.v"
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
