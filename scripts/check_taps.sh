@@ -20,8 +20,7 @@ for tool in verilator python3 timeout awk; do
 done
 kit=${PDK_ROOT:?}/ihp-sg13g2/libs.ref
 models=(
-  $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v
-  $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+  $PWD/tb/sram_2p_model.v
   $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v
   $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
   $PWD/tests/scan/sg13g2_slgcp_1.v
@@ -80,7 +79,7 @@ for taps in $values; do
       printf 'TAPS PASS %s %s in %.1f s\n' $taps $name $seconds
     else
       failed=$((failed + 1))
-      first=$(grep -m 1 -E 'MISMATCH|cannot|watchdog|error|Error' $copy/$name.log)
+      first=$(grep -m 1 -E 'MISMATCH|BENCH FAIL .|cannot|watchdog|error|Error' $copy/$name.log)
       echo "TAPS FAIL $taps $name: ${first:-exit $status without BENCH PASS}, see $copy/$name.log"
     fi
   done
