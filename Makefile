@@ -246,7 +246,7 @@ function:
 
 # The function checks run beside the flow, and their log is shown when both have ended.
 FUNCTION_LOG = build/function.log
-ci: check-cases check-taps
+ci: check-cases check-taps test-check-sram-model
 	mkdir -p build
 	status=0; \
 	$(MAKE) --no-print-directory function >$(FUNCTION_LOG) 2>&1 & function_pid=$$!; \
@@ -305,6 +305,24 @@ test-check-taps:
 	  echo "taps check passed a snapshot ring of 8 entries"; exit 1; fi
 	grep 'TAPS FAIL 4 fade: MISMATCH .* response word' $(TAPS_BUILD)/bad.log
 	@echo "taps check failed the short snapshot ring as expected"
+
+# The bench cases run on a copy of the RTL with the two-port SRAM model, which stops at a read and a write of one
+# word less than 1.0 ns apart.
+SRAM_BUILD = build/sram_model
+
+.PHONY: check-sram-model test-check-sram-model
+
+check-sram-model:
+	scripts/check_sram_model.sh $(SRAM_BUILD)/rtl
+
+# a copy whose co-polar write side ignores the free-word test must stop on a collision in the max_delay case
+test-check-sram-model:
+	mkdir -p $(SRAM_BUILD)
+	if SRAM_CASES=max_delay scripts/check_sram_model.sh $(SRAM_BUILD)/bad tests/cases/sram_model_bad/word_free.patch \
+	  >$(SRAM_BUILD)/bad.log 2>&1; then \
+	  echo "SRAM model passed a write to a word that is read at the same edge"; exit 1; fi
+	grep 'SRAM FAIL max_delay: BENCH FAIL .*u_align_cp_.*u_macro: word [0-9]* written at .* and read at' $(SRAM_BUILD)/bad.log
+	@echo "SRAM model stopped the collision as expected"
 
 # Every signal net's pins must be joined by its own wire shapes on the final database, a geometric open check that
 # does not depend on the extraction.
