@@ -93,6 +93,18 @@ def read_of(model, address, which=0):
     return found[which]
 
 
+def read_times(model):
+    """Read responses, each with the cycle in which its first register was read."""
+    cycles = [entry[0] for entry in model.log if entry[1] == 'read']
+    found = []
+    position = 0
+    for op, address, data in decode(model.responses):
+        if op == 3:
+            found.append((cycles[position], address, data))
+            position += len(data)
+    return found
+
+
 def states(model):
     return [(entry[0], entry[2], entry[3]) for entry in model.log if entry[1] == 'state']
 
@@ -430,8 +442,9 @@ def check_join_rounds(model, roles):
         expect(all(value & mask == mask for value in read), 'STATUS %s' % ['%04x' % value for value in read])
         settled = [cycle for cycle, value in status if first < cycle < end][-1]
         expect(read[-1] >> 2 & 0xF == 0xF and settled - joins[-1][0] >= 2000, 'RUN mask at the end')
-        expect([data for address, data in reads(model) if address == 0x14 + pair][-1] == [0, 0], 'DROP counts')
-        expect([data for address, data in reads(model) if address == 0x18 + pair][-1] == [0, 0], 'EVENTS counts')
+        counts = {address: data for cycle, address, data in read_times(model) if first < cycle < end}
+        expect(counts.get(0x14 + pair) == [0, 0], 'DROP counts')
+        expect(counts.get(0x18 + pair) == [0, 0], 'EVENTS counts')
     return phases
 
 
@@ -580,7 +593,7 @@ def max_delay():
         expect(after[3] == 1 and after[7] == 0x0100, 'DROP_0 and EVENTS_0 after the second burst %s' % after)
         rejoin = [entry for entry in model.log if entry[1] == 'join' and dropped < entry[0] < gap[1]]
         expect([entry[2] for entry in rejoin] == [0], 'cp_main rejoins %s' % rejoin)
-        status = [data[0] for address, data in reads(model) if address == 0x02][-JOIN_ROUNDS - 2]
+        status = [data[0] for cycle, address, data in read_times(model) if address == 0x02 and cycle < gap[1]][-1]
         expect(status >> 2 & 0xF == 0xF, 'RUN mask before the second role %04x' % status)
         max_delay.bursts = (kept, dropped, rejoin)
     return stimulus, False, check
