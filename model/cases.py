@@ -466,6 +466,101 @@ def copolar_bursts(stimulus, link, visible, starts):
             stimulus.place_one(link, 0, s, when, 0)
 
 
+SLACK_ROUNDS = 16
+SLACK_GAIN = 10
+
+
+def slack3_rounds(first):
+    """Visible cycles of every branch for the delay-256 joins at slack 3, and the restarts of each role.
+
+    The cross-polar pair returns to delay 0. Then every stream delivers one sample early and
+    keeps the new schedule, so the running branches hold three samples at each frame start and
+    the frames stay 16 cycles apart. cp_main restarts at delay 256 in sixteen rounds while the
+    other three run at delay 0, and then xp_main does the same with cp_main back at delay 0.
+    The restarted stream steps one cycle ahead after each restart, which moves its arrivals
+    through all 16 phases against the frame starts."""
+    role_slots = JOIN_LEAD + SLACK_ROUNDS * JOIN_SPAN + JOIN_SETTLE
+    slots = 2 * role_slots + 1
+    visible = [[first + 8 * s - (b >= 2) for s in range(slots)] for b in range(BRANCHES)]
+    for times in visible:
+        times[SLACK_GAIN] -= 4
+        for s in range(SLACK_GAIN + 1, slots):
+            times[s] -= 8
+
+    roles = []
+    for branch, base in ((0, JOIN_LEAD), (2, role_slots + JOIN_LEAD)):
+        times = visible[branch]
+        restarts = []
+        for k in range(SLACK_ROUNDS):
+            slot = base + k * JOIN_SPAN + 2
+            restarts.append(times[slot] - 1)
+            for s in range(slot + 2, slots):
+                times[s] -= 1
+        end = visible[0][base + SLACK_ROUNDS * JOIN_SPAN + JOIN_SETTLE]
+        roles.append({'branch': branch, 'base': base, 'restarts': restarts, 'end': end})
+    return visible, roles
+
+
+def place_slack3_rounds(stimulus, link, visible, roles):
+    for b in range(BRANCHES):
+        for s, when in enumerate(visible[b]):
+            stimulus.place_one(link, b, s, when, 0)
+    stimulus.write(visible[0][2], 0x12, [0, 0])
+    for role in roles:
+        branch = role['branch']
+        base = role['base']
+        if branch:
+            stimulus.write(visible[0][base - JOIN_LEAD], 0x10, 0)
+        stimulus.read(visible[0][base - 4], 0x14 + branch, 1)
+        stimulus.write(visible[0][base - 4], 0x18 + branch, 0)
+        for k, cycle in enumerate(role['restarts']):
+            stimulus.write(cycle - 3, 0x10 + branch, 256)
+            stimulus.read(visible[0][base + (k + 1) * JOIN_SPAN - 4], 0x02, 1)
+        stimulus.read(role['end'] - 40, 0x02, 1)
+        stimulus.read(role['end'] - 40, 0x14 + branch, 1)
+        stimulus.read(role['end'] - 40, 0x18 + branch, 1)
+
+
+def check_slack3_rounds(model, visible, role):
+    branch = role['branch']
+    name = ('cp_main', 'cp_div', 'xp_main', 'xp_div')[branch]
+    first = visible[0][role['base'] - 4]
+    end = role['end']
+    expect(all((cycle, 0x10 + branch) in model.processed for cycle in role['restarts']), '%s restarts moved' % name)
+    starts = [frame.start for frame in model.history if first <= frame.start < end]
+    gaps = set(b - a for a, b in zip(starts, starts[1:]))
+    expect(gaps == {16}, 'frame gaps %s while %s joins at slack 3' % (gaps, name))
+
+    events = [entry for entry in model.log if first <= entry[0] < end and entry[1] in ('drop', 'overflow', 'starve')]
+    joins = [entry for entry in model.log if first <= entry[0] < end and entry[1] == 'join' and entry[2] == branch]
+    expect(not events, '%s at delay 256, slack 3: events %s, joins %s' % (name, events[:8], joins[:8]))
+
+    # every round joins in the first frame start at which its 259th sample since the restart is visible
+    times = visible[branch]
+    due = []
+    phases = []
+    for cycle in role['restarts']:
+        filled = times[bisect.bisect_right(times, cycle) + 258]
+        frame = starts[bisect.bisect_left(starts, filled)]
+        due.append(frame)
+        phases.append((filled - frame) % 16)
+    expect([entry[0] for entry in joins] == due, '%s joins at %s, due at %s' % (name, joins, due))
+    expect(sorted(phases) == list(range(16)), 'arrival phases %s' % phases)
+
+    found = read_times(model)
+    status = [(cycle, data[0]) for cycle, address, data in found if address == 0x02 and first < cycle < end]
+    expect(len(status) == SLACK_ROUNDS + 1, 'STATUS reads %s' % status)
+    expect(all(value >> 2 & 0xF == 0xF for _, value in status),
+           'STATUS %s' % ['%04x' % value for _, value in status])
+    expect(status[-1][0] - joins[-1][0] >= 2000, 'RUN mask read %d cycles after the last join' %
+           (status[-1][0] - joins[-1][0]))
+    counts = [(address, data[0]) for cycle, address, data in found
+              if first < cycle < end and address in (0x14 + branch, 0x18 + branch)]
+    expect(len(counts) == 3 and counts[0] == counts[1] and counts[2] == (0x18 + branch, 0),
+           'DROP_%d and EVENTS_%d %s' % (branch, branch, counts))
+    return phases
+
+
 def max_delay():
     symbols = 900
     end = symbols * 16 + 2540
@@ -481,7 +576,8 @@ def max_delay():
     start = 200
     visible = regular_visible(start, 2 * symbols + 2 * 140)
     join_visible, roles = join_rounds(visible[-1] + 8)
-    stimulus = standard(roles[-1]['end'] + 40)
+    slack_visible, slack_roles = slack3_rounds(roles[-1]['end'])
+    stimulus = standard(slack_roles[-1]['end'] + 40)
 
     # Before that, the cross-polar diversity delay is moved up to 246 and its front end
     # delivers the backlog in one burst, one sample per cycle. The branch joins with a skip
@@ -532,6 +628,10 @@ def max_delay():
     join_link = hop_link(24, len(join_visible) // 2 + 10)
     place_join_rounds(stimulus, join_link, join_visible, roles)
 
+    # then at slack 3
+    slack_link = hop_link(25, len(slack_visible[0]) // 2 + 10)
+    place_slack3_rounds(stimulus, slack_link, slack_visible, slack_roles)
+
     # between the roles, two bursts on cp_main at delay 256 and its rejoin
     from generate import simulate
     between = roles[0]['between']
@@ -576,6 +676,7 @@ def max_delay():
                 fill = max(fill, index - synced)
         expect(fill == 255, 'xp_div write side at %d words' % fill)
         max_delay.phases = check_join_rounds(model, roles)
+        max_delay.slack_phases = [check_slack3_rounds(model, slack_visible, role) for role in slack_roles]
 
         # the co-polar bursts at delay 256
         events = [entry for entry in model.log
