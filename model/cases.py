@@ -3,7 +3,7 @@ import cmath
 import math
 
 from demod_model import (SYNC, ESC, ACQUIRE, TRACK, FADE, TAPS, BRANCHES, FILL, RUN, SNAP_ENTRIES, Demodulator,
-                         header_word, signed)
+                         header_word, signed, unpack_sample)
 from stimulus import CORE_PERIOD, Link, PulseLink, Stimulus, regular_visible, xpol_cycle_for
 
 # four-branch hop: a clean main path, a dispersive diversity path and the
@@ -449,17 +449,19 @@ def check_join_rounds(model, roles):
 
 
 def copolar_bursts(stimulus, link, visible, starts):
-    """Two samples of cp_main in consecutive cycles, judged in a frame start F and in F + 1.
+    """Samples of cp_main in consecutive cycles, the first judged in a frame start F.
 
-    The branch runs at delay 256 and holds 258 samples in the first F, so both samples are
-    written. Before the second F the sample due after it is moved ahead of it, so the branch
-    holds 259 there. The first sample is then written only because the frame takes from the
-    branch, and the second is dropped. The samples keep their order and data."""
+    The branch runs at delay 256 and holds 258 samples in the first F, so the two samples
+    judged in F and F + 1 are written. Before the second F the sample due after it is moved
+    ahead of it, so the branch holds 259 there, and three samples follow. The first is written
+    only because the frame takes from the branch. The second finds its SRAM word not yet read,
+    waits a cycle and is written, and the third, captured while it waits, is dropped. The
+    samples keep their order and data."""
     for frame_start, extra in zip(starts, (0, 1)):
         slot = bisect.bisect_right(visible, frame_start) + extra
         moved = [(slot, frame_start + 1), (slot + 1, frame_start + 2)]
         if extra:
-            moved.append((slot - 1, frame_start - 3))
+            moved += [(slot - 1, frame_start - 3), (slot + 2, frame_start + 3)]
         for s, when in moved:
             stimulus.cp[0][visible[s] - 2] = None
         for s, when in moved:
@@ -680,13 +682,15 @@ def max_delay():
 
         # the co-polar bursts at delay 256
         events = [entry for entry in model.log
-                  if gap[0] <= entry[0] < gap[1] and entry[1] in ('excepted', 'drop', 'overflow', 'starve')]
+                  if gap[0] <= entry[0] < gap[1] and entry[1] in ('wait', 'drop', 'overflow', 'starve')]
         kept, dropped = bursts
-        expect(events == [(dropped, 'excepted', 0), (dropped + 1, 'drop', 0), (dropped + 2, 'overflow', 0)],
+        expect(events == [(dropped + 1, 'wait', 0), (dropped + 2, 'drop', 0), (dropped + 3, 'overflow', 0)],
                'burst events %s' % events)
         arrivals = model.copolar_visible_at[0]
-        expect(kept + 1 in arrivals and kept + 2 in arrivals and dropped + 1 in arrivals and dropped + 2 not in arrivals,
-               'burst writes')
+        expect(kept + 1 in arrivals and kept + 2 in arrivals, 'first burst writes')
+        expect([arrivals.count(dropped + k) for k in range(1, 5)] == [1, 0, 1, 0], 'second burst writes')
+        waited = model.copolar_values[0][arrivals.index(dropped + 3)]
+        expect(waited == unpack_sample(stimulus.cp[0][dropped]), 'second burst sample replaced by the third')
         frames = {frame.start: frame for frame in model.history}
         expect(frames[kept].present[0] and frames[dropped].present[0], 'bursts not in frame starts')
         before, after = read_of(model, 0x11, 0), read_of(model, 0x11, 1)
