@@ -791,30 +791,73 @@ def starve():
 
 def pause():
     symbols = 700
-    stimulus = standard(symbols * 16 + 2540)
+    end = symbols * 16 + 2540
     link = hop_link(17, symbols + 300)
-    initialize(stimulus, 10, control=ctrl(adapt=0), timing=0x0A04)
-    stimulus.write(10, 0x10, 256)
     visible = regular_visible(200, 2 * symbols + 280)
     gap = (900, 940)
+
+    # Then cp_div is switched off and cp_main restarts at delay 256, its samples visible one
+    # cycle after those of the cross-polar pair, so that it holds 257 samples at a frame start
+    # and 259 at the next. There it joins, and its sample due seven cycles after that frame
+    # start is presented in the start itself, one cycle after the sample that the join lets in.
+    first_kept = 6
+    tail = regular_visible(visible[-1] + 8, first_kept + 260 + JOIN_SETTLE + 6)
+    join = tail[first_kept + 259]
+    restart = tail[first_kept] - 1
+    main = [when + (s >= first_kept) for s, when in enumerate(tail)]
+    main[first_kept + 260] = join + 2
+    stimulus = standard(tail[-1] + 40)
+    initialize(stimulus, 10, control=ctrl(adapt=0), timing=0x0A04)
+    stimulus.write(10, 0x10, 256)
+
     stimulus.place(link, visible, [-256, 0, 0, 0],
                    enabled=lambda b, s, when: not (b == 2 and gap[0] <= s < gap[1]))
     stimulus.link = link
     stimulus.write(visible[600], 0x04, REGULAR)
     stimulus.read(visible[gap[0]] + 60, 0x18, 4)
     stimulus.read(visible[gap[0]] + 90, 0x02, 1)
-    end = stimulus.core_cycles
     stimulus.read(end - 150, 0x14, 4)
     stimulus.read(end - 120, 0x18, 4)
     stimulus.read(end - 90, 0x02, 1)
+
+    tail_link = hop_link(26, len(tail) // 2 + 10)
+    for s, when in enumerate(tail):
+        stimulus.place_one(tail_link, 0, s, main[s], 0)
+        for b in (1, 2, 3):
+            stimulus.place_one(tail_link, b, s, when, 0)
+    stimulus.write(tail[2], 0x04, ctrl(enable=0xD))
+    stimulus.write(restart - 3, 0x10, 256)
+    stimulus.read(tail[-1] - 40, 0x02, 1)
+    stimulus.read(tail[-1] - 40, 0x14, 1)
+    stimulus.read(tail[-1] - 40, 0x18, 1)
 
     def check(model):
         starved = [entry for entry in model.log if entry[1] == 'starve']
         expect([entry[2] for entry in starved] == [2], 'starved %s' % starved)
         expect(starved[0][0] - visible[gap[0] - 1] < 32, 'not starved at once')
-        expect(not [entry for entry in model.log if entry[1] in ('drop', 'overflow')], 'cp_main overflow')
+        expect(not [entry for entry in model.log if entry[1] in ('drop', 'overflow') and entry[0] < end],
+               'cp_main overflow')
         expect(read_of(model, 0x18, 1)[0] == 0 and read_of(model, 0x14)[0] == 0, 'cp_main events')
-        expect(model.history[-1].present == [True] * 4, 'not all present')
+        expect([frame for frame in model.history if frame.start < tail[0]][-1].present == [True] * 4,
+               'not all present')
+
+        # the tail sample after the join
+        expect((restart, 0x10) in model.processed, 'DELAY_0 write moved')
+        arrivals = model.copolar_visible_at[0]
+        held = bisect.bisect_right(arrivals, join) - bisect.bisect_right(arrivals, restart)
+        expect(held == 259, 'cp_main holds %d samples at the frame start' % held)
+        joins = [entry for entry in model.log if entry[1] == 'join' and entry[0] > restart]
+        expect(joins[:1] == [(join, 'join', 0, 1)], 'cp_main joins %s' % joins[:2])
+        events = [entry for entry in model.log if entry[0] > restart and entry[1] in ('drop', 'overflow', 'starve')]
+        expect(not events, 'cp_main events after its join %s' % events[:4])
+        written = [arrivals.count(join + k) for k in range(1, 4)]
+        expect(written[0] == 1 and sum(written[1:]) == 1, 'samples after the join %s' % written)
+        frames = [frame for frame in model.history if frame.start >= join]
+        expect(all(frame.present == [True, False, True, True] for frame in frames), 'cp_main left the frames')
+        found = [(address, data[0]) for cycle, address, data in read_times(model) if cycle > join]
+        expect([address for address, _ in found] == [0x02, 0x14, 0x18] and found[0][1] >> 2 & 0xFF == 0x0D and
+               found[1][1] == 0 and found[2][1] == 0, 'STATUS, DROP_0 and EVENTS_0 after the join %s' % found)
+        pause.tail = (restart, join, written)
     return stimulus, False, check
 
 
