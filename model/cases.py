@@ -472,61 +472,51 @@ SLACK_ROUNDS = 16
 SLACK_GAIN = 10
 
 
-def slack3_rounds(first):
-    """Visible cycles of every branch for the delay-256 joins at slack 3, and the restarts of each role.
+def slack3_rounds(first, branch):
+    """Visible cycles of every branch for the delay-256 joins of one branch at slack 3, and its restarts.
 
-    The cross-polar pair returns to delay 0. Then every stream delivers one sample early and
-    keeps the new schedule, so the running branches hold three samples at each frame start and
-    the frames stay 16 cycles apart. cp_main restarts at delay 256 in sixteen rounds while the
-    other three run at delay 0, and then xp_main does the same with cp_main back at delay 0.
-    The restarted stream steps one cycle ahead after each restart, which moves its arrivals
-    through all 16 phases against the frame starts."""
-    role_slots = JOIN_LEAD + SLACK_ROUNDS * JOIN_SPAN + JOIN_SETTLE
-    slots = 2 * role_slots + 1
-    visible = [[first + 8 * s - (b >= 2) for s in range(slots)] for b in range(BRANCHES)]
-    for times in visible:
-        times[SLACK_GAIN] -= 4
-        for s in range(SLACK_GAIN + 1, slots):
-            times[s] -= 8
+    The other three streams deliver one sample early and keep the new schedule, so they hold
+    three samples at each frame start and the frames stay 16 cycles apart. The branch then
+    restarts at delay 256 in sixteen rounds. Its stream steps one cycle ahead after each
+    restart, which moves its arrivals through all 16 phases against the frame starts."""
+    slots = JOIN_LEAD + SLACK_ROUNDS * JOIN_SPAN + JOIN_SETTLE
+    visible = [regular_visible(first, slots) for b in range(BRANCHES)]
+    for b, times in enumerate(visible):
+        if b != branch:
+            times[SLACK_GAIN] -= 4
+            for s in range(SLACK_GAIN + 1, slots):
+                times[s] -= 8
 
-    roles = []
-    for branch, base in ((0, JOIN_LEAD), (2, role_slots + JOIN_LEAD)):
-        times = visible[branch]
-        restarts = []
-        for k in range(SLACK_ROUNDS):
-            slot = base + k * JOIN_SPAN + 2
-            restarts.append(times[slot] - 1)
-            for s in range(slot + 2, slots):
-                times[s] -= 1
-        end = visible[0][base + SLACK_ROUNDS * JOIN_SPAN + JOIN_SETTLE]
-        roles.append({'branch': branch, 'base': base, 'restarts': restarts, 'end': end})
-    return visible, roles
+    times = visible[branch]
+    restarts = []
+    for k in range(SLACK_ROUNDS):
+        slot = JOIN_LEAD + k * JOIN_SPAN + 2
+        restarts.append(times[slot])
+        for s in range(slot + 2, slots):
+            times[s] -= 1
+    return visible, {'branch': branch, 'restarts': restarts, 'end': visible[1][-1] + 8}
 
 
-def place_slack3_rounds(stimulus, link, visible, roles):
+def place_slack3_rounds(stimulus, link, visible, role):
     for b in range(BRANCHES):
         for s, when in enumerate(visible[b]):
             stimulus.place_one(link, b, s, when, 0)
-    stimulus.write(visible[0][2], 0x12, [0, 0])
-    for role in roles:
-        branch = role['branch']
-        base = role['base']
-        if branch:
-            stimulus.write(visible[0][base - JOIN_LEAD], 0x10, 0)
-        stimulus.read(visible[0][base - 4], 0x14 + branch, 1)
-        stimulus.write(visible[0][base - 4], 0x18 + branch, 0)
-        for k, cycle in enumerate(role['restarts']):
-            stimulus.write(cycle - 3, 0x10 + branch, 256)
-            stimulus.read(visible[0][base + (k + 1) * JOIN_SPAN - 4], 0x02, 1)
-        stimulus.read(role['end'] - 40, 0x02, 1)
-        stimulus.read(role['end'] - 40, 0x14 + branch, 1)
-        stimulus.read(role['end'] - 40, 0x18 + branch, 1)
+    branch = role['branch']
+    stimulus.write(visible[1][0], 0x0E, 0)
+    stimulus.read(visible[1][JOIN_LEAD - 4], 0x14 + branch, 1)
+    stimulus.write(visible[1][JOIN_LEAD - 4], 0x18 + branch, 0)
+    for k, cycle in enumerate(role['restarts']):
+        stimulus.write(cycle - 3, 0x10 + branch, 256)
+        stimulus.read(visible[1][JOIN_LEAD + (k + 1) * JOIN_SPAN - 4], 0x02, 1)
+    stimulus.read(role['end'] - 40, 0x02, 1)
+    stimulus.read(role['end'] - 40, 0x14 + branch, 1)
+    stimulus.read(role['end'] - 40, 0x18 + branch, 1)
 
 
 def check_slack3_rounds(model, visible, role):
     branch = role['branch']
     name = ('cp_main', 'cp_div', 'xp_main', 'xp_div')[branch]
-    first = visible[0][role['base'] - 4]
+    first = visible[1][JOIN_LEAD - 4]
     end = role['end']
     expect(all((cycle, 0x10 + branch) in model.processed for cycle in role['restarts']), '%s restarts moved' % name)
     starts = [frame.start for frame in model.history if first <= frame.start < end]
@@ -578,8 +568,7 @@ def max_delay():
     start = 200
     visible = regular_visible(start, 2 * symbols + 2 * 140)
     join_visible, roles = join_rounds(visible[-1] + 8)
-    slack_visible, slack_roles = slack3_rounds(roles[-1]['end'])
-    stimulus = standard(slack_roles[-1]['end'] + 40)
+    stimulus = standard(roles[-1]['end'] + 40)
 
     # Before that, the cross-polar diversity delay is moved up to 246 and its front end
     # delivers the backlog in one burst, one sample per cycle. The branch joins with a skip
@@ -630,10 +619,6 @@ def max_delay():
     join_link = hop_link(24, len(join_visible) // 2 + 10)
     place_join_rounds(stimulus, join_link, join_visible, roles)
 
-    # then at slack 3
-    slack_link = hop_link(25, len(slack_visible[0]) // 2 + 10)
-    place_slack3_rounds(stimulus, slack_link, slack_visible, slack_roles)
-
     # between the roles, two bursts on cp_main at delay 256 and its rejoin
     from generate import simulate
     between = roles[0]['between']
@@ -678,7 +663,6 @@ def max_delay():
                 fill = max(fill, index - synced)
         expect(fill == 255, 'xp_div write side at %d words' % fill)
         max_delay.phases = check_join_rounds(model, roles)
-        max_delay.slack_phases = [check_slack3_rounds(model, slack_visible, role) for role in slack_roles]
 
         # the co-polar bursts at delay 256
         events = [entry for entry in model.log
@@ -715,8 +699,11 @@ def starve():
     bursts = {1: 12000, 0: 13000, 2: 14000, 3: 15000}
     pulsed = (2 * 1000, 2 * 1530)
 
+    # afterwards xp_main joins at delay 256 with the frames at slack 3
+    slack_visible, slack_role = slack3_rounds(symbols * 16 + 400, 2)
+
     def build(ends):
-        stimulus = standard(symbols * 16 + 500)
+        stimulus = standard(slack_role['end'] + 40)
         link = hop_link(16, symbols + 10)
         initialize(stimulus, 10, timing=0x0A04, monitor=0x0200)
         # a pause in every branch drains the backlog left by the earlier events, so cp_div
@@ -772,20 +759,23 @@ def starve():
         expect(drops, 'no drop on branch %d' % b)
         ends[b] = (drops[0] - stimulus.xpol_offset) // stimulus.xpol_period - 2
     stimulus, visible = build(ends)
+    place_slack3_rounds(stimulus, hop_link(27, len(slack_visible[0]) // 2 + 10), slack_visible, slack_role)
 
     def check(model):
         starved = [entry for entry in model.log if entry[1] == 'starve']
         expect(starved[0][2] == 2 and starved[0][0] - visible[silent[0] - 1] == 128, 'starve time')
         expect(set(entry[2] for entry in starved[1:]) == {1}, 'starved %s' % starved[:4])
         expect(len(starved) > 260, 'cp_div starved %d times' % (len(starved) - 1))
-        overflow = [entry[2] for entry in model.log if entry[1] == 'overflow']
+        overflow = [entry[2] for entry in model.log if entry[1] == 'overflow' and entry[0] < slack_visible[1][0]]
         expect(sorted(overflow) == [0, 1, 2, 3], 'overflow %s' % overflow)
         expect(read_of(model, 0x18, 0)[2] == 1, 'STARVED_2')
         expect([read_of(model, 0x18, 4)[b] >> 8 for b in range(4)] == [1, 1, 1, 1], 'OVERFLOW counts')
         expect(read_of(model, 0x18, 5)[1] == 0x01FF, 'STARVED_1 saturated')
         expect(read_of(model, 0x02, 0)[0] >> 2 & 0xF == 0xB, 'RUN mask while silent')
-        expect(model.history[-1].present == [True] * 4, 'not all present')
+        expect([frame for frame in model.history if frame.start < slack_visible[1][0]][-1].present == [True] * 4,
+               'not all present')
         starve.counts = (len(starved), overflow)
+        starve.phases = check_slack3_rounds(model, slack_visible, slack_role)
     return stimulus, False, check
 
 
@@ -806,7 +796,10 @@ def pause():
     restart = tail[first_kept] - 1
     main = [when + (s >= first_kept) for s, when in enumerate(tail)]
     main[first_kept + 260] = join + 2
-    stimulus = standard(tail[-1] + 40)
+
+    # then cp_div returns and cp_main joins at delay 256 with the frames at slack 3
+    slack_visible, slack_role = slack3_rounds(tail[-1] + 8, 0)
+    stimulus = standard(slack_role['end'] + 40)
     initialize(stimulus, 10, control=ctrl(adapt=0), timing=0x0A04)
     stimulus.write(10, 0x10, 256)
 
@@ -831,6 +824,9 @@ def pause():
     stimulus.read(tail[-1] - 40, 0x14, 1)
     stimulus.read(tail[-1] - 40, 0x18, 1)
 
+    stimulus.write(slack_visible[1][0], 0x04, REGULAR)
+    place_slack3_rounds(stimulus, hop_link(25, len(slack_visible[0]) // 2 + 10), slack_visible, slack_role)
+
     def check(model):
         starved = [entry for entry in model.log if entry[1] == 'starve']
         expect([entry[2] for entry in starved] == [2], 'starved %s' % starved)
@@ -848,16 +844,18 @@ def pause():
         expect(held == 259, 'cp_main holds %d samples at the frame start' % held)
         joins = [entry for entry in model.log if entry[1] == 'join' and entry[0] > restart]
         expect(joins[:1] == [(join, 'join', 0, 1)], 'cp_main joins %s' % joins[:2])
-        events = [entry for entry in model.log if entry[0] > restart and entry[1] in ('drop', 'overflow', 'starve')]
+        events = [entry for entry in model.log
+                  if restart < entry[0] < tail[-1] and entry[1] in ('drop', 'overflow', 'starve')]
         expect(not events, 'cp_main events after its join %s' % events[:4])
         written = [arrivals.count(join + k) for k in range(1, 4)]
         expect(written[0] == 1 and sum(written[1:]) == 1, 'samples after the join %s' % written)
-        frames = [frame for frame in model.history if frame.start >= join]
+        frames = [frame for frame in model.history if join <= frame.start < tail[-1]]
         expect(all(frame.present == [True, False, True, True] for frame in frames), 'cp_main left the frames')
-        found = [(address, data[0]) for cycle, address, data in read_times(model) if cycle > join]
+        found = [(address, data[0]) for cycle, address, data in read_times(model) if join < cycle < tail[-1]]
         expect([address for address, _ in found] == [0x02, 0x14, 0x18] and found[0][1] >> 2 & 0xFF == 0x0D and
                found[1][1] == 0 and found[2][1] == 0, 'STATUS, DROP_0 and EVENTS_0 after the join %s' % found)
-        pause.tail = (restart, join, written)
+        pause.early = (restart, join, written)
+        pause.phases = check_slack3_rounds(model, slack_visible, slack_role)
     return stimulus, False, check
 
 
