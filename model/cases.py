@@ -727,9 +727,16 @@ def starve():
                         stimulus.cp[b][cycle] = junk(cycle)
             else:
                 first = xpol_cycle_for(start, stimulus.core_period, stimulus.xpol_period, stimulus.xpol_offset)
-                for cycle in range(first, ends.get(b, first + 400) + 1):
+                last = ends.get(b, first + 400)
+                for cycle in range(first, last + 1):
                     if stimulus.xp[b - 2][cycle] is None:
                         stimulus.xp[b - 2][cycle] = junk(cycle)
+                # The sample before the dropped one waits in the holding register until the
+                # restart has freed a word, so the branch sends nothing for two slots and no
+                # regular sample is dropped behind it.
+                if b in ends:
+                    for cycle in range(last + 1, last + 17):
+                        stimulus.xp[b - 2][cycle] = None
         stimulus.link = link
         stimulus.read(visible[silent[0]] + 400, 0x02, 1)
         stimulus.read(visible[silent[0]] + 420, 0x18, 4)
