@@ -455,8 +455,9 @@ def copolar_bursts(stimulus, link, visible, starts):
     judged in F and F + 1 are written. Before the second F the sample due after it is moved
     ahead of it, so the branch holds 259 there, and three samples follow. The first is written
     only because the frame takes from the branch. The second finds its SRAM word not yet read,
-    waits a cycle and is written, and the third, captured while it waits, is dropped. The
-    samples keep their order and data."""
+    waits in the holding register and is written from it in F + 2. The third moves into the
+    holding register behind it and is judged in F + 3 against 259 visible samples with no
+    frame, so it is dropped. The samples keep their order and data."""
     for frame_start, extra in zip(starts, (0, 1)):
         slot = bisect.bisect_right(visible, frame_start) + extra
         moved = [(slot, frame_start + 1), (slot + 1, frame_start + 2)]
@@ -668,7 +669,7 @@ def max_delay():
         events = [entry for entry in model.log
                   if gap[0] <= entry[0] < gap[1] and entry[1] in ('wait', 'drop', 'overflow', 'starve')]
         kept, dropped = bursts
-        expect(events == [(dropped + 1, 'wait', 0), (dropped + 2, 'drop', 0), (dropped + 3, 'overflow', 0)],
+        expect(events == [(dropped + 1, 'wait', 0), (dropped + 3, 'drop', 0), (dropped + 4, 'overflow', 0)],
                'burst events %s' % events)
         arrivals = model.copolar_visible_at[0]
         expect(kept + 1 in arrivals and kept + 2 in arrivals, 'first burst writes')
