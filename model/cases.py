@@ -629,6 +629,8 @@ def max_delay():
     copolar_bursts(stimulus, join_link, join_visible, bursts)
     count = len(stimulus.requests)
     for frame_start in bursts:
+        if frame_start == bursts[1]:
+            stimulus.read(frame_start - 1, 0x14, 1)
         stimulus.read(frame_start + 40, 0x11, 8)
     stimulus.read(gap[1] - 40, 0x02, 1)
     # requests are offered in list order, so these go ahead of the second role's
@@ -676,6 +678,9 @@ def max_delay():
         expect([arrivals.count(dropped + k) for k in range(1, 5)] == [1, 0, 1, 0], 'second burst writes')
         waited = model.copolar_values[0][arrivals.index(dropped + 3)]
         expect(waited == unpack_sample(stimulus.cp[0][dropped]), 'second burst sample replaced by the third')
+        counted = [(cycle - dropped, data) for cycle, address, data in read_times(model)
+                   if address == 0x14 and gap[0] < cycle < gap[1]]
+        expect(counted == [(3, [0])], 'DROP_0 read in F + 3 of the second burst %s' % counted)
         frames = {frame.start: frame for frame in model.history}
         expect(frames[kept].present[0] and frames[dropped].present[0], 'bursts not in frame starts')
         before, after = read_of(model, 0x11, 0), read_of(model, 0x11, 1)
