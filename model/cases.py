@@ -850,7 +850,7 @@ def pause():
         expect([frame for frame in model.history if frame.start < tail[0]][-1].present == [True] * 4,
                'not all present')
 
-        # the tail sample after the join
+        # the early sample at the join
         expect((restart, 0x10) in model.processed, 'DELAY_0 write moved')
         arrivals = model.copolar_visible_at[0]
         held = bisect.bisect_right(arrivals, join) - bisect.bisect_right(arrivals, restart)
