@@ -3,7 +3,7 @@ import cmath
 import math
 
 from demod_model import (SYNC, ESC, ACQUIRE, TRACK, FADE, TAPS, BRANCHES, FILL, RUN, SNAP_ENTRIES, Demodulator,
-                         header_word, signed)
+                         header_word, signed, unpack_sample)
 from stimulus import CORE_PERIOD, Link, PulseLink, Stimulus, regular_visible, xpol_cycle_for
 
 # four-branch hop: a clean main path, a dispersive diversity path and the
@@ -91,6 +91,18 @@ def reads(model):
 def read_of(model, address, which=0):
     found = [data for a, data in reads(model) if a == address]
     return found[which]
+
+
+def read_times(model):
+    """Read responses, each with the cycle in which its first register was read."""
+    cycles = [entry[0] for entry in model.log if entry[1] == 'read']
+    found = []
+    position = 0
+    for op, address, data in decode(model.responses):
+        if op == 3:
+            found.append((cycles[position], address, data))
+            position += len(data)
+    return found
 
 
 def states(model):
@@ -430,27 +442,116 @@ def check_join_rounds(model, roles):
         expect(all(value & mask == mask for value in read), 'STATUS %s' % ['%04x' % value for value in read])
         settled = [cycle for cycle, value in status if first < cycle < end][-1]
         expect(read[-1] >> 2 & 0xF == 0xF and settled - joins[-1][0] >= 2000, 'RUN mask at the end')
-        expect([data for address, data in reads(model) if address == 0x14 + pair][-1] == [0, 0], 'DROP counts')
-        expect([data for address, data in reads(model) if address == 0x18 + pair][-1] == [0, 0], 'EVENTS counts')
+        counts = {address: data for cycle, address, data in read_times(model) if first < cycle < end}
+        expect(counts.get(0x14 + pair) == [0, 0], 'DROP counts')
+        expect(counts.get(0x18 + pair) == [0, 0], 'EVENTS counts')
     return phases
 
 
 def copolar_bursts(stimulus, link, visible, starts):
-    """Two samples of cp_main in consecutive cycles, judged in a frame start F and in F + 1.
+    """Samples of cp_main in consecutive cycles, the first judged in a frame start F.
 
-    The branch runs at delay 256 and holds 258 samples in the first F, so both samples are
-    written. Before the second F the sample due after it is moved ahead of it, so the branch
-    holds 259 there. The first sample is then written only because the frame takes from the
-    branch, and the second is dropped. The samples keep their order and data."""
+    The branch runs at delay 256 and holds 258 samples in the first F, so the two samples
+    judged in F and F + 1 are written. Before the second F the sample due after it is moved
+    ahead of it, so the branch holds 259 there, and three samples follow. The first is written
+    only because the frame takes from the branch. The second finds its SRAM word not yet read,
+    waits in the holding register and is written from it in F + 2. The third moves into the
+    holding register behind it and is judged in F + 3 against 259 visible samples with no
+    frame, so it is dropped. The samples keep their order and data."""
     for frame_start, extra in zip(starts, (0, 1)):
         slot = bisect.bisect_right(visible, frame_start) + extra
         moved = [(slot, frame_start + 1), (slot + 1, frame_start + 2)]
         if extra:
-            moved.append((slot - 1, frame_start - 3))
+            moved += [(slot - 1, frame_start - 3), (slot + 2, frame_start + 3)]
         for s, when in moved:
             stimulus.cp[0][visible[s] - 2] = None
         for s, when in moved:
             stimulus.place_one(link, 0, s, when, 0)
+
+
+SLACK_ROUNDS = 16
+SLACK_GAIN = 10
+
+
+def slack3_rounds(first, branch):
+    """Visible cycles of every branch for the delay-256 joins of one branch at slack 3, and its restarts.
+
+    The other three streams deliver one sample early and keep the new schedule, so they hold
+    three samples at each frame start and the frames stay 16 cycles apart. The branch then
+    restarts at delay 256 in sixteen rounds. Its stream steps one cycle ahead after each
+    restart, which moves its arrivals through all 16 phases against the frame starts."""
+    slots = JOIN_LEAD + SLACK_ROUNDS * JOIN_SPAN + JOIN_SETTLE
+    visible = [regular_visible(first, slots) for b in range(BRANCHES)]
+    for b, times in enumerate(visible):
+        if b != branch:
+            times[SLACK_GAIN] -= 4
+            for s in range(SLACK_GAIN + 1, slots):
+                times[s] -= 8
+
+    times = visible[branch]
+    restarts = []
+    for k in range(SLACK_ROUNDS):
+        slot = JOIN_LEAD + k * JOIN_SPAN + 2
+        restarts.append(times[slot])
+        for s in range(slot + 2, slots):
+            times[s] -= 1
+    return visible, {'branch': branch, 'restarts': restarts, 'end': visible[1][-1] + 8}
+
+
+def place_slack3_rounds(stimulus, link, visible, role):
+    for b in range(BRANCHES):
+        for s, when in enumerate(visible[b]):
+            stimulus.place_one(link, b, s, when, 0)
+    branch = role['branch']
+    stimulus.write(visible[1][0], 0x0E, 0)
+    stimulus.read(visible[1][JOIN_LEAD - 4], 0x14 + branch, 1)
+    stimulus.write(visible[1][JOIN_LEAD - 4], 0x18 + branch, 0)
+    for k, cycle in enumerate(role['restarts']):
+        stimulus.write(cycle - 3, 0x10 + branch, 256)
+        stimulus.read(visible[1][JOIN_LEAD + (k + 1) * JOIN_SPAN - 4], 0x02, 1)
+    stimulus.read(role['end'] - 40, 0x02, 1)
+    stimulus.read(role['end'] - 40, 0x14 + branch, 1)
+    stimulus.read(role['end'] - 40, 0x18 + branch, 1)
+
+
+def check_slack3_rounds(model, visible, role):
+    branch = role['branch']
+    name = ('cp_main', 'cp_div', 'xp_main', 'xp_div')[branch]
+    first = visible[1][JOIN_LEAD - 4]
+    end = role['end']
+    expect(all((cycle, 0x10 + branch) in model.processed for cycle in role['restarts']), '%s restarts moved' % name)
+    starts = [frame.start for frame in model.history if first <= frame.start < end]
+    gaps = set(b - a for a, b in zip(starts, starts[1:]))
+    expect(gaps == {16}, 'frame gaps %s while %s joins at slack 3' % (gaps, name))
+
+    events = [entry for entry in model.log if first <= entry[0] < end and entry[1] in ('drop', 'overflow', 'starve')]
+    joins = [entry for entry in model.log if first <= entry[0] < end and entry[1] == 'join' and entry[2] == branch]
+    expect(not events, '%s at delay 256, slack 3: events %s, joins %s' % (name, events[:8], joins[:8]))
+
+    # every round joins in the first frame start at which its 259th sample since the restart is visible
+    times = visible[branch]
+    due = []
+    phases = []
+    for cycle in role['restarts']:
+        filled = times[bisect.bisect_right(times, cycle) + 258]
+        frame = starts[bisect.bisect_left(starts, filled)]
+        due.append(frame)
+        phases.append((filled - frame) % 16)
+    expect([entry[0] for entry in joins] == due, '%s joins at %s, due at %s' % (name, joins, due))
+    expect(sorted(phases) == list(range(16)), 'arrival phases %s' % phases)
+
+    found = read_times(model)
+    status = [(cycle, data[0]) for cycle, address, data in found if address == 0x02 and first < cycle < end]
+    expect(len(status) == SLACK_ROUNDS + 1, 'STATUS reads %s' % status)
+    expect(all(value >> 2 & 0xF == 0xF for _, value in status),
+           'STATUS %s' % ['%04x' % value for _, value in status])
+    expect(status[-1][0] - joins[-1][0] >= 2000, 'RUN mask read %d cycles after the last join' %
+           (status[-1][0] - joins[-1][0]))
+    counts = [(address, data[0]) for cycle, address, data in found
+              if first < cycle < end and address in (0x14 + branch, 0x18 + branch)]
+    expect(len(counts) == 3 and counts[0] == counts[1] and counts[2] == (0x18 + branch, 0),
+           'DROP_%d and EVENTS_%d %s' % (branch, branch, counts))
+    return phases
 
 
 def max_delay():
@@ -528,6 +629,8 @@ def max_delay():
     copolar_bursts(stimulus, join_link, join_visible, bursts)
     count = len(stimulus.requests)
     for frame_start in bursts:
+        if frame_start == bursts[1]:
+            stimulus.read(frame_start - 1, 0x14, 1)
         stimulus.read(frame_start + 40, 0x11, 8)
     stimulus.read(gap[1] - 40, 0x02, 1)
     # requests are offered in list order, so these go ahead of the second role's
@@ -566,13 +669,18 @@ def max_delay():
 
         # the co-polar bursts at delay 256
         events = [entry for entry in model.log
-                  if gap[0] <= entry[0] < gap[1] and entry[1] in ('excepted', 'drop', 'overflow', 'starve')]
+                  if gap[0] <= entry[0] < gap[1] and entry[1] in ('wait', 'drop', 'overflow', 'starve')]
         kept, dropped = bursts
-        expect(events == [(dropped, 'excepted', 0), (dropped + 1, 'drop', 0), (dropped + 2, 'overflow', 0)],
+        expect(events == [(dropped + 1, 'wait', 0), (dropped + 3, 'drop', 0), (dropped + 4, 'overflow', 0)],
                'burst events %s' % events)
         arrivals = model.copolar_visible_at[0]
-        expect(kept + 1 in arrivals and kept + 2 in arrivals and dropped + 1 in arrivals and dropped + 2 not in arrivals,
-               'burst writes')
+        expect(kept + 1 in arrivals and kept + 2 in arrivals, 'first burst writes')
+        expect([arrivals.count(dropped + k) for k in range(1, 5)] == [1, 0, 1, 0], 'second burst writes')
+        waited = model.copolar_values[0][arrivals.index(dropped + 3)]
+        expect(waited == unpack_sample(stimulus.cp[0][dropped]), 'second burst sample replaced by the third')
+        counted = [(cycle - dropped, data) for cycle, address, data in read_times(model)
+                   if address == 0x14 and gap[0] < cycle < gap[1]]
+        expect(counted == [(3, [0])], 'DROP_0 read in F + 3 of the second burst %s' % counted)
         frames = {frame.start: frame for frame in model.history}
         expect(frames[kept].present[0] and frames[dropped].present[0], 'bursts not in frame starts')
         before, after = read_of(model, 0x11, 0), read_of(model, 0x11, 1)
@@ -580,7 +688,7 @@ def max_delay():
         expect(after[3] == 1 and after[7] == 0x0100, 'DROP_0 and EVENTS_0 after the second burst %s' % after)
         rejoin = [entry for entry in model.log if entry[1] == 'join' and dropped < entry[0] < gap[1]]
         expect([entry[2] for entry in rejoin] == [0], 'cp_main rejoins %s' % rejoin)
-        status = [data[0] for address, data in reads(model) if address == 0x02][-JOIN_ROUNDS - 2]
+        status = [data[0] for cycle, address, data in read_times(model) if address == 0x02 and cycle < gap[1]][-1]
         expect(status >> 2 & 0xF == 0xF, 'RUN mask before the second role %04x' % status)
         max_delay.bursts = (kept, dropped, rejoin)
     return stimulus, False, check
@@ -597,8 +705,11 @@ def starve():
     bursts = {1: 12000, 0: 13000, 2: 14000, 3: 15000}
     pulsed = (2 * 1000, 2 * 1530)
 
+    # afterwards xp_main joins at delay 256 with the frames at slack 3
+    slack_visible, slack_role = slack3_rounds(symbols * 16 + 400, 2)
+
     def build(ends):
-        stimulus = standard(symbols * 16 + 500)
+        stimulus = standard(slack_role['end'] + 40)
         link = hop_link(16, symbols + 10)
         initialize(stimulus, 10, timing=0x0A04, monitor=0x0200)
         # a pause in every branch drains the backlog left by the earlier events, so cp_div
@@ -622,9 +733,16 @@ def starve():
                         stimulus.cp[b][cycle] = junk(cycle)
             else:
                 first = xpol_cycle_for(start, stimulus.core_period, stimulus.xpol_period, stimulus.xpol_offset)
-                for cycle in range(first, ends.get(b, first + 400) + 1):
+                last = ends.get(b, first + 400)
+                for cycle in range(first, last + 1):
                     if stimulus.xp[b - 2][cycle] is None:
                         stimulus.xp[b - 2][cycle] = junk(cycle)
+                # The sample before the dropped one waits in the holding register until the
+                # restart has freed a word, so the branch sends nothing for two slots and no
+                # regular sample is dropped behind it.
+                if b in ends:
+                    for cycle in range(last + 1, last + 17):
+                        stimulus.xp[b - 2][cycle] = None
         stimulus.link = link
         stimulus.read(visible[silent[0]] + 400, 0x02, 1)
         stimulus.read(visible[silent[0]] + 420, 0x18, 4)
@@ -654,49 +772,103 @@ def starve():
         expect(drops, 'no drop on branch %d' % b)
         ends[b] = (drops[0] - stimulus.xpol_offset) // stimulus.xpol_period - 2
     stimulus, visible = build(ends)
+    place_slack3_rounds(stimulus, hop_link(27, len(slack_visible[0]) // 2 + 10), slack_visible, slack_role)
 
     def check(model):
         starved = [entry for entry in model.log if entry[1] == 'starve']
         expect(starved[0][2] == 2 and starved[0][0] - visible[silent[0] - 1] == 128, 'starve time')
         expect(set(entry[2] for entry in starved[1:]) == {1}, 'starved %s' % starved[:4])
         expect(len(starved) > 260, 'cp_div starved %d times' % (len(starved) - 1))
-        overflow = [entry[2] for entry in model.log if entry[1] == 'overflow']
+        overflow = [entry[2] for entry in model.log if entry[1] == 'overflow' and entry[0] < slack_visible[1][0]]
         expect(sorted(overflow) == [0, 1, 2, 3], 'overflow %s' % overflow)
         expect(read_of(model, 0x18, 0)[2] == 1, 'STARVED_2')
         expect([read_of(model, 0x18, 4)[b] >> 8 for b in range(4)] == [1, 1, 1, 1], 'OVERFLOW counts')
         expect(read_of(model, 0x18, 5)[1] == 0x01FF, 'STARVED_1 saturated')
         expect(read_of(model, 0x02, 0)[0] >> 2 & 0xF == 0xB, 'RUN mask while silent')
-        expect(model.history[-1].present == [True] * 4, 'not all present')
+        expect([frame for frame in model.history if frame.start < slack_visible[1][0]][-1].present == [True] * 4,
+               'not all present')
         starve.counts = (len(starved), overflow)
+        starve.phases = check_slack3_rounds(model, slack_visible, slack_role)
     return stimulus, False, check
 
 
 def pause():
     symbols = 700
-    stimulus = standard(symbols * 16 + 2540)
+    end = symbols * 16 + 2540
     link = hop_link(17, symbols + 300)
-    initialize(stimulus, 10, control=ctrl(adapt=0), timing=0x0A04)
-    stimulus.write(10, 0x10, 256)
     visible = regular_visible(200, 2 * symbols + 280)
     gap = (900, 940)
+
+    # Then cp_div is switched off and cp_main restarts at delay 256, its samples visible one
+    # cycle after those of the cross-polar pair, so that it holds 257 samples at a frame start
+    # and 259 at the next. There it joins, and its sample due seven cycles after that frame
+    # start is presented in the start itself, one cycle after the sample that the join lets in.
+    first_kept = 6
+    tail = regular_visible(visible[-1] + 8, first_kept + 260 + JOIN_SETTLE + 6)
+    join = tail[first_kept + 259]
+    restart = tail[first_kept] - 1
+    main = [when + (s >= first_kept) for s, when in enumerate(tail)]
+    main[first_kept + 260] = join + 2
+
+    # then cp_div returns and cp_main joins at delay 256 with the frames at slack 3
+    slack_visible, slack_role = slack3_rounds(tail[-1] + 8, 0)
+    stimulus = standard(slack_role['end'] + 40)
+    initialize(stimulus, 10, control=ctrl(adapt=0), timing=0x0A04)
+    stimulus.write(10, 0x10, 256)
+
     stimulus.place(link, visible, [-256, 0, 0, 0],
                    enabled=lambda b, s, when: not (b == 2 and gap[0] <= s < gap[1]))
     stimulus.link = link
     stimulus.write(visible[600], 0x04, REGULAR)
     stimulus.read(visible[gap[0]] + 60, 0x18, 4)
     stimulus.read(visible[gap[0]] + 90, 0x02, 1)
-    end = stimulus.core_cycles
     stimulus.read(end - 150, 0x14, 4)
     stimulus.read(end - 120, 0x18, 4)
     stimulus.read(end - 90, 0x02, 1)
+
+    tail_link = hop_link(26, len(tail) // 2 + 10)
+    for s, when in enumerate(tail):
+        stimulus.place_one(tail_link, 0, s, main[s], 0)
+        for b in (1, 2, 3):
+            stimulus.place_one(tail_link, b, s, when, 0)
+    stimulus.write(tail[2], 0x04, ctrl(enable=0xD))
+    stimulus.write(restart - 3, 0x10, 256)
+    stimulus.read(tail[-1] - 40, 0x02, 1)
+    stimulus.read(tail[-1] - 40, 0x14, 1)
+    stimulus.read(tail[-1] - 40, 0x18, 1)
+
+    stimulus.write(slack_visible[1][0], 0x04, REGULAR)
+    place_slack3_rounds(stimulus, hop_link(25, len(slack_visible[0]) // 2 + 10), slack_visible, slack_role)
 
     def check(model):
         starved = [entry for entry in model.log if entry[1] == 'starve']
         expect([entry[2] for entry in starved] == [2], 'starved %s' % starved)
         expect(starved[0][0] - visible[gap[0] - 1] < 32, 'not starved at once')
-        expect(not [entry for entry in model.log if entry[1] in ('drop', 'overflow')], 'cp_main overflow')
+        expect(not [entry for entry in model.log if entry[1] in ('drop', 'overflow') and entry[0] < end],
+               'cp_main overflow')
         expect(read_of(model, 0x18, 1)[0] == 0 and read_of(model, 0x14)[0] == 0, 'cp_main events')
-        expect(model.history[-1].present == [True] * 4, 'not all present')
+        expect([frame for frame in model.history if frame.start < tail[0]][-1].present == [True] * 4,
+               'not all present')
+
+        # the early sample at the join
+        expect((restart, 0x10) in model.processed, 'DELAY_0 write moved')
+        arrivals = model.copolar_visible_at[0]
+        held = bisect.bisect_right(arrivals, join) - bisect.bisect_right(arrivals, restart)
+        expect(held == 259, 'cp_main holds %d samples at the frame start' % held)
+        joins = [entry for entry in model.log if entry[1] == 'join' and entry[0] > restart]
+        expect(joins[:1] == [(join, 'join', 0, 1)], 'cp_main joins %s' % joins[:2])
+        events = [entry for entry in model.log
+                  if restart < entry[0] < tail[-1] and entry[1] in ('drop', 'overflow', 'starve')]
+        expect(not events, 'cp_main events after its join %s' % events[:4])
+        written = [arrivals.count(join + k) for k in range(1, 4)]
+        expect(written[0] == 1 and sum(written[1:]) == 1, 'samples after the join %s' % written)
+        frames = [frame for frame in model.history if join <= frame.start < tail[-1]]
+        expect(all(frame.present == [True, False, True, True] for frame in frames), 'cp_main left the frames')
+        found = [(address, data[0]) for cycle, address, data in read_times(model) if join < cycle < tail[-1]]
+        expect([address for address, _ in found] == [0x02, 0x14, 0x18] and found[0][1] >> 2 & 0xFF == 0x0D and
+               found[1][1] == 0 and found[2][1] == 0, 'STATUS, DROP_0 and EVENTS_0 after the join %s' % found)
+        pause.early = (restart, join, written)
+        pause.phases = check_slack3_rounds(model, slack_visible, slack_role)
     return stimulus, False, check
 
 
