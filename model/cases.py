@@ -452,17 +452,18 @@ def copolar_bursts(stimulus, link, visible, starts):
     """Samples of cp_main in consecutive cycles, the first judged in a frame start F.
 
     The branch runs at delay 256 and holds 258 samples in the first F, so the two samples
-    judged in F and F + 1 are written. Before the second F the sample due after it is moved
-    ahead of it, so the branch holds 259 there, and three samples follow. The first is written
-    only because the frame takes from the branch. The second finds its SRAM word not yet read,
-    waits in the holding register and is written from it in F + 2. The third moves into the
-    holding register behind it and is judged in F + 3 against 259 visible samples with no
-    frame, so it is dropped. The samples keep their order and data."""
+    judged in F and F + 1 are written. Before the second F the two samples due after it are
+    moved ahead of it, so the branch holds 260 there, and two samples follow. The first is
+    kept only because the frame takes from the branch, and its SRAM word is read only after
+    the take, so it waits in the holding register in F and F + 1 and is written in F + 2. The
+    second is captured while the first waits, so it is dropped. The samples keep their order
+    and data."""
     for frame_start, extra in zip(starts, (0, 1)):
         slot = bisect.bisect_right(visible, frame_start) + extra
         moved = [(slot, frame_start + 1), (slot + 1, frame_start + 2)]
         if extra:
-            moved += [(slot - 1, frame_start - 3), (slot + 2, frame_start + 3)]
+            moved = [(slot - 1, frame_start - 3), (slot, frame_start - 1), (slot + 1, frame_start + 1),
+                     (slot + 2, frame_start + 2)]
         for s, when in moved:
             stimulus.cp[0][visible[s] - 2] = None
         for s, when in moved:
@@ -671,16 +672,16 @@ def max_delay():
         events = [entry for entry in model.log
                   if gap[0] <= entry[0] < gap[1] and entry[1] in ('wait', 'drop', 'overflow', 'starve')]
         kept, dropped = bursts
-        expect(events == [(dropped + 1, 'wait', 0), (dropped + 3, 'drop', 0), (dropped + 4, 'overflow', 0)],
-               'burst events %s' % events)
+        expect(events == [(dropped, 'wait', 0), (dropped + 1, 'wait', 0), (dropped + 1, 'drop', 0),
+                          (dropped + 2, 'overflow', 0)], 'burst events %s' % events)
         arrivals = model.copolar_visible_at[0]
         expect(kept + 1 in arrivals and kept + 2 in arrivals, 'first burst writes')
-        expect([arrivals.count(dropped + k) for k in range(1, 5)] == [1, 0, 1, 0], 'second burst writes')
+        expect([arrivals.count(dropped + k) for k in range(1, 5)] == [0, 0, 1, 0], 'second burst writes')
         waited = model.copolar_values[0][arrivals.index(dropped + 3)]
-        expect(waited == unpack_sample(stimulus.cp[0][dropped]), 'second burst sample replaced by the third')
+        expect(waited == unpack_sample(stimulus.cp[0][dropped - 1]), 'second burst sample replaced')
         counted = [(cycle - dropped, data) for cycle, address, data in read_times(model)
                    if address == 0x14 and gap[0] < cycle < gap[1]]
-        expect(counted == [(3, [0])], 'DROP_0 read in F + 3 of the second burst %s' % counted)
+        expect(counted == [(3, [1])], 'DROP_0 read in F + 3 of the second burst %s' % counted)
         frames = {frame.start: frame for frame in model.history}
         expect(frames[kept].present[0] and frames[dropped].present[0], 'bursts not in frame starts')
         before, after = read_of(model, 0x11, 0), read_of(model, 0x11, 1)
