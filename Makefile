@@ -315,13 +315,14 @@ SRAM_BUILD = build/sram_model
 check-sram-model:
 	scripts/check_sram_model.sh $(SRAM_BUILD)/rtl
 
-# a copy whose co-polar write side ignores the free-word test must stop on a collision in the max_delay case
+# a copy whose co-polar write side ignores the free-word test must stop on a collision in the pause case, where a
+# sample waits one cycle after a join at 259
 test-check-sram-model:
 	mkdir -p $(SRAM_BUILD)
-	if SRAM_CASES=max_delay scripts/check_sram_model.sh $(SRAM_BUILD)/bad tests/cases/sram_model_bad/word_free.patch \
+	if SRAM_CASES=pause scripts/check_sram_model.sh $(SRAM_BUILD)/bad tests/cases/sram_model_bad/word_free.patch \
 	  >$(SRAM_BUILD)/bad.log 2>&1; then \
 	  echo "SRAM model passed a write to a word that is read at the same edge"; exit 1; fi
-	grep 'SRAM FAIL max_delay: BENCH FAIL .*u_align_cp_.*u_macro: word [0-9]* written at .* and read at' $(SRAM_BUILD)/bad.log
+	grep 'SRAM FAIL pause: BENCH FAIL .*u_align_cp_.*u_macro: word [0-9]* written at .* and read at' $(SRAM_BUILD)/bad.log
 	@echo "SRAM model stopped the collision as expected"
 
 # Every signal net's pins must be joined by its own wire shapes on the final database, a geometric open check that

@@ -1,7 +1,7 @@
 Quillota-DEMOD design review
 ============================
 
-The plan was reviewed twice by readers who had no part in it and were given only the requirements and the plan, and its later changes to the SRAM clocking, the snapshot wrapper and the placement of the SRAM pin flops once more. Each finding below is a failing case that was worked through the plan, with the fix that the specification now carries and the testbench run or flow check that covers it. Run names are the cases of the testbench (Quillota-DEMOD verification).
+The plan was reviewed twice by readers who had no part in it and were given only the requirements and the plan, and its later changes to the SRAM clocking, the snapshot wrapper, the placement of the SRAM pin flops and the alignment buffers once more. Each finding below is a failing case that was worked through the plan, with the fix that the specification now carries and the testbench run or flow check that covers it. Run names are the cases of the testbench (Quillota-DEMOD verification).
 
 First review
 ------------
@@ -139,7 +139,7 @@ These faults were found in the design of release 1.2, each by a failing case. Th
      - ``xpol_reset`` (a reset falling in each cycle from F - 3 to F + 8 around a frame start, every soft symbol compared with the model).
    * - The co-polar branches at ``DELAY_b`` = 256 wait in FILL for a frame start while running cross-polar branches set the reference slack. They join holding 259 samples, and the sample judged in the same cycle is dropped against that count, so the branches restart every 2,000 cycles and never contribute.
      - high
-     - A co-polar sample is dropped only when the count is 259 or more and no frame that starts in the same cycle takes from the branch.
+     - A co-polar sample is dropped only when the count is 260 or more, no frame that starts in the same cycle takes from the branch and the branch is not in FILL.
      - ``max_delay`` (co-polar branches at delay 256 joining running cross-polar branches at 16 arrival phases, and the reverse).
    * - At ``TAPS`` = 12 a snapshot slot was rounded up to two 64-bit words, so an entry took eight words and the ring held 8 entries where 10 are asked for.
      - medium
@@ -165,8 +165,8 @@ The fixes above were reviewed by a reader who had no part in them and was given 
      - covered by
    * - The running branches start their frames with slack 3 (a stable state once the branch that paced them has left). A branch at ``DELAY_b`` = 256 in FILL holds 258 samples at one frame, which is too few to join, and then 259 and 260 before the next, so it overflows and restarts every 2,080 cycles for half of the arrival phases. The cross-polar write side fills in the same way.
      - high
-     - None. The specification states the limit (Alignment buffers). A fix needs one more word of capacity on both sides or a branch in FILL that discards its oldest sample when full.
-     - Not covered.
+     - A branch in FILL keeps its newest samples and discards its oldest, which the join would discard in any case (next section).
+     - ``pause`` and ``starve`` (16 joins each of co-polar and cross-polar main at delay 256 with the frames at slack 3, one at each arrival phase).
    * - A pulse on ``rst_xpol_n`` shorter than a ``clk_core`` cycle clears a cross-polar input register but is never seen by the core, so the branch loses a sample and stays one sample off its alignment.
      - medium
      - The core synchronizes the stopped state of the cross-polar inputs, not the pin. A reset synchronizer and a two-stage synchronizer in ``clk_xpol`` stop the inputs for at least two ``clk_xpol`` cycles, which the core always sees.
@@ -185,5 +185,47 @@ The fixes above were reviewed by a reader who had no part in them and was given 
      - The crossing check of sign-off.
    * - With the first fix, a sample written only because a frame took from a full co-polar buffer was followed by a sample in the next cycle whose SRAM word was written at the same edge at which the word it replaced was read, which the two-port SRAM does not resolve.
      - high
-     - The sample of the next cycle is dropped unless a frame takes from the branch.
-     - ``max_delay`` (two samples in consecutive cycles at delay 256).
+     - A kept sample is written only once its SRAM word has been read, and waits in a holding register until then (next section).
+     - ``max_delay`` (samples in consecutive cycles at delay 256), and the testbench's SRAM model, which stops a run on a read and a write of one word at one edge.
+
+Review of the alignment buffers at delay 256
+--------------------------------------------
+
+Three cases of one cause were found in release 1.3: the buffers could not hold a delay of 256 plus one sample of arrival jitter around a join. The mend was then reviewed by a reader who had no part in it and was given only the requirements and the specification, and the rows from the fourth on are that reader's findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 37 25
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - The running branches start their frames with slack 3. Co-polar main restarts at delay 256, reaches 259 samples in FILL eight cycles after a frame start at which it held 258, and its next sample is dropped before the next frame, so it restarts and never joins at 8 of 16 arrival phases.
+     - high
+     - A co-polar branch in FILL writes every sample and discards its oldest in the cycle in which it writes one at 259 or more, unless it joins in that cycle. A cross-polar one discards its oldest in every cycle in which its count with that cycle's arrivals is 260 or more.
+     - ``pause`` (16 joins at slack 3).
+   * - Cross-polar main at delay 256 joins with 259 or 260 samples and one more written. The released pointer of the frame's take reaches the write side some cycles later, and the next sample meets a full buffer and is dropped, at 7 of 16 arrival phases.
+     - high
+     - A sample that meets a full buffer waits in a holding register.
+     - ``starve`` (16 joins at slack 3).
+   * - Co-polar main joins from FILL with 259 samples, and its sample due seven cycles after the frame start comes in the start itself. It is judged in the next cycle with 257 samples visible and dropped, because a sample after one written at 259 was always dropped.
+     - high
+     - The sample waits in the holding register until its SRAM word has been read, and is then written.
+     - ``pause`` (the early sample at the join).
+   * - A co-polar branch in RUN at delay 256 with the frames at slack 3 holds 259 samples before each frame start, and a sample of its own that comes one cycle early is dropped, while a cross-polar branch holds 260 there.
+     - high
+     - A co-polar sample is dropped only at a count of 260 or more, which the SRAM and the register stage hold.
+     - Reference model probes of samples moved by 1 or 7 cycles around the joins (verification, Known gaps). No bench case.
+   * - A cross-polar branch in FILL at the limit frees a word about nine ``clk_xpol`` cycles after the write that filled it, longer than the eight-cycle sample spacing, so with one early sample a later sample is dropped.
+     - high
+     - The cross-polar discard in FILL counts the arrivals of its own cycle, one cycle sooner, and the write side has two holding registers.
+     - The same probes. No bench case.
+   * - The reference slack can reach 4 after RUN has emptied, if a FILL branch with slack 4 starts a frame. A branch at delay 256 then needs 260 samples at a frame start to join.
+     - medium
+     - None. The specification states that a branch at delay 256 joins only at a reference slack of 3 or less. It keeps discarding in FILL meanwhile and does not overflow.
+     - Not covered.
+   * - One sample of arrival jitter, the read latency behind a frame's take, what a cross-polar reset does to a held sample and the outcome of the two SRAM ports on one word were not stated, or were stated for the cross-polar buffers only.
+     - low
+     - The specification states each (Alignment buffers, Resets) and the interface the outcome on one word.
+     - Documents only.

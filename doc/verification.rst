@@ -51,6 +51,8 @@ The testbench fails a run when
 * ``soft_data`` changes between symbols, ``steer_word`` changes in any cycle other than nine cycles after a ``soft_valid``, or ``cfg_out_data`` changes while ``cfg_out_valid`` is high and the word has not been taken (these three are not checked around a core reset),
 * its watchdog of core cycles + 2000 expires.
 
+The two-port SRAMs are simulated with the project's model ``tb/sram_2p_model.v`` in place of the kit's, in sign-off's runs and in the project's checks. It behaves as the kit's model for the ports that the design uses, and it stops the run when one word is read and written less than 1.0 ns apart, which the kit's model would pass with the old data.
+
 The workload run prints ``FIGURE cycles_per_symbol`` as the number of cycles between its first and last symbol divided by the number of symbols less one.
 
 Runs
@@ -70,11 +72,11 @@ Runs
    * - ``orders``
      - every slicer order from 4 to 1024, rejoins that discard odd and even counts on every branch, a delay write to every branch while the frames wait on a short branch and a restarted branch already holds a pair, and delay writes in the frame start at which a restarted branch joins
    * - ``max_delay``
-     - a branch at delay 256 with no drop, a delay write above 256 read back as 256, a delay change in traffic that re-aligns the branch, restarts of the co-polar diversity branch to smaller delays in the cycle before a sample becomes visible, a cross-polar branch refilled by a burst that joins with a skip of several samples while its write side is one word short of full, and joins at delay 256 without a drop, first of the co-polar pair to the running cross-polar pair and then the other way round, each at all 16 arrival phases against the frame starts and with one branch of the pair joining with 258 samples and the other with 259, and both branches still in RUN 2,000 cycles after the last join. Between the two, co-polar main at delay 256 gets two samples in consecutive cycles, judged in a frame start and in the cycle after it. With 258 samples held at the frame both are written. With 259 the first is written because the frame takes from the branch and the second is dropped, counted in ``DROP_0`` and ``OVERFLOW_0``, and the branch rejoins
+     - a branch at delay 256 with no drop, a delay write above 256 read back as 256, a delay change in traffic that re-aligns the branch, restarts of the co-polar diversity branch to smaller delays in the cycle before a sample becomes visible, a cross-polar branch refilled by a burst that joins with a skip of several samples while its write side is one word short of full, and joins at delay 256 without a drop, first of the co-polar pair to the running cross-polar pair and then the other way round, each at all 16 arrival phases against the frame starts and with one branch of the pair joining with 258 samples and the other with 259, and both branches still in RUN 2,000 cycles after the last join. Between the two, co-polar main at delay 256 gets two samples in consecutive cycles, judged in a frame start and in the cycle after it. With 258 samples held at the frame both are written. With 260 the first is kept because the frame takes from the branch, waits in the holding register for two cycles until its SRAM word has been read, and is written. The second, captured while the first waits, is dropped, counted in ``DROP_0`` (read as 1 three cycles after the frame start) and ``OVERFLOW_0``, and the branch rejoins
    * - ``starve``
-     - a silenced branch that starves and rejoins aligned, an overflow on each of the four branches, a starvation count driven to saturation
+     - a silenced branch that starves and rejoins aligned, an overflow on each of the four branches, a starvation count driven to saturation, then 16 joins of cross-polar main at delay 256 while the other three branches start their frames with slack 3, one at each arrival phase, each in the first frame start at which its 259th sample is visible, with no drop, ``DROP_2`` unchanged, ``EVENTS_2`` at 0 and all four branches in RUN 2,000 cycles after the last join
    * - ``pause``
-     - a cross-polar pause with co-polar main at delay 256, starved at once by the 258 rule without an overflow
+     - a cross-polar pause with co-polar main at delay 256, starved at once by the 258 rule without an overflow. Then co-polar main restarts at delay 256 beside the cross-polar pair at slack 2 and joins from FILL with 259 samples, and its sample due seven cycles after that frame start is presented in the start itself: both samples are written and the branch stays in every later frame. Last, 16 joins of co-polar main at delay 256 with the frames at slack 3, checked as in ``starve``
    * - ``fade``
      - a short and a long fade with a carrier offset, restore, hold, acquisition time-out and relock, snapshot reads at a save, restores with several ages, and after a core reset the snapshot ring filled past its size with a save in every symbol and ``SNAPSHOT`` read in every symbol, ending in a commanded restore with ``RESTORE_AGE`` 5 at ``newest`` 3, which selects past the end of the ring. Tap 0 of co-polar main is loaded with a new value in every window, so the restored value shows which entry was taken
    * - ``core_reset``
@@ -110,6 +112,8 @@ The project's own checks cover what the command does not measure. Each has a ``t
      - every signal net of the final database, whose pins must all be joined by the net's own wire and via shapes where they touch on one layer. It was written when the sign-off extraction read an SRAM tie net of route-5 as two pieces; on that database it found all 67,424 signal nets whole, the tie net included, whose two pins the router had joined at a point inside another of the net's segments. Its ``test-`` target removes the first shape of each SRAM tie net's wire. It does not look for shorts, which LVS judges
    * - ``make check-taps``
      - the ``taps`` and ``fade`` runs at ``TAPS`` 4, 8 and 12, each on a copy of the RTL, model and testbench in ``build/taps/`` whose cases are written by the copy's model. It fails when a run does not end with BENCH PASS or cannot run. Its ``test-`` target cuts the snapshot ring to 8 entries at 4 taps
+   * - ``make check-sram-model``
+     - the twelve runs with the two-port SRAM model that stops on a read and a write of one word. Its ``test-`` target, which is part of ``make ci``, removes the co-polar write side's wait for its SRAM word in a copy and must stop ``pause`` on the collision, where a sample waits one cycle after a join at 259
    * - ``make clock-report``
      - skew and insertion delay of each clock at each corner over every register and SRAM clock pin (a report, with no pass or fail)
 
@@ -123,7 +127,7 @@ wire after routing. The other two have not been seen to fail, since no spoiled i
 Known gaps
 ----------
 
-The mutation check draws three mutants that no input can expose: a flipped bit of the constant -2 in the updater's saturation, which only acts where both designs already saturate, a stuck bit in the low-side saturation of the slicer error, which cannot be reached because decisions lie within plus and minus 1023, and an inverted bit in the cross-polar released pointer's comparison with the new head after a take. With that bit inverted the comparison holds only when the released pointer stands one word past the new head, but a take that moves the read pointer forward finds the released pointer at or behind the old read pointer, and so behind the new head. Two mutants in control logic also survive. The following reasoning, which no proof has checked, shows that neither can change an output. A missing reset of the co-polar arrival flag is harmless because the input register is held in reset, so the flag clears at the first of the two or more clock edges that every reset spans. A redundant fetch of a newer sample that already stands in the read data register only delays a regular fetch by one cycle, and the sample is still captured from that register. The four-state check runs on a copy of the RTL with four patches in ``tests/xprop`` for limitations of Icarus 13, and it fails when a patch no longer applies. One of them passes the read stage's module variables to its functions as arguments, because Icarus leaves a variable that a function reads out of the caller's sensitivity. Without it the check reported unknown soft symbols from the front end's second timing round on, while Verilator gave the expected samples for the same stimulus. A branch at delay 256 that waits to join running branches which start their frames with slack 3 overflows instead of joining (specification, Alignment buffers), and no case runs that state. The sample that follows one written by the acceptance exception is dropped even where the frame's skip of three or more samples has left its SRAM word free, which no case reaches. In ``xpol_reset`` the cross-polar branches are OFF only from about four cycles after the pin falls, so the first OFF cycle of the twelve resets around a frame start falls between F + 1 and F + 12 and none removes the branches from frame F itself. No case sees a drop in a cycle in which its branch is OFF, so the rule that OFF wins over that restart is not exercised. The cases do not exercise a ``CARRIER_FREQ`` write in cycle c0 + 5, a ``TIMING_INTEG`` write in c0 + 11 or a restore command while in FADE. A slow drift of the sampling phase over many seconds, which the centring term is there to hold, is far beyond any simulated run. The carrier integrator is not part of a snapshot, so after a fade the acquisition starts from the integrator as it was held.
+The mutation check draws three mutants that no input can expose: a flipped bit of the constant -2 in the updater's saturation, which only acts where both designs already saturate, a stuck bit in the low-side saturation of the slicer error, which cannot be reached because decisions lie within plus and minus 1023, and an inverted bit in the cross-polar released pointer's comparison with the new head after a take. With that bit inverted the comparison holds only when the released pointer stands one word past the new head, but a take that moves the read pointer forward finds the released pointer at or behind the old read pointer, and so behind the new head. Two mutants in control logic also survive. The following reasoning, which no proof has checked, shows that neither can change an output. A missing reset of the co-polar arrival flag is harmless because the input register is held in reset, so the flag clears at the first of the two or more clock edges that every reset spans. A redundant fetch of a newer sample that already stands in the read data register only delays a regular fetch by one cycle, and the sample is still captured from that register. The four-state check runs on a copy of the RTL with four patches in ``tests/xprop`` for limitations of Icarus 13, and it fails when a patch no longer applies. One of them passes the read stage's module variables to its functions as arguments, because Icarus leaves a variable that a function reads out of the caller's sensitivity. Without it the check reported unknown soft symbols from the front end's second timing round on, while Verilator gave the expected samples for the same stimulus. The joins at delay 256 are run at slack 2 and 3 with the samples on their nominal cycles, and with one early sample at a join. Samples moved by 1 or 7 cycles either way, and three samples in consecutive cycles, around the delay-256 joins at all 16 phases were run on the reference model alone (1,280 runs, no drop), not on the RTL. The reference slack can exceed 3 only after RUN has emptied and a FILL branch with slack 4 starts a frame, and a branch at delay 256 then waits in FILL until it falls. No case runs that state. The cross-polar accesses of one SRAM word in the cases lie at least 23 ns apart, because the clocks keep their phase in all but one case, so the SRAM model's collision check bites mainly on the co-polar buffers. In ``xpol_reset`` the cross-polar branches are OFF only from about four cycles after the pin falls, so the first OFF cycle of the twelve resets around a frame start falls between F + 1 and F + 12 and none removes the branches from frame F itself. No case sees a drop in a cycle in which its branch is OFF, so the rule that OFF wins over that restart is not exercised. The cases do not exercise a ``CARRIER_FREQ`` write in cycle c0 + 5, a ``TIMING_INTEG`` write in c0 + 11 or a restore command while in FADE. A slow drift of the sampling phase over many seconds, which the centring term is there to hold, is far beyond any simulated run. The carrier integrator is not part of a snapshot, so after a fade the acquisition starts from the integrator as it was held.
 
 The ECO stage's closing table comes from an extraction in the session that made the changes. Up to eco-3 every
 extraction after the first in that session compounded the corner factors of ``adjust_rc`` (1.27 times nominal
