@@ -6,9 +6,9 @@ Quillota-DEMOD is the four-branch, space-diversity, cross-polar-canceling QAM de
 
 ## Status
 
-Both outlines are signed off. Run release-9 (`runs/release-9.rst`) laid out the RTL of commit 7d1507b in both outlines from synthesis, and `make signoff` at commit 8ab5660, whose closing ECO stage mended the last misses on the routed databases, ended with SIGNOFF PASS on both:
+The RTL of commit 1f49f2e mends three cases in which a branch at delay 256 lost samples around a join, and the testbench runs all three at every arrival phase (specification, Alignment buffers; verification, Runs). Its layouts have not yet been built, so the figures below are those of run release-9 (`runs/release-9.rst`), which laid out the RTL of commit 7d1507b, and are not figures of the current RTL. Release-9's `make signoff` at commit 8ab5660 ended with SIGNOFF PASS on both outlines, but it ran in a checkout whose earlier stages had been built at 7d1507b and carried over by the content stamps, not from a clean checkout, so neither outline of release 1.3 is signed off as the requirements define it:
 
-| layout | `make signoff` | project's checks |
+| layout | `make signoff` at 8ab5660 (stages carried over) | project's checks |
 |---|---|---|
 | base | SIGNOFF PASS, 29 passed | scan flush, four-state, floorplan and net join checks pass |
 | reduced | SIGNOFF PASS, 30 passed | the same checks pass; the pin comparison passes |
@@ -36,17 +36,17 @@ The RTL is complete at full size and agrees with the reference model bit for bit
 | reset | no control output unknown after reset | `make check-xprop` passes (Icarus, 500 cycles) | release-9 |
 | CI | about 20 minutes | 505 s for `.ci/run` on this machine at `NUM_CORES=8` and an empty HOME, from a fresh clone of commit ccfaf3f, beside two sign-off runs; 839 s in the CI service for commit df15f84 | |
 
-`signoff/pending` is empty. The known gaps, with their causes, are in the verification document and the run records. A branch at delay 256 that waits to join running branches which start their frames with slack 3 overflows instead of joining (specification, Alignment buffers); this was found by the design review of the mend and is not fixed. The stages up to the resize stage ran at 7d1507b and the closing stage at 8ab5660 in one checkout, carried over by the content stamps; no `make signoff` from a clean checkout of 8ab5660 has run yet.
+`signoff/pending` is empty. The known gaps, with their causes, are in the verification document and the run records.
 
 ## Releases
 
-Release 1.3 is the commit tagged `v1.3`. It hands over both layouts of run release-9 from one netlist, with the views that `make views` writes for each (GDS, LEF abstract, Liberty models for `func` and `shift` at slow and fast, netlists with and without supply pins, SPEF per extraction corner, self-contained SDC per mode and the pin table), all read back, and the integration notes in `doc/integration.rst`. Both layouts pass the release bars (`signoff run --release`: base 30 passed, reduced 31 passed) and `make signoff`. The stages up to the resize stage were built at 7d1507b and the closing stage at 8ab5660 in one checkout; a `make signoff` from a clean checkout of the release commit has not run yet.
+Release 1.3 is the commit tagged `v1.3`. It hands over both layouts of run release-9 from one netlist, with the views that `make views` writes for each (GDS, LEF abstract, Liberty models for `func` and `shift` at slow and fast, netlists with and without supply pins, SPEF per extraction corner, self-contained SDC per mode and the pin table), all read back, and the integration notes in `doc/integration.rst`. Both layouts pass the release bars (`signoff run --release`: base 30 passed, reduced 31 passed) and `make signoff`. The stages up to the resize stage were built at 7d1507b and the closing stage at 8ab5660 in one checkout, and no `make signoff` from a clean checkout of the release commit has run, so release 1.3 is not signed off as the requirements define it. Its RTL has the three delay-256 faults that 1f49f2e mends.
 
 Release 1.2 (tag `v1.2`) handed over the layouts of release-6, in which the reduced layout failed sign-off only on the sign-off command's extraction of one SRAM tie net; its RTL has the four defects that 7d1507b mends. Release 1.1 (tag `v1.1`) handed over the layouts of release-4, and release 1.0 (tag `v1.0`) those of release-3.
 
 ## Tools
 
-The project needs the machine's sign-off command `signoff`, which is its only sign-off: a design is signed off only when `signoff run signoff/demod.toml` ends in SIGNOFF PASS. Besides it: OpenROAD-flow-scripts with OpenROAD and Yosys (with `read_slang`), Verilator, Icarus Verilog (for the four-state check), KLayout with its Python module, Python 3 with NumPy, GNU make, and the IHP SG13G2 PDK in `$PDK_ROOT`. `.ci/run` installs what is missing from Debian's packages.
+The project needs the machine's sign-off command `signoff`, which is its only sign-off: a design is signed off only when `make signoff` from a clean checkout ends in SIGNOFF PASS from `signoff run signoff/demod.toml` on both outlines and the project's own checks pass. Besides it: OpenROAD-flow-scripts with OpenROAD and Yosys (with `read_slang`), Verilator, Icarus Verilog (for the four-state check), KLayout with its Python module, Python 3 with NumPy, GNU make, and the IHP SG13G2 PDK in `$PDK_ROOT`. `.ci/run` installs what is missing from Debian's packages.
 
 ## Use
 
