@@ -1027,6 +1027,20 @@ def core_reset():
     stimulus.place(link, visible, [0, 0, 0, 0])
     stimulus.link = link
 
+    # bursts overflow every buffer well before the reset, so no event count is zero when it comes
+    taken = set(when - 2 for when in visible)
+    burst = range(2000, 2400)
+    for cycle in burst:
+        for b in range(2):
+            if cycle not in taken:
+                stimulus.cp[b][cycle] = junk(cycle)
+    first = xpol_cycle_for(burst[0], stimulus.core_period, stimulus.xpol_period, stimulus.xpol_offset)
+    for cycle in range(first, first + len(burst)):
+        for b in range(2):
+            if stimulus.xp[b][cycle] is None:
+                stimulus.xp[b][cycle] = junk(cycle)
+    stimulus.read(burst[-1] + 600, 0x18, 4)
+
     # fill the response queue, then hold a write in the middle of its packet
     stop = fall - 40
     for t in range(stop, rise + 40):
@@ -1038,6 +1052,7 @@ def core_reset():
     stimulus.sync(rise + 10)
     stimulus.read(rise + 10, 0x04, 8)
     stimulus.read(rise + 10, 0x0B, 4)
+    stimulus.read(rise + 10, 0x18, 4)
     initialize(stimulus, rise + 10, timing=0x0A04)
     stimulus.read(stimulus.core_cycles - 100, 0x02, 2)
 
@@ -1047,6 +1062,9 @@ def core_reset():
         values = read_of(model, 0x04, 0)
         expect(values[1] == 12, 'spurious MU write')
         expect(read_of(model, 0x0B, 0) == [0, 256, 1024, 8], 'spurious write')
+        events = [data for address, data in reads(model) if address == 0x18]
+        expect(len(events) == 2 and all(value >> 8 for value in events[0]), 'overflows before the reset %s' % events)
+        expect(events[1] == [0, 0, 0, 0], 'event counts after the reset %s' % events[1:])
         expect(model.responses.count(SYNC) >= 2, 'no status packet after reset')
         starts = [frame.start for frame in model.history]
         expect(any(start > rise for start in starts), 'no frames after reset')

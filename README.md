@@ -52,7 +52,7 @@ The project needs the machine's sign-off command `signoff`, which is its only si
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: checks the generated cases against the model, runs the `taps` and `fade` cases at every accepted `TAPS` (`make check-taps`), runs `signoff` on lock, design, bench, coverage and mutants, and takes the flow through placement with the floorplan check and `signoff run --early` |
+| `make ci` | the test command: checks the generated cases against the model, runs the `taps` and `fade` cases at every accepted `TAPS` (`make check-taps`), runs the SRAM model's spoiled copy (`make test-check-sram-model`), runs `signoff` on lock, design, bench, coverage and mutants, and takes the flow through placement with the floorplan check and `signoff run --early` |
 | `make cases` | regenerates the bench cases in `tests/cases/` from the reference model |
 | `make bench` | the twelve testbench runs under `signoff` |
 | `make synth`, `make floorplan`, `make place` | flow stages; each reruns only when the content of its inputs changes |
@@ -65,7 +65,7 @@ The project needs the machine's sign-off command `signoff`, which is its only si
 | `make release` | on each final database, `signoff run --record` on the checks that give the recorded figures (`runs/signoff.csv`), then `signoff run --release` in full; the sign-off command refuses `--record` and `--release` in one run |
 | `make views` | hand-off views in `build/views/VARIANT` (GDS, LEF abstract, Liberty models per mode and corner, netlists with and without supplies, SPEF per corner, self-contained SDC per mode, pin table), read back by OpenROAD and KLayout; without `VARIANT` both outlines |
 | `make hold-census` | the hold repairs' delay cells of a layout's final database (or `HOLD_ODB`) by what starts and ends their paths, with the hold slack of their loads without them (`scripts/hold_census.tcl`) |
-| `make check-xprop`, `make check-scan`, `make check-joins`, `make check-taps` | the four-state reset check, the scan flush, the geometric join check of every routed net and the `taps` and `fade` cases at `TAPS` 4, 8 and 12, with `test-` targets that run them on spoiled inputs |
+| `make check-xprop`, `make check-scan`, `make check-joins`, `make check-taps`, `make check-sram-model` | the four-state reset check, the scan flush, the geometric join check of every routed net, the `taps` and `fade` cases at `TAPS` 4, 8 and 12, and the twelve cases with the two-port SRAM model that stops on a read and a write of one word, with `test-` targets that run them on spoiled inputs |
 
 `build/` holds every result and is made anew by `make`.
 
