@@ -269,7 +269,7 @@ The SRAM read pointer of every buffer advances at the end of every cycle in whic
 
 A dropped sample increments the branch's drop count (``DROP_b``, eight bits, wrapping). The cross-polar drop counts are kept in ``clk_xpol`` as Gray codes and are seen in ``clk_core`` through synchronizers, with the same delay as the write pointer.
 
-A branch in FILL gains two samples between frames, and it joins only at a frame start at which its slack is at least the reference slack m. At delay 256 with m = 3 it therefore needs 259 samples at that frame start, and it must keep taking samples while it waits. A branch in FILL keeps its newest samples and discards its oldest, which a join would discard in any case, so the alignment that the join sets is unchanged. A co-polar branch in FILL writes every sample, and in a cycle in which it writes one at a count of 259 or more it discards its oldest sample, unless it joins a frame in that cycle. The cross-polar write side cannot see the branch state, so a cross-polar branch in FILL discards its oldest sample in every cycle in which its count, with the samples that become visible in that cycle, is 260 or more, unless it joins a frame in that cycle. A branch at delay 256 joins only at a frame whose reference slack is 3 or less.
+A branch in FILL gains two samples between frames, and it joins only at a frame start at which its slack is at least the reference slack m. At delay 256 with m = 3 it therefore needs 259 samples at that frame start, and it must keep taking samples while it waits. A branch in FILL keeps its newest samples and discards its oldest, which a join would discard in any case, so the alignment that the join sets is unchanged. A co-polar branch in FILL keeps every sample, and in a cycle in which it writes one judged at a count of 259 or more it discards its oldest sample, unless it joins a frame in that cycle. The cross-polar write side cannot see the branch state, so a cross-polar branch in FILL discards its oldest sample in every cycle in which its count, with the samples that become visible in that cycle, is 260 or more, unless it joins a frame in that cycle. A branch at delay 256 joins only at a frame whose reference slack is 3 or less.
 
 Frame sequencer
 ---------------
