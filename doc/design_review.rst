@@ -216,11 +216,11 @@ Three cases of one cause were found in release 1.3: the buffers could not hold a
    * - A co-polar branch in RUN at delay 256 with the frames at slack 3 holds 259 samples before each frame start, and a sample of its own that comes one cycle early is dropped, while a cross-polar branch holds 260 there.
      - high
      - A co-polar sample is dropped only at a count of 260 or more, which the SRAM and the register stage hold.
-     - Reference model probes of samples moved by 1 or 7 cycles around the joins (verification, Known gaps). No bench case.
+     - Probes of samples moved by 1 or 7 cycles around the joins, on the reference model and in part on the RTL (verification, Known gaps). No testbench case.
    * - A cross-polar branch in FILL at the limit frees a word about nine ``clk_xpol`` cycles after the write that filled it, longer than the eight-cycle sample spacing, so with one early sample a later sample is dropped.
      - high
      - The cross-polar discard in FILL counts the arrivals of its own cycle, one cycle sooner, and the write side has two holding registers.
-     - The same probes. No bench case.
+     - The same probes. No testbench case.
    * - The reference slack can reach 4 after RUN has emptied, if a FILL branch with slack 4 starts a frame. A branch at delay 256 then needs 260 samples at a frame start to join.
      - medium
      - None. The specification states that a branch at delay 256 joins only at a reference slack of 3 or less. It keeps discarding in FILL meanwhile and does not overflow.
