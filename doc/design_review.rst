@@ -139,7 +139,7 @@ These faults were found in the design of release 1.2, each by a failing case. Th
      - ``xpol_reset`` (a reset falling in each cycle from F - 3 to F + 8 around a frame start, every soft symbol compared with the model).
    * - The co-polar branches at ``DELAY_b`` = 256 wait in FILL for a frame start while running cross-polar branches set the reference slack. They join holding 259 samples, and the sample judged in the same cycle is dropped against that count, so the branches restart every 2,000 cycles and never contribute.
      - high
-     - A co-polar sample is dropped only when the count is 260 or more, no frame that starts in the same cycle takes from the branch and the branch is not in FILL.
+     - A co-polar sample that finds 260 samples in a branch in RUN waits in a holding register for the next take, and only a sample captured while one waits is dropped (Alignment buffers).
      - ``max_delay`` (co-polar branches at delay 256 joining running cross-polar branches at 16 arrival phases, and the reverse).
    * - At ``TAPS`` = 12 a snapshot slot was rounded up to two 64-bit words, so an entry took eight words and the ring held 8 entries where 10 are asked for.
      - medium
@@ -215,7 +215,7 @@ Three cases of one cause were found in release 1.3: the buffers could not hold a
      - ``pause`` (the early sample at the join).
    * - A co-polar branch in RUN at delay 256 with the frames at slack 3 holds 259 samples before each frame start, and a sample of its own that comes one cycle early is dropped, while a cross-polar branch holds 260 there.
      - high
-     - A co-polar sample is dropped only at a count of 260 or more, which the SRAM and the register stage hold.
+     - A co-polar branch in RUN holds 260 samples, which the SRAM and the register stage hold, and a sample that finds 260 waits in the holding register for the next take.
      - Probes of samples moved by 1 or 7 cycles around the joins, on the reference model and in part on the RTL (verification, Known gaps). No testbench case.
    * - A cross-polar branch in FILL at the limit frees a word about nine ``clk_xpol`` cycles after the write that filled it, longer than the eight-cycle sample spacing, so with one early sample a later sample is dropped.
      - high

@@ -172,7 +172,7 @@ Clocks
      - 133 MHz (7.518 ns) in operation, 50 MHz in scan shift. It enters at the notch's inner corner.
    * - ``clk_xpol``
      - 133 MHz nominal with a period of 7.5 ns or more, from the partner-link receiver, asynchronous to ``clk_core``.
-       It clocks only the write side of the two cross-polar alignment buffers, 206 flops and the scan lockup latch in
+       It clocks only the write side of the two cross-polar alignment buffers, 290 flops and the scan lockup latch in
        the north-west quarter. In scan shift it runs at 50 MHz from the same source as ``clk_core``.
 
 The block needs no relation between the two clocks in operation. Every crossing is a Gray-coded pointer or a
@@ -367,7 +367,7 @@ Test
 ----
 
 Full scan runs on eight chains. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``, and every scan enable is on
-``scan_en``. Chains 1 to 7 hold 823 flops each and chain 0 holds 824. Chain 0 begins with the 206 ``clk_xpol``
+``scan_en``. Chains 1 to 7 hold 841 flops each and chain 0 holds 842. Chain 0 begins with the 290 ``clk_xpol``
 flops and passes to its ``clk_core`` flops through one lockup latch (``scan_lockup_xpol``, ``sg13g2_dllrq_1``),
 which is open while ``clk_xpol`` is low. Both outlines have the same chains in the same order. The order is written
 by the flow to ``scan_chains.txt`` beside the final database.

@@ -261,7 +261,7 @@ Each branch has an alignment buffer: an SRAM of 256 words, one sample per word, 
 
 At the nominal rate a branch presents one sample every 8 cycles. With one sample of arrival jitter each sample is presented up to 7 cycles before or after its nominal cycle, so at most three samples of a branch arrive in consecutive cycles. The capacity that the buffers guarantee is 259 visible samples, enough for the largest delay of 256 samples, the two samples of the next frame and one sample of arrival jitter. ``DELAY_b`` is clamped to 256 when written.
 
-A co-polar sample presented with ``valid`` high in cycle t is captured by the input register at the end of cycle t and judged in cycle t + 1. It is dropped when the count in cycle t + 1, as it stands before that cycle's restarts, joins and takes, is 260 or more, no frame that starts in cycle t + 1 takes samples from the branch, and the branch is not in FILL. A kept sample is written at the end of the cycle in which it is judged if the read side has already fetched the SRAM word that it overwrites, that is, if the write pointer is less than 256 words ahead of the SRAM read pointer as it stands at the start of that cycle. Otherwise the sample waits in a one-sample holding register, because the SRAM has no collision handling and would read the word at the edge at which it is written. This happens when a frame takes from a branch, or a branch in FILL discards a sample, while the buffer is within one word of full. The held sample goes ahead of the input register. It waits, whatever the count, while its word is still to be fetched, and a sample captured while it waits is dropped. In the first cycle in which its word is free it is judged again by the count of that cycle and written or dropped, and the sample captured in that cycle moves into the holding register, to be judged in the next cycle. A written sample is visible from the cycle after the one in which it is written, t + 2 when it has not waited, and the SRAM write itself follows a cycle later from a register at the macro pins. A dropped sample is seen in the cycle after the drop, when the drop count has changed and the branch restarts.
+A co-polar sample presented with ``valid`` high in cycle t is captured by the input register at the end of cycle t and judged in cycle t + 1. It is written at the end of that cycle if the count in cycle t + 1, as it stands before that cycle's restarts, joins and takes, is below 260 or the branch is in FILL, and if the read side has already fetched the SRAM word that it overwrites, that is, if the write pointer is less than 256 words ahead of the SRAM read pointer as it stands at the start of the cycle. Otherwise the sample waits in a one-sample holding register, either until a frame has taken from the branch or because the SRAM has no collision handling and would read the word at the edge at which it is written. The held sample goes ahead of the input register and is judged again in each cycle by the same rule. A sample captured while it waits is dropped. When the held sample is written, the sample captured in the same cycle moves into the holding register, to be judged in the next cycle. A sample waits for its word when a frame takes from a branch, or a branch in FILL discards a sample, while the buffer is within one word of full, and it waits for the count while a branch in RUN holds 260 samples. A written sample is visible from the cycle after the one in which it is written, t + 2 when it has not waited, and the SRAM write itself follows a cycle later from a register at the macro pins. A dropped sample is seen in the cycle after the drop, when the drop count has changed and the branch restarts.
 
 A cross-polar sample is captured by its input register at the ``clk_xpol`` edge that ends its cycle and written at the next ``clk_xpol`` edge unless the write side sees the buffer full. Samples that meet a full buffer wait in two holding registers and are written, oldest first and ahead of the input register, one at each edge at which the buffer is not full. A sample captured while both holding registers wait is dropped. The write pointer is Gray coded and passes through a two-stage synchronizer into ``clk_core``. The sample becomes visible in the ``clk_core`` cycle that follows the third ``clk_core`` rising edge strictly after the write edge: two edges for the synchronizer and one for a register that decodes the Gray pointer into the arrival count, so that no frame decision depends on a synchronizer output through logic in the same cycle.
 

@@ -453,11 +453,10 @@ def copolar_bursts(stimulus, link, visible, starts):
 
     The branch runs at delay 256 and holds 258 samples in the first F, so the two samples
     judged in F and F + 1 are written. Before the second F the two samples due after it are
-    moved ahead of it, so the branch holds 260 there, and two samples follow. The first is
-    kept only because the frame takes from the branch, and its SRAM word is read only after
-    the take, so it waits in the holding register in F and F + 1 and is written in F + 2. The
-    second is captured while the first waits, so it is dropped. The samples keep their order
-    and data."""
+    moved ahead of it, so the branch holds 260 there, and two samples follow. The first waits
+    in the holding register in F, because the count is at the limit, and in F + 1, because its
+    SRAM word is read only after the frame's take, and it is written in F + 2. The second is
+    captured while the first waits, so it is dropped. The samples keep their order and data."""
     for frame_start, extra in zip(starts, (0, 1)):
         slot = bisect.bisect_right(visible, frame_start) + extra
         moved = [(slot, frame_start + 1), (slot + 1, frame_start + 2)]

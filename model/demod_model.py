@@ -704,10 +704,10 @@ class Demodulator:
                 self.head[b] += 1
                 self.log.append((t, 'shed', b))
 
-        # Co-polar writes at the end of this cycle. The count is taken before the restarts,
-        # joins and takes of the cycle, and a frame that takes from the branch, or FILL, keeps
-        # the sample. It is written once the read side has fetched the word that it
-        # overwrites, and waits in the holding register until then.
+        # Co-polar writes at the end of this cycle. A sample is written when the count, taken
+        # before the restarts, joins and takes of the cycle, is below the limit or the branch
+        # fills, and the read side has fetched the word that it overwrites. Until then it waits
+        # in the holding register, and a sample captured meanwhile is dropped.
         for b in range(2):
             captured = self.copolar_captured[b]
             held = self.copolar_held[b]
@@ -715,10 +715,9 @@ class Demodulator:
             if pending is None:
                 continue
             fill = start_state[b] == FILL and (self.ctrl_enable >> b) & 1
-            keep = counts[b] < LIMIT or present[b] or fill
+            keep = counts[b] < LIMIT or fill
             free = len(self.copolar_values[b]) - self.read_front[b] < 256
-            # a held sample waits for its word whatever the count
-            if (keep or held is not None) and not free:
+            if not (keep and free):
                 self.log.append((t, 'wait', b))
                 if held is None:
                     self.copolar_held[b] = captured
@@ -726,16 +725,12 @@ class Demodulator:
                     self.copolar_drops[b] += 1
                     self.log.append((t, 'drop', b))
                 continue
-            if keep:
-                self.copolar_values[b].append(pending)
-                self.copolar_visible_at[b].append(t + 1)
-                # a co-polar FILL branch discards its oldest sample as it writes one at the capacity
-                if b in filling and not present[b] and counts[b] >= CAPACITY:
-                    self.head[b] += 1
-                    self.log.append((t, 'shed', b))
-            else:
-                self.copolar_drops[b] += 1
-                self.log.append((t, 'drop', b))
+            self.copolar_values[b].append(pending)
+            self.copolar_visible_at[b].append(t + 1)
+            # a co-polar FILL branch discards its oldest sample as it writes one at the capacity
+            if b in filling and not present[b] and counts[b] >= CAPACITY:
+                self.head[b] += 1
+                self.log.append((t, 'shed', b))
             if held is not None:
                 self.copolar_held[b] = captured
 

@@ -6,7 +6,6 @@ module demod_align_buffer (
   input  logic [19:0] in_data,
 
   input  logic        room,
-  input  logic        taking,
   input  logic        filling,
   input  logic        discard_all,
   input  logic        take,
@@ -59,21 +58,20 @@ module demod_align_buffer (
     end
   end
 
-  // A sample is written only once the read side has fetched the word that it overwrites,
-  // because a write to a word that the sram reads at the same edge corrupts the read. Until
-  // then it waits in the holding register, which goes ahead of the input register. A sample
-  // is kept while the count allows, a frame takes from the branch or the branch fills. The
-  // frame decision comes late, so it does not reach the holding register's data.
+  // A sample is written once the count allows or the branch fills, and once the read side
+  // has fetched the word that it overwrites, because a write to a word that the sram reads at
+  // the same edge corrupts the read. Until then it waits in the holding register, which goes
+  // ahead of the input register, and a sample that arrives meanwhile is dropped.
   assign pending = held_valid || input_valid;
   assign pending_data = held_valid ? held_data : input_data;
   assign occupied = write_pointer - read_front;
   assign word_free = !occupied[8];
-  assign keep = room || taking || filling;
-  assign held_waits = held_valid && !word_free;
-  assign input_waits = !held_valid && input_valid && keep && !word_free;
+  assign keep = room || filling;
   assign write_enable = pending && keep && word_free;
   assign write_ready = pending && word_free;
-  assign drop = held_waits ? input_valid : pending && !keep;
+  assign held_waits = held_valid && !write_enable;
+  assign input_waits = !held_valid && input_valid && !write_enable;
+  assign drop = held_waits && input_valid;
   assign write_addr = write_pointer[7:0];
   assign write_data = {12'd0, pending_data};
   assign arrival_count = {2'd0, arrival};

@@ -42,7 +42,6 @@ module demod_frontend
 
   logic [2:0]  arrival_count [BRANCHES];
   logic [1:0]  room;
-  logic [1:0]  taking;
   logic [1:0]  filling;
   logic [3:0]  shed;
   logic [1:0]  write_ready;
@@ -65,7 +64,6 @@ module demod_frontend
     .in_valid       (cp_main_valid),
     .in_data        (cp_main_data),
     .room           (room[0]),
-    .taking         (taking[0]),
     .filling        (filling[0]),
     .write_ready    (write_ready[0]),
     .discard_all    (discard_all[0]),
@@ -91,7 +89,6 @@ module demod_frontend
     .in_valid       (cp_div_valid),
     .in_data        (cp_div_data),
     .room           (room[1]),
-    .taking         (taking[1]),
     .filling        (filling[1]),
     .write_ready    (write_ready[1]),
     .discard_all    (discard_all[1]),
@@ -228,7 +225,6 @@ module demod_frontend
     .events_clear   (events_clear),
     .arrival_count  (arrival_count),
     .room           (room),
-    .taking         (taking),
     .accept_fill    (filling),
     .drop_change    (drop_change),
     .write_ready    (write_ready),

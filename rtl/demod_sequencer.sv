@@ -17,7 +17,6 @@ module demod_sequencer
   input  logic [3:0]  drop_change,
   input  logic [1:0]  write_ready,
   output logic [1:0]  room,
-  output logic [1:0]  taking,
   output logic [1:0]  accept_fill,
   output logic [3:0]  discard_all,
   output logic [3:0]  take,
@@ -57,6 +56,7 @@ module demod_sequencer
   logic [3:0]  beyond_capacity;
   logic [3:0]  over_limit;
   logic [3:0]  shed_now;
+  logic [3:0]  shed_kept;
   logic        no_delay_write;
   logic        trial_start [BRANCHES + 1];
   logic [3:0]  trial_present [BRANCHES + 1];
@@ -169,9 +169,8 @@ module demod_sequencer
     end
   end
 
-  // the co-polar input registers write while the count is below 260, when a frame of this cycle takes from the branch, or in FILL
+  // the co-polar input registers write while the count is below 260, or in FILL
   assign room = ~beyond_capacity[1:0];
-  assign taking = present[1:0];
   assign accept_fill = filling[1:0];
 
   // A branch in FILL keeps at most 259 samples unless it joins. A co-polar one discards its
@@ -179,6 +178,10 @@ module demod_sequencer
   // state, so a cross-polar one discards its oldest in the cycle in which its count passes 259.
   assign over_limit = {beyond_capacity[3:2], at_capacity[1:0] & write_ready};
   assign shed_now = filling & ~restart & ~present & over_limit;
+
+  // A restart recomputes the margins and a join takes priority, so the slack and margin
+  // registers select the shed from the early terms alone.
+  assign shed_kept = filling & over_limit;
 
   // pairwise slack differences
   always_comb begin
@@ -347,7 +350,7 @@ module demod_sequencer
           ready_held[b] <= ready_taken[b];
           full_held[b] <= full_joined[b][b];
           accept_held[b] <= accept_joined[b][b];
-        end else if (shed_now[b]) begin
+        end else if (shed_kept[b]) begin
           ready_held[b] <= ready_shed[b];
           full_held[b] <= full_shed[b];
           accept_held[b] <= accept_shed[b];
@@ -374,7 +377,7 @@ module demod_sequencer
           slack_base[b] <= slack_joined;
         else if (present[b])
           slack_base[b] <= slack_taken[b][10:0];
-        else if (shed_now[b])
+        else if (shed_kept[b])
           slack_base[b] <= slack_shed[b][10:0];
         else
           slack_base[b] <= slack[b][10:0];
