@@ -15,13 +15,16 @@ BASE_RESULTS = $(RESULTS_HOME)/base
 STAMPS = $(BUILD)/stamps/$(VARIANT)
 BASE_STAMPS = $(BUILD)/stamps/base
 PLACED = $(RESULTS)/3_place.odb
+# Global placement keeps the column between the notch and the south stack at 40 % density (flow/column_density.tcl)
+# in both outlines. Without it the base outline of release-11 overflowed global routing there, as the reduced
+# outline had in reduced-3.
+PLACE_SETTINGS = DEMOD_COLUMN_DENSITY=40 PRE_GLOBAL_PLACE_TCL=$(CURDIR)/flow/column_density.tcl
 ifeq ($(VARIANT),reduced)
 DIE_STRIP = 102.72
-# Global placement keeps the column between the notch and the south stack at 40 % density (flow/column_density.tcl),
-# so that the reduced outline routes with the base outline's reserves.
-PLACE_SETTINGS = DEMOD_COLUMN_DENSITY=40 PRE_GLOBAL_PLACE_TCL=$(CURDIR)/flow/column_density.tcl
 VARIANT_SETTINGS = DIE_STRIP=$(DIE_STRIP) DEMOD_SCAN_ORDER=$(abspath $(BASE_RESULTS)/scan_chains.txt) $(PLACE_SETTINGS)
-else ifneq ($(VARIANT),base)
+else ifeq ($(VARIANT),base)
+VARIANT_SETTINGS = $(PLACE_SETTINGS)
+else
 $(error VARIANT is base or reduced)
 endif
 
@@ -38,9 +41,7 @@ ROUTE_INPUTS = flow/global_route.tcl flow/antenna.tcl
 ECO_INPUTS = flow/eco.tcl flow/wire_rc.tcl
 RESIZE_INPUTS = flow/eco_resize.tcl
 CLOSE_INPUTS = flow/eco_close.tcl
-ifeq ($(VARIANT),reduced)
 PLACE_INPUTS += flow/column_density.tcl
-endif
 FINISH_INPUTS = flow/final_report.tcl
 FINAL = $(RESULTS)/6_final.odb
 
