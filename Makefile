@@ -381,13 +381,17 @@ power-sources: floorplan
 .PHONY: signoff signoff-level
 ifeq ($(origin VARIANT),file)
 # The reduced outline follows the base outline's netlist and scan order, so it starts once the base outline is placed,
-# and the two are then built and signed off side by side, NUM_CORES threads each. The reduced outline's log is shown
-# when both have ended.
+# and the two are then built side by side, NUM_CORES threads each. The reduced outline's sign-off compares it with
+# the base outline's final database, so both sign-offs start once both layouts are finished. The reduced outline's
+# log is shown when both have ended.
 SIGNOFF_REDUCED_LOG = build/signoff_reduced.log
 signoff:
 	$(MAKE) --no-print-directory place VARIANT=base
 	status=0; \
-	$(MAKE) --no-print-directory signoff-level VARIANT=reduced >$(SIGNOFF_REDUCED_LOG) 2>&1 & reduced_pid=$$!; \
+	$(MAKE) --no-print-directory gds VARIANT=reduced >$(SIGNOFF_REDUCED_LOG) 2>&1 & reduced_pid=$$!; \
+	$(MAKE) --no-print-directory gds VARIANT=base || status=1; \
+	wait $$reduced_pid || status=1; \
+	$(MAKE) --no-print-directory signoff-level VARIANT=reduced >>$(SIGNOFF_REDUCED_LOG) 2>&1 & reduced_pid=$$!; \
 	$(MAKE) --no-print-directory signoff-level VARIANT=base || status=1; \
 	wait $$reduced_pid || status=1; \
 	cat $(SIGNOFF_REDUCED_LOG); \

@@ -38,7 +38,8 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
 );
 
   // A read and a write of one word closer than the kit's 1.0 ns setup and hold time are taken as a
-  // collision. The kit's model would return the old word, the macro an undefined one.
+  // collision. The kit's model would return the old word, the macro an undefined one. Accesses at time
+  // zero come from the registers' start values before any reset has acted, so they are not checked.
   localparam real COLLISION_NS = 1.0;
 
   reg [31:0] memory [0:255];
@@ -59,7 +60,7 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
       memory[A_ADDR] <= memory[A_ADDR] & ~A_BM | A_DIN & A_BM;
       write_addr = A_ADDR;
       write_time = $realtime;
-      if (write_addr == read_addr && write_time - read_time < COLLISION_NS) begin
+      if ($realtime > 0.0 && write_addr == read_addr && write_time - read_time < COLLISION_NS) begin
         $display("BENCH FAIL %m: word %0d written at %0.3f ns and read at %0.3f ns", write_addr, write_time, read_time);
         $fatal(1);
       end
@@ -71,7 +72,7 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
       read_data <= memory[B_ADDR];
       read_addr = B_ADDR;
       read_time = $realtime;
-      if (read_addr == write_addr && read_time - write_time < COLLISION_NS) begin
+      if ($realtime > 0.0 && read_addr == write_addr && read_time - write_time < COLLISION_NS) begin
         $display("BENCH FAIL %m: word %0d written at %0.3f ns and read at %0.3f ns", read_addr, write_time, read_time);
         $fatal(1);
       end
