@@ -8,7 +8,9 @@ east edge to the LDPC decoder and keeps every pin off the east edge where it was
 level must provide to the block and what it can rely on, for both outlines.
 
 The layouts described here are those of run release-9 (built with the flow of commit 8ab5660), and every figure
-below comes from them unless it names another run. With sign-off's extraction corners the base layout meets setup
+below comes from them unless it names another run. The layouts of release-12, which carry the delay-256 mend, pass
+sign-off (runs, release-12) but their views have not been written, so these notes have not been redone for them;
+only the clock and scan flop counts below are release-12's. With sign-off's extraction corners the base layout meets setup
 with 0.079 ns at the slow corner and hold with 0.023 ns at the fast corner, and the reduced layout setup with
 0.079 ns and hold with 0.040 ns. Both pass sign-off. Every port group of both layouts has positive slack at both
 corners.

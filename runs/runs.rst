@@ -411,3 +411,35 @@ Each run that decided something has a record in this folder. WNS and TNS are set
      - base 1,041,692, reduced 1,049,868 final
      - closing ECO stage mends the last hold, clock edge, slew and setup misses; the parasitics item passes on both
        layouts and the ``tool:`` row is removed; ``clk_core`` skew 0.495 and 0.327 ns by sign-off
+   * - release-10
+     - 38098c4, fresh clone
+     - ``make signoff``, stopped in detailed routing
+     - clock tree stage base -0.012, reduced -0.980
+     - not routed
+     - not routed
+     - 0 in both at global routing
+     - not routed
+     - not recorded
+     - the frame decision reached the co-polar write side; mended in 5287b43 (``runs/release-12.rst``)
+   * - release-11
+     - 5287b43, then 727c31d, fresh clones
+     - ``make signoff``, stopped in detailed placement (DPL-0036), then in global routing of the base outline
+     - clock tree stage base +0.282, reduced +0.014
+     - not routed
+     - not routed
+     - base 4 (GRT-0116)
+     - not routed
+     - not recorded
+     - a repair buffer deep in the notch; then tile 0's nets crossing the column beside the south stack
+   * - release-12
+     - c56c0f7 fresh clone to GDS, sign-off at 1b2093c in the same checkout
+     - both: synthesis to GDS and ``make signoff``; base SIGNOFF PASS (28 passed), reduced SIGNOFF PASS (29
+       passed); the project's checks and the pin comparison pass
+     - base +0.027, reduced +0.063
+     - 0 in both
+     - base +0.043, reduced +0.048 at fast
+     - 0 in both
+     - 0 router violations, sign-off DRC passes in both
+     - base 1,077,545, reduced 1,082,304 final
+     - layouts of the delay-256 mend; column density in both outlines; the first sign-off failed only on the
+       testbench's SRAM model at time zero and the reduced outline's frozen check started too early

@@ -2,45 +2,47 @@
 
 Quillota-DEMOD is the four-branch, space-diversity, cross-polar-canceling QAM demodulator of one polarization of a licensed-band microwave modem. Two co-polar and two cross-polar branches of T/2 samples are aligned, equalized by fractionally spaced LMS equalizers and summed into one symbol, which is derotated by a decision-directed carrier loop, sliced for square QAM of 4 to 1024 points and sent to the LDPC decoder as a 24-bit soft symbol, one every 16 cycles. A Mueller and Muller timing loop drives the sampling-clock steering word, and configuration travels as framed packets on 16-bit streams. The block is one flat level, `demod`, in IHP SG13G2 at 133 MHz with eight kit SRAMs in an L-shaped outline.
 
-![routed layout](runs/release-9-base.png)
+![routed layout](runs/release-12-base.png)
 
 ## Status
 
-The RTL of commit 1f49f2e mends three cases in which a branch at delay 256 lost samples around a join, and the testbench runs all three at every arrival phase (specification, Alignment buffers; verification, Runs). Its layouts have not yet been built, so the figures below are those of run release-9 (`runs/release-9.rst`), which laid out the RTL of commit 7d1507b, and are not figures of the current RTL. Release-9's `make signoff` at commit 8ab5660 ended with SIGNOFF PASS on both outlines, but it ran in a checkout whose earlier stages had been built at 7d1507b and carried over by the content stamps, not from a clean checkout, so neither outline of release 1.3 is signed off as the requirements define it:
+Both outlines of the current RTL pass sign-off. Run release-12 (`runs/release-12.rst`) built both layouts of the RTL of commit 5287b43, which mends three cases in which a branch at delay 256 lost samples around a join, with `make signoff NUM_CORES=7` from a fresh clone of commit c56c0f7 and an empty build folder. That run's sign-off failed only on the testbench's SRAM model, which flagged the wrapper registers' start values at time zero, and on the reduced outline's frozen comparison, which started before the base layout was finished. Commit 1b2093c mends both and changes no input of the flow, and `make signoff` at 1b2093c in the same checkout found every stage up to date and gave:
 
-| layout | `make signoff` at 8ab5660 (stages carried over) | project's checks |
+| layout | `make signoff` at 1b2093c | project's checks |
 |---|---|---|
-| base | SIGNOFF PASS, 29 passed | scan flush, four-state, floorplan and net join checks pass |
-| reduced | SIGNOFF PASS, 30 passed | the same checks pass; the pin comparison passes |
+| base | SIGNOFF PASS, 28 passed | scan flush, four-state, floorplan and net join checks pass |
+| reduced | SIGNOFF PASS, 29 passed | the same checks pass; the pin comparison passes |
 
-The RTL is complete at full size and agrees with the reference model bit for bit and cycle for cycle on twelve testbench runs, and the `taps` and `fade` runs also pass at `TAPS` 8 and 12 (`make check-taps`). The figures below come from the sign-off reports of release-9 at commit 8ab5660; the base outline first, the reduced outline in the row of its own.
+So the layouts come from a clean checkout, but the passing sign-off is not one `make signoff` from a clean checkout of one commit, which is how the requirements define signed off. The figures below come from release-12's sign-off reports at 1b2093c; the base outline first, the reduced outline in the row of its own. Commits after 1b2093c change only documents and run records.
+
+The RTL agrees with the reference model bit for bit and cycle for cycle on twelve testbench runs, and the `taps` and `fade` runs also pass at `TAPS` 8 and 12 (`make check-taps`).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput | 16 cycles per symbol or fewer | 16.0 (`bench_cycles_per_symbol`) | release-9 |
-| `clk_core` setup | 7.518 ns at slow, 1.08 V, 125 C, 5 % OCV, 0.2 ns uncertainty | +0.079 ns | release-9 |
-| hold | 0.05 ns uncertainty, slow and fast | +0.023 ns at fast, +0.193 ns at slow | release-9 |
-| clock skew | | `clk_core` 0.495 ns by sign-off's clock check, 0.488 ns by the project's clock report at slow; SRAM clock pins 0.84 to 1.29 ns ahead of the registers' mean at slow | release-9 |
-| cells | about 31,000 as placed | 57,850 at `TAPS` = 4 by sign-off's count (buffers and ties aside; 62,000 planned), 68,601 in the final layout | release-9 |
-| utilization | 50 % over the L free area | 49.2 % in the final layout by sign-off's count; the reduced outline 51.5 % by the same count | release-9 |
-| outline | L, twice as wide as tall | 2,600 x 1,300 um bounding box, `die_area_um2` 3,380,000; reduced 2,497.28 x 1,300 um, 3,246,464 | release-9 |
-| pins | 183 on their planned edges; none off the east edge moved in the reduced outline | 183, floorplan check passes; the pin comparison passes (158 pins off the east edge in place, 25 east pins in order) | release-9 |
-| routing | Metal1 to Metal5, no violation | no overflow, no router violation; routing, antenna, DRC and LVS checks pass | release-9 |
-| electrical | Liberty and SRAM slew, capacitance and fanout limits | every limit met | release-9 |
-| static IR drop | 2.5 % per rail | 0.144 % (1.73 mV) | release-9 |
-| power | | 86.7 mW at the sign-off workload, 37.0 mW of it in the clock network | release-9 |
-| coverage | 90 % of lines and branches | 98.2 % of lines and 96.1 % of branches | release-9 |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | release-9 |
-| scan | eight chains, lockup latch at the clock change | 8 chains of 824 and 823 flops flushed in 1,080 cycles on the final netlist of each outline | release-9 |
-| reduced outline | the same limits | setup +0.079 ns, hold +0.040 ns at fast, `clk_core` skew 0.327 ns, every electrical limit met, IR drop 0.198 %, DRC, LVS and the frozen checks pass | release-9 |
-| reset | no control output unknown after reset | `make check-xprop` passes (Icarus, 500 cycles) | release-9 |
-| CI | about 20 minutes | 505 s for `.ci/run` on this machine at `NUM_CORES=8` and an empty HOME, from a fresh clone of commit ccfaf3f, beside two sign-off runs; 839 s in the CI service for commit df15f84 | |
+| throughput | 16 cycles per symbol or fewer | 16.0 (`bench_cycles_per_symbol`) | release-12 |
+| `clk_core` setup | 7.518 ns at slow, 1.08 V, 125 C, 5 % OCV, 0.2 ns uncertainty | +0.027 ns | release-12 |
+| hold | 0.05 ns uncertainty, slow and fast | +0.043 ns at fast, +0.182 ns at slow | release-12 |
+| clock skew | | `clk_core` 0.420 ns by sign-off's clock check | release-12 |
+| cells | about 31,000 as placed | 60,613 at `TAPS` = 4 by sign-off's count (buffers and ties aside; 62,000 planned), 72,002 in the final layout | release-12 |
+| utilization | 50 % over the L free area | 50.3 % in the final layout by sign-off's count; the reduced outline 52.5 % by the same count | release-12 |
+| outline | L, twice as wide as tall | 2,600 x 1,300 um bounding box, `die_area_um2` 3,380,000; reduced 2,497.28 x 1,300 um, 3,246,464 | release-12 |
+| pins | 183 on their planned edges; none off the east edge moved in the reduced outline | 183, floorplan check passes; the pin comparison passes (158 pins off the east edge in place, 25 east pins in order) | release-12 |
+| routing | Metal1 to Metal5, no violation | no overflow, no router violation; routing, antenna, DRC and LVS checks pass | release-12 |
+| electrical | Liberty and SRAM slew, capacitance and fanout limits | every limit met | release-12 |
+| static IR drop | 2.5 % per rail | 0.170 % (2.04 mV) | release-12 |
+| power | | 87.4 mW at the sign-off workload, 37.1 mW of it in the clock network | release-12 |
+| coverage | 90 % of lines and branches | 98.2 % of lines and 96.0 % of branches | release-12 |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | release-12 |
+| scan | eight chains, lockup latch at the clock change | 8 chains of 842 and 841 flops flushed in 1,098 cycles on the final netlist of each outline | release-12 |
+| reduced outline | the same limits | setup +0.063 ns, hold +0.048 ns at fast, `clk_core` skew 0.279 ns, every electrical limit met, IR drop 0.175 %, DRC, LVS and the frozen checks pass | release-12 |
+| reset | no control output unknown after reset | `make check-xprop` passes (Icarus, 500 cycles) | release-12 |
+| CI | about 20 minutes | 620 s for `.ci/run` on this machine at `NUM_CORES=8` and an empty HOME, from a fresh clone of commit 38098c4, beside a layout run | |
 
 `signoff/pending` is empty. The known gaps, with their causes, are in the verification document and the run records.
 
 ## Releases
 
-Release 1.3 is the commit tagged `v1.3`. It hands over both layouts of run release-9 from one netlist, with the views that `make views` writes for each (GDS, LEF abstract, Liberty models for `func` and `shift` at slow and fast, netlists with and without supply pins, SPEF per extraction corner, self-contained SDC per mode and the pin table), all read back, and the integration notes in `doc/integration.rst`. Both layouts pass the release bars (`signoff run --release`: base 30 passed, reduced 31 passed) and `make signoff`. The stages up to the resize stage were built at 7d1507b and the closing stage at 8ab5660 in one checkout, and no `make signoff` from a clean checkout of the release commit has run, so release 1.3 is not signed off as the requirements define it. Its RTL has the three delay-256 faults that 1f49f2e mends.
+The layouts of release-12 have not been through `signoff run --release` or `make views`, so they are not released yet, and the integration notes still describe release-9's layouts where they give figures. Release 1.3 is the commit tagged `v1.3`. It hands over both layouts of run release-9 from one netlist, with the views that `make views` writes for each (GDS, LEF abstract, Liberty models for `func` and `shift` at slow and fast, netlists with and without supply pins, SPEF per extraction corner, self-contained SDC per mode and the pin table), all read back, and the integration notes in `doc/integration.rst`. Both layouts pass the release bars (`signoff run --release`: base 30 passed, reduced 31 passed) and `make signoff`. The stages up to the resize stage were built at 7d1507b and the closing stage at 8ab5660 in one checkout, and no `make signoff` from a clean checkout of the release commit has run, so release 1.3 is not signed off as the requirements define it. Its RTL has the three delay-256 faults that 5287b43 mends.
 
 Release 1.2 (tag `v1.2`) handed over the layouts of release-6, in which the reduced layout failed sign-off only on the sign-off command's extraction of one SRAM tie net; its RTL has the four defects that 7d1507b mends. Release 1.1 (tag `v1.1`) handed over the layouts of release-4, and release 1.0 (tag `v1.0`) those of release-3.
 
