@@ -269,6 +269,7 @@ class Demodulator:
         self.copolar_captured = [None, None]
         self.copolar_held = [None, None]
         self.last_start = None
+        self.trim_next = False
         self.symbol_count = 0
         self.frames = []
         self.schedule = {}
@@ -629,6 +630,21 @@ class Demodulator:
                 for b in range(BRANCHES):
                     if (value >> b) & 1 and not (self.ctrl_enable >> b) & 1:
                         enable_rise.add(b)
+        # In the cycle after a frame start that leaves a FILL branch at the capacity, the running
+        # branches discard a sample, and again in the next cycle. The test uses the counts as the
+        # previous cycle left them, before the arrivals and restarts of this one.
+        xoff = self.xpol_seen[t]
+        enabled = [b for b in range(BRANCHES) if (self.ctrl_enable >> b) & 1 and not (b >= 2 and xoff)]
+        trim = self.trim_next
+        self.trim_next = False
+        if self.last_start is not None and t - self.last_start == 1:
+            run = [b for b in enabled if self.branch_state[b] == RUN]
+            left = [self.previous_visible[b] - self.head[b] for b in range(BRANCHES)]
+            waiting = [b for b in enabled if self.branch_state[b] == FILL and left[b] >= CAPACITY]
+            if run and waiting and all(left[b] - self.delay[b] >= 2 for b in run):
+                trim = True
+                self.trim_next = True
+
         any_full = any(self.branch_state[b] == RUN and counts[b] >= 258 for b in range(BRANCHES))
         starve_limit = 16 * self.starve
         restart = [False] * BRANCHES
@@ -649,7 +665,6 @@ class Demodulator:
         self.previous_drop = drops
         self.previous_visible = visible
 
-        xoff = self.xpol_seen[t]
         for b in range(BRANCHES):
             off = not (self.ctrl_enable >> b) & 1 or (b >= 2 and xoff)
             if off:
@@ -697,6 +712,11 @@ class Demodulator:
                     older = newer = (0, 0)
                 self.lines[b] = [newer, older] + self.lines[b][:-2]
             self.start_frame(t, present)
+
+        if trim:
+            for b in running:
+                self.head[b] += 1
+                self.log.append((t, 'trim', b))
 
         # a cross-polar FILL branch whose count passes the capacity discards its oldest sample unless it joined
         for b in filling:

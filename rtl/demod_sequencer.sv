@@ -57,6 +57,13 @@ module demod_sequencer
   logic [3:0]  over_limit;
   logic [3:0]  shed_now;
   logic [3:0]  shed_kept;
+  logic [3:0]  fill_at_capacity;
+  logic [3:0]  run_short;
+  logic        trim_first;
+  logic        trim_second;
+  logic [3:0]  trim;
+  logic [3:0]  shed_fill;
+  logic [3:0]  shed_trim;
   logic        no_delay_write;
   logic        trial_start [BRANCHES + 1];
   logic [3:0]  trial_present [BRANCHES + 1];
@@ -179,9 +186,23 @@ module demod_sequencer
   assign over_limit = {beyond_capacity[3:2], at_capacity[1:0] & write_ready};
   assign shed_now = filling & ~restart & ~present & over_limit;
 
+  // A branch in FILL that holds 259 samples cannot wait for a larger reference slack. After
+  // each frame start that leaves one waiting, the running branches discard two samples, one
+  // in each of the next two cycles, in which no frame can start. The test reads the slack
+  // registers alone, before the arrivals of the cycle, to keep it off the frame decision.
+  always_comb begin
+    for (int b = 0; b < BRANCHES; b++) begin
+      fill_at_capacity[b] = filling[b] && !accept_margin[b][5];
+      run_short[b] = running[b] && ready_margin[b][5];
+    end
+  end
+
+  assign trim_first = spacing == 5'd1 && running != 4'd0 && run_short == 4'd0 && fill_at_capacity != 4'd0;
+  assign trim = trim_first || trim_second ? running : 4'd0;
+
   // A restart recomputes the margins and a join takes priority, so the slack and margin
   // registers select the shed from the early terms alone.
-  assign shed_kept = filling & over_limit;
+  assign shed_kept = filling & over_limit | trim;
 
   // pairwise slack differences
   always_comb begin
@@ -393,19 +414,25 @@ module demod_sequencer
     if (!rst_n) begin
       discard_all <= '0;
       take <= '0;
-      shed <= '0;
+      shed_fill <= '0;
+      shed_trim <= '0;
+      trim_second <= 1'b0;
       for (int b = 0; b < BRANCHES; b++) begin
         skip[b] <= '0;
       end
     end else begin
       discard_all <= restart | off;
       take <= present;
-      shed <= shed_now;
+      shed_fill <= shed_now;
+      shed_trim <= trim;
+      trim_second <= trim_first;
       for (int b = 0; b < BRANCHES; b++) begin
         skip[b] <= skip_next[b];
       end
     end
   end
+
+  assign shed = shed_fill | shed_trim;
 
   // branch states and silence
   always_ff @(posedge clk or negedge rst_n) begin
