@@ -265,11 +265,11 @@ A co-polar sample presented with ``valid`` high in cycle t is captured by the in
 
 A cross-polar sample is captured by its input register at the ``clk_xpol`` edge that ends its cycle and written at the next ``clk_xpol`` edge unless the write side sees the buffer full. Samples that meet a full buffer wait in two holding registers and are written, oldest first and ahead of the input register, one at each edge at which the buffer is not full. A sample captured while both holding registers wait is dropped. The write pointer is Gray coded and passes through a two-stage synchronizer into ``clk_core``. The sample becomes visible in the ``clk_core`` cycle that follows the third ``clk_core`` rising edge strictly after the write edge: two edges for the synchronizer and one for a register that decodes the Gray pointer into the arrival count, so that no frame decision depends on a synchronizer output through logic in the same cycle.
 
-The SRAM read pointer of every buffer advances at the end of every cycle in which the register stage, counting a read in flight, holds fewer than four samples and a visible sample is not yet in it, and it moves up to the oldest kept sample when a discard passes it. A read reaches the SRAM at the end of the cycle after the one in which the pointer passes its word. A frame takes its samples from the register stage, or reads them from the SRAM in the two cycles after its start if they are not yet in it, and the samples reach the sample line before the first slot reads them. In the cross-polar buffers a released pointer follows the SRAM read pointer by at most one word per cycle, stepping toward it as it stands in that cycle, because a discard can move the read pointer by many words. Only the released pointer is Gray coded and passed to ``clk_xpol`` through a two-stage synchronizer. The write side sees the buffer full when the write pointer less the synchronized released pointer is 256 or more. The released pointer lags the read pointer, so the full flag is conservative, and the write side sees a freed word some cycles after the core frees it. The holding registers keep the samples that arrive in the meantime.
+The SRAM read pointer of every buffer advances at the end of every cycle in which the register stage, counting a read in flight, holds fewer than four samples and a visible sample is not yet in it, and it moves up to the oldest kept sample at the end of the cycle after the one in which a take, a join or any other discard passes it. A read reaches the SRAM at the end of the cycle after the one in which the pointer passes its word. A frame takes its samples from the register stage, or reads them from the SRAM in the two cycles after its start if they are not yet in it, and the samples reach the sample line before the first slot reads them. In the cross-polar buffers a released pointer follows the SRAM read pointer by at most one word per cycle, stepping toward it as it stands in that cycle, because a discard can move the read pointer by many words. Only the released pointer is Gray coded and passed to ``clk_xpol`` through a two-stage synchronizer. The write side sees the buffer full when the write pointer less the synchronized released pointer is 256 or more. The released pointer lags the read pointer, so the full flag is conservative, and the write side sees a freed word some cycles after the core frees it. The holding registers keep the samples that arrive in the meantime.
 
 A dropped sample increments the branch's drop count (``DROP_b``, eight bits, wrapping). The cross-polar drop counts are kept in ``clk_xpol`` as Gray codes and are seen in ``clk_core`` through synchronizers, with the same delay as the write pointer.
 
-A branch in FILL gains two samples between frames, and it joins only at a frame start at which its slack is at least the reference slack m. At delay 256 with m = 3 it therefore needs 259 samples at that frame start, and it must keep taking samples while it waits. A branch in FILL keeps its newest samples and discards its oldest, which a join would discard in any case, so the alignment that the join sets is unchanged. A co-polar branch in FILL keeps every sample, and in a cycle in which it writes one judged at a count of 259 or more it discards its oldest sample, unless it joins a frame in that cycle. The cross-polar write side cannot see the branch state, so a cross-polar branch in FILL discards its oldest sample in every cycle in which its count, with the samples that become visible in that cycle, is 260 or more, unless it joins a frame in that cycle. A branch at delay 256 joins only at a frame whose reference slack is 3 or less.
+A branch in FILL gains two samples between frames, and it joins only at a frame start at which its slack is at least the reference slack m. At delay 256 with m = 3 it therefore needs 259 samples at that frame start, and it must keep taking samples while it waits. A branch in FILL keeps its newest samples and discards its oldest, which a join would discard in any case, so the alignment that the join sets is unchanged. A co-polar branch in FILL keeps every sample, and in a cycle in which it writes one judged at a count of 259 or more it discards its oldest sample, unless it joins a frame in that cycle. The cross-polar write side cannot see the branch state, so a cross-polar branch in FILL discards its oldest sample in every cycle in which its count, with the samples that become visible in that cycle, is 260 or more, unless it joins a frame in that cycle. A branch in FILL therefore joins at a reference slack of at most 259 - ``DELAY_b``, and the running branches give up samples when the reference slack is larger (section Frame sequencer).
 
 Frame sequencer
 ---------------
@@ -292,7 +292,9 @@ In each cycle t, after the restarts of that cycle have removed their branches fr
 
 The reference slack m is the least slack in RUN, or, when RUN is empty, the least slack among the FILL branches with slack 2 or more. Every FILL branch with slack m or more joins: it discards its oldest ``slack - m`` samples, moves to RUN and is present in this frame. Every present branch then takes its two oldest samples. The present mask of the frame is RUN after the joins.
 
-Because a joining branch waits until its slack matches that of the running branches, a branch that rejoins after starvation, a restart, a delay change or a reset returns to the alignment that its delay sets, whatever backlog the running branches have built up meanwhile. It is met to within one sample (T/2), and the offset depends on when the branch's samples become visible relative to the frame start.
+Because a joining branch waits until its slack matches that of the running branches, a branch that rejoins after starvation, a restart, a delay change or a reset returns to the alignment that its delay sets. It is met to within one sample (T/2), and the offset depends on when the branch's samples become visible relative to the frame start.
+
+The running branches build up a backlog while the frames wait for a silent branch, and the frames then resume with that backlog as their reference slack. A branch in FILL holds at most 259 samples, so it cannot reach a slack above 259 - ``DELAY_b``. The running branches therefore give up their backlog one symbol per frame while such a branch waits. In the cycle that follows a frame start, when some branch in FILL holds 259 or more samples, RUN is not empty and every branch in RUN has slack 2 or more, every branch in RUN discards its oldest sample, and does so again in the next cycle, in which no frame can start either. The counts and slacks of this test are those at the start of the cycle, without the samples that become visible in it, and the states are those before the restarts of the cycle. A branch that restarts or is OFF in either cycle discards nothing by this rule. Each such frame start lowers the reference slack of the next frame by two, and the symbol of the two discarded samples is not produced. The running branches keep their alignment to one another, and the waiting branch joins at the alignment that its delay sets, at a reference slack of 2 or 3 when it holds ``DELAY_b`` + 3 samples. At ``STARVE`` = 8 the frames can resume at a reference slack of 15 to 17, and up to seven symbols are then discarded in as many consecutive frames.
 
 Resets
 ------
