@@ -1472,6 +1472,216 @@ def taps():
     return stimulus, False, check
 
 
+def stream_index(link, frame, branch):
+    """Link index of the newest sample of a branch in a frame, or None unless exactly one matches."""
+    newest, older = frame.line[branch][0], frame.line[branch][1]
+    guess = (frame.start - 200) // 8
+    found = [index for index in range(guess - 60, guess + 20)
+             if unpack_sample(link.sample(branch, index)) == newest and
+             unpack_sample(link.sample(branch, index - 1)) == older]
+    return found[0] if len(found) == 1 else None
+
+
+def check_alignment(link, frames, name):
+    # every present branch within one sample of cp_div, whose stream keeps lag 0
+    offsets = []
+    for frame in frames:
+        reference = stream_index(link, frame, 1)
+        expect(reference is not None, '%s: cp_div sample not found in frame %d' % (name, frame.start))
+        row = []
+        for b in range(BRANCHES):
+            if not frame.present[b]:
+                row.append(None)
+                continue
+            index = stream_index(link, frame, b)
+            expect(index is not None and abs(index - reference) <= 1,
+                   '%s: branch %d at %s against cp_div at %d in frame %d' % (name, b, index, reference, frame.start))
+            row.append(index - reference)
+        offsets.append(row)
+    return offsets
+
+
+FADE_SLOTS = 50
+
+
+def fade_rejoin(periods):
+    """A branch at delay 256 fades past 16 STARVE cycles, starves and rejoins, first cp_main, then xp_main.
+
+    While the faded branch is silent in RUN it holds the frames back, and the other three build a
+    backlog, so the frames resume with a reference slack above 3. The branch refills to 259
+    samples and can join only after the running branches have shed that backlog. Between the two
+    fades cp_main moves to delay 0 and xp_main to 256, each with a stream that the front end
+    shifts to match, so that both are aligned again once xp_main has refilled."""
+    slots = 1830
+    fades = {0: 320, 2: 1221}
+    moved = 910
+    visible = regular_visible(200, slots)
+    stimulus = standard(visible[-1] + 120)
+    link = hop_link(31 + periods, slots // 2 + 200)
+    initialize(stimulus, 10, timing=0x0A04)
+    stimulus.write(10, 0x0E, periods)
+    stimulus.write(10, 0x10, 256)
+
+    def latency(b, s):
+        if b == 0:
+            return -256 if s < moved else 0
+        if b == 2:
+            return 0 if s < moved else -256
+        return 0
+
+    def enabled(b, s, when):
+        return not (b in fades and fades[b] <= s < fades[b] + FADE_SLOTS)
+    stimulus.place(link, visible, latency, enabled=enabled)
+    stimulus.link = link
+
+    # status after each rejoin, and between them the path delays move, cp_main first
+    reads = {0: visible[moved] - 100, 2: visible[-1] - 100}
+    for b, cycle in reads.items():
+        stimulus.read(cycle, 0x02, 1)
+        stimulus.read(cycle, 0x14, 4)
+        stimulus.read(cycle, 0x18, 4)
+        if b == 0:
+            stimulus.write(visible[moved] - 12, 0x10, 0)
+            stimulus.write(visible[moved] - 6, 0x12, 256)
+
+    def check(model):
+        name = 'STARVE %d' % periods
+        found = read_times(model)
+        results = []
+        for b, fade in fades.items():
+            branch = ('cp_main', 'cp_div', 'xp_main', 'xp_div')[b]
+            first = visible[fade] - 16
+            end = reads[b]
+            arrivals = arrival_cycles(model, b)
+            last = arrivals[bisect.bisect_left(arrivals, visible[fade]) - 1]
+            events = [entry for entry in model.log
+                      if first <= entry[0] < end and entry[1] in ('drop', 'overflow', 'starve')]
+            expect(events == [(last + 16 * periods, 'starve', b)],
+                   '%s: %s events %s, last sample visible in %d' % (name, branch, events[:4], last))
+            back = visible[fade + FADE_SLOTS]
+            joins = [entry for entry in model.log if back <= entry[0] < end and entry[1] == 'join' and entry[2] == b]
+            expect(len(joins) == 1, '%s: %s rejoins %s after its fade' % (name, branch, joins))
+            join = joins[0][0]
+
+            # the first frame start at which the branch holds 259 samples again comes before its join
+            starts = [frame.start for frame in model.history]
+            full = arrivals[bisect.bisect_right(arrivals, events[0][0]) + 258]
+            waited = bisect.bisect_left(starts, join) - bisect.bisect_left(starts, full)
+            expect(waited >= 1, '%s: %s joined at the first frame with 259 samples' % (name, branch))
+
+            frames = [frame for frame in model.history if join <= frame.start < end]
+            expect(all(frame.present == [True] * 4 for frame in frames), '%s: %s left the frames' % (name, branch))
+            before = [frame for frame in model.history if frame.start < visible[fade]][-1]
+            offsets = check_alignment(link, [before] + frames[:4] + frames[-4:], name)
+            running = [c for c in range(BRANCHES) if c != b]
+            expect(all([row[c] for c in running] == [offsets[0][c] for c in running] for row in offsets),
+                   '%s: running branches moved against each other %s' % (name, offsets))
+
+            status = [(cycle, data) for cycle, address, data in found if address == 0x02 and first < cycle < end + 60]
+            drop = [data for cycle, address, data in found if address == 0x14 and first < cycle < end + 60]
+            count = [data for cycle, address, data in found if address == 0x18 and first < cycle < end + 60]
+            expect(len(status) == 1 and status[0][0] - join >= 2000 and status[0][1][0] >> 2 & 0xF == 0xF,
+                   '%s: STATUS %s, %s joined in %d' % (name, status, branch, join))
+            expect(drop == [[0, 0, 0, 0]], '%s: DROP %s' % (name, drop))
+            expect(count == [[1, 0, 0, 0] if b == 0 else [1, 0, 1, 0]], '%s: EVENTS %s' % (name, count))
+            results.append((branch, last + 16 * periods, join, waited))
+        fade_rejoin.results[periods] = results
+    return stimulus, False, check
+
+
+fade_rejoin.results = {}
+
+
+def rejoin_2():
+    return fade_rejoin(2)
+
+
+def rejoin_8():
+    return fade_rejoin(8)
+
+
+def empty_run():
+    """RUN empties and the frames restart from FILL at reference slack 4 while cp_main fills at delay 256.
+
+    cp_div runs alone while it is silent, because both cross-polar branches restart, so no frame
+    starts. It starves when the cross-polar branches hold four and five samples, and in that cycle
+    they start the frames at slack 4. cp_main, restarted at delay 256 beforehand, must still join."""
+    slots = 820
+    silent = (60, 100)
+    visible = regular_visible(200, slots)
+    stimulus = standard(visible[-1] + 30)
+    link = hop_link(35, slots // 2 + 200)
+    initialize(stimulus, 10, timing=0x0A04)
+    stimulus.write(10, 0x10, 256)
+    stimulus.place(link, visible, [-256, 0, 0, 0],
+                   enabled=lambda b, s, when: not (b == 1 and silent[0] <= s < silent[1]))
+    stimulus.link = link
+
+    # xp_div restarts one sample ahead of xp_main, each in the cycle before a sample is visible
+    starved = visible[silent[0] - 1] + 16 * 8
+    kept = {2: 4, 3: 5}
+    from generate import simulate
+    model = simulate(stimulus)
+    for b in (3, 2):
+        arrivals = arrival_cycles(model, b)
+        restart = arrivals[bisect.bisect_right(arrivals, starved) - kept[b]] - 1
+        stimulus.write(restart - 3, 0x10 + b, 0)
+    end = visible[-1] - 60
+    stimulus.read(end, 0x02, 1)
+    stimulus.read(end, 0x14, 4)
+    stimulus.read(end, 0x18, 4)
+
+    def check(model):
+        starves = [entry for entry in model.log if entry[1] == 'starve']
+        expect(starves == [(starved, 'starve', 1)], 'starved %s, cp_div due in %d' % (starves, starved))
+        events = [entry for entry in model.log if entry[1] in ('drop', 'overflow')]
+        expect(not events, 'events %s' % events[:4])
+
+        # the frame start in the cycle in which cp_div starves finds RUN empty
+        frames = {frame.start: frame for frame in model.history}
+        starts = sorted(frames)
+        before = starts[bisect.bisect_left(starts, starved) - 1]
+        expect(frames[before].present == [False, True, True, True], 'frame before the restarts %s' %
+               frames[before].present)
+        restarts = {address - 0x10: cycle for cycle, address in model.processed if address in (0x12, 0x13)}
+        expect(before < min(restarts.values()), 'DELAY_2 and DELAY_3 written in %s' % restarts)
+        expect(starved in frames and frames[starved].present == [False, False, True, True],
+               'no frame start from FILL when cp_div starves in %d' % starved)
+
+        # reference slack 4 from the counts since the restarts and from the joins
+        counts = {}
+        for b, restart in restarts.items():
+            arrivals = arrival_cycles(model, b)
+            counts[b] = bisect.bisect_right(arrivals, starved) - bisect.bisect_right(arrivals, restart)
+        expect(counts == {2: 4, 3: 5}, 'counts at the restart from FILL %s' % counts)
+        joins = [entry for entry in model.log if entry[0] == starved and entry[1] == 'join']
+        expect(sorted(joins) == [(starved, 'join', 2, 0), (starved, 'join', 3, 1)], 'joins %s' % joins)
+
+        # cp_main holds 259 samples at a frame start at slack 4 and joins at the next, at slack 2
+        arrivals = arrival_cycles(model, 0)
+        full = arrivals[258]
+        joined = [entry for entry in model.log if entry[1] == 'join' and entry[2] == 0]
+        expect(len(joined) == 1, 'cp_main joins %s, 259 samples from %d' % (joined, full))
+        join = joined[0][0]
+        waited = bisect.bisect_left(starts, join) - bisect.bisect_left(starts, full)
+        expect(waited == 1, 'cp_main joined in %d, %d frame starts after it held 259 samples in %d' %
+               (join, waited, full))
+        rejoined = [entry for entry in model.log if entry[0] > starved and entry[1] == 'join' and entry[2] == 1]
+        expect(len(rejoined) == 1 and rejoined[0][0] < full, 'cp_div joins %s' % rejoined)
+        later = [frame for frame in model.history if join <= frame.start < end]
+        expect(all(frame.present == [True] * 4 for frame in later), 'cp_main left the frames')
+        check_alignment(link, later[:4] + later[-4:], 'empty RUN')
+
+        found = read_times(model)
+        status = [(cycle, data[0]) for cycle, address, data in found if address == 0x02 and cycle > join]
+        expect(len(status) == 1 and status[0][0] - join >= 2000 and status[0][1] >> 2 & 0xF == 0xF,
+               'STATUS %s, cp_main joined in %d' % (status, join))
+        counted = [data for cycle, address, data in found if address in (0x14, 0x18) and cycle > join]
+        expect(counted == [[0, 0, 0, 0], [0, 1, 0, 0]], 'DROP and EVENTS %s' % counted)
+        empty_run.result = (starved, counts, join, waited)
+    return stimulus, False, check
+
+
 CASES = {
     'workload': workload,
     'acquire': acquire,
@@ -1485,4 +1695,7 @@ CASES = {
     'xpol_reset': xpol_reset,
     'config': config_case,
     'taps': taps,
+    'rejoin_2': rejoin_2,
+    'rejoin_8': rejoin_8,
+    'empty_run': empty_run,
 }
