@@ -223,8 +223,8 @@ Three cases of one cause were found in release 1.3: the buffers could not hold a
      - The same probes. No testbench case.
    * - The reference slack can reach 4 after RUN has emptied, if a FILL branch with slack 4 starts a frame. A branch at delay 256 then needs 260 samples at a frame start to join.
      - medium
-     - None. The specification states that a branch at delay 256 joins only at a reference slack of 3 or less. It keeps discarding in FILL meanwhile and does not overflow.
-     - Not covered.
+     - The running branches discard their backlog, one symbol per frame, while a branch in FILL waits at 259 samples (Frame sequencer, next section).
+     - ``empty_run``.
    * - One sample of arrival jitter, the read latency behind a frame's take, what a cross-polar reset does to a held sample and the outcome of the two SRAM ports on one word were not stated, or were stated for the cross-polar buffers only.
      - low
      - The specification states each (Alignment buffers, Resets) and the interface the outcome on one word.
