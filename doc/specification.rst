@@ -294,7 +294,7 @@ The reference slack m is the least slack in RUN, or, when RUN is empty, the leas
 
 Because a joining branch waits until its slack matches that of the running branches, a branch that rejoins after starvation, a restart, a delay change or a reset returns to the alignment that its delay sets. It is met to within one sample (T/2), and the offset depends on when the branch's samples become visible relative to the frame start.
 
-The running branches build up a backlog while the frames wait for a silent branch, and the frames then resume with that backlog as their reference slack. A branch in FILL holds at most 259 samples, so it cannot reach a slack above 259 - ``DELAY_b``. The running branches therefore give up their backlog one symbol per frame while such a branch waits. In the cycle that follows a frame start, when some branch in FILL holds 259 or more samples, RUN is not empty and every branch in RUN has slack 2 or more, every branch in RUN discards its oldest sample, and does so again in the next cycle, in which no frame can start either. The counts and slacks of this test are those at the start of the cycle, without the samples that become visible in it, and the states are those before the restarts of the cycle. A branch that restarts or is OFF in either cycle discards nothing by this rule. Each such frame start lowers the reference slack of the next frame by two, and the symbol of the two discarded samples is not produced. The running branches keep their alignment to one another, and the waiting branch joins at the alignment that its delay sets, at a reference slack of 2 or 3 when it holds ``DELAY_b`` + 3 samples. At ``STARVE`` = 8 the frames can resume at a reference slack of 15 to 17, and up to seven symbols are then discarded in as many consecutive frames.
+The running branches build up a backlog while the frames wait for a silent branch, and the frames then resume with that backlog as their reference slack. A branch in FILL holds at most 259 samples, so it cannot reach a slack above 259 - ``DELAY_b``. The running branches therefore give up their backlog one symbol per frame while such a branch waits. A branch waits when it is in FILL in the cycle that follows a frame start, and held 259 or more samples in the frame start, counting the samples that became visible in it and before its own discard in it, without a restart or OFF in that cycle. When some branch waits, RUN is not empty and every branch in RUN has slack 2 or more, every branch in RUN discards its oldest sample in the cycle that follows the frame start, and does so again in the next cycle, in which no frame can start either. The slacks of this test are those at the start of the cycle, without the samples that become visible in it, and the states are those before the restarts of the cycle. A branch that restarts or is OFF in either cycle discards nothing by this rule. Each such frame start lowers the reference slack of the next frame by two, and the symbol of the two discarded samples is not produced. The running branches keep their alignment to one another, and the waiting branch joins at the alignment that its delay sets, at a reference slack of 2 or 3 when it holds ``DELAY_b`` + 3 samples. At ``STARVE`` = 8 the frames can resume at a reference slack of 15 to 17, and up to seven symbols are then discarded in as many consecutive frames.
 
 Resets
 ------

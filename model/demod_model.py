@@ -270,6 +270,7 @@ class Demodulator:
         self.copolar_held = [None, None]
         self.last_start = None
         self.trim_next = False
+        self.capacity_seen = [False] * BRANCHES
         self.symbol_count = 0
         self.frames = []
         self.schedule = {}
@@ -631,8 +632,9 @@ class Demodulator:
                     if (value >> b) & 1 and not (self.ctrl_enable >> b) & 1:
                         enable_rise.add(b)
         # In the cycle after a frame start that leaves a FILL branch at the capacity, the running
-        # branches discard a sample, and again in the next cycle. The test uses the counts as the
-        # previous cycle left them, before the arrivals and restarts of this one.
+        # branches discard a sample, and again in the next cycle. The test takes the FILL count of
+        # the frame start, and the running slack as the previous cycle left it, before the arrivals
+        # and restarts of this one.
         xoff = self.xpol_seen[t]
         enabled = [b for b in range(BRANCHES) if (self.ctrl_enable >> b) & 1 and not (b >= 2 and xoff)]
         trim = self.trim_next
@@ -640,7 +642,7 @@ class Demodulator:
         if self.last_start is not None and t - self.last_start == 1:
             run = [b for b in enabled if self.branch_state[b] == RUN]
             left = [self.previous_visible[b] - self.head[b] for b in range(BRANCHES)]
-            waiting = [b for b in enabled if self.branch_state[b] == FILL and left[b] >= CAPACITY]
+            waiting = [b for b in enabled if self.branch_state[b] == FILL and self.capacity_seen[b]]
             if run and waiting and all(left[b] - self.delay[b] >= 2 for b in run):
                 trim = True
                 self.trim_next = True
@@ -664,6 +666,7 @@ class Demodulator:
                     self.log.append((t, 'starve', b))
         self.previous_drop = drops
         self.previous_visible = visible
+        self.capacity_seen = [counts[b] >= CAPACITY and not restart[b] and b in enabled for b in range(BRANCHES)]
 
         for b in range(BRANCHES):
             off = not (self.ctrl_enable >> b) & 1 or (b >= 2 and xoff)

@@ -57,6 +57,7 @@ module demod_sequencer
   logic [3:0]  over_limit;
   logic [3:0]  shed_now;
   logic [3:0]  shed_kept;
+  logic [3:0]  capacity_last;
   logic [3:0]  fill_at_capacity;
   logic [3:0]  run_short;
   logic        trim_first;
@@ -188,11 +189,12 @@ module demod_sequencer
 
   // A branch in FILL that holds 259 samples cannot wait for a larger reference slack. After
   // each frame start that leaves one waiting, the running branches discard two samples, one
-  // in each of the next two cycles, in which no frame can start. The test reads the slack
-  // registers alone, before the arrivals of the cycle, to keep it off the frame decision.
+  // in each of the next two cycles, in which no frame can start. The test is made in the
+  // cycle after the start from registers alone, to keep it off the frame decision. The count
+  // is that of the start, because a co-polar branch may discard in the start itself.
   always_comb begin
     for (int b = 0; b < BRANCHES; b++) begin
-      fill_at_capacity[b] = filling[b] && !accept_margin[b][5];
+      fill_at_capacity[b] = filling[b] && !fresh[b] && capacity_last[b];
       run_short[b] = running[b] && ready_margin[b][5];
     end
   end
@@ -417,6 +419,7 @@ module demod_sequencer
       shed_fill <= '0;
       shed_trim <= '0;
       trim_second <= 1'b0;
+      capacity_last <= '0;
       for (int b = 0; b < BRANCHES; b++) begin
         skip[b] <= '0;
       end
@@ -426,6 +429,7 @@ module demod_sequencer
       shed_fill <= shed_now;
       shed_trim <= trim;
       trim_second <= trim_first;
+      capacity_last <= at_capacity;
       for (int b = 0; b < BRANCHES; b++) begin
         skip[b] <= skip_next[b];
       end
