@@ -1682,20 +1682,65 @@ def empty_run():
     return stimulus, False, check
 
 
+def chain(*builders):
+    """Cases run one after another in one testbench run, each from its own reset of both clocks.
+
+    Each part is checked on its own, and the joined run must give exactly the parts' symbols and
+    response words, so a part behaves in the chain as it does alone."""
+    from generate import simulate
+    parts = []
+    for build in builders:
+        stimulus, workload, check = build()
+        stimulus.check_edges()
+        model = simulate(stimulus)
+        if check is not None:
+            check(model)
+        expect(stimulus.core_period == CORE_PERIOD and stimulus.xpol_period == CORE_PERIOD and
+               stimulus.xpol_cycles == stimulus.core_cycles, '%s: clocks differ from the chain' % build.__name__)
+        expect(model.request_index == len(stimulus.requests), '%s: requests left at its end' % build.__name__)
+        parts.append((stimulus, model))
+
+    joined = Stimulus(sum(stimulus.core_cycles for stimulus, _ in parts))
+    offset = 0
+    for stimulus, _ in parts:
+        end = offset + stimulus.core_cycles
+        joined.core_reset[offset:end] = stimulus.core_reset
+        joined.xpol_reset[offset:end] = stimulus.xpol_reset
+        joined.ready[offset:end] = stimulus.ready
+        for b in range(2):
+            joined.cp[b][offset:end] = stimulus.cp[b]
+            joined.xp[b][offset:end] = stimulus.xp[b]
+        joined.requests += [(earliest + offset, word) for earliest, word in stimulus.requests]
+        offset = end
+
+    def check(model):
+        symbols = []
+        responses = []
+        offset = 0
+        for stimulus, part in parts:
+            symbols += [(cycle + offset, data, steer) for cycle, data, steer in part.symbols]
+            responses += part.responses
+            offset += stimulus.core_cycles
+        expect(model.symbols == symbols, 'chained symbols differ from the parts')
+        expect(model.responses == responses, 'chained responses differ from the parts')
+    return joined, False, check
+
+
+def starve_chain():
+    return chain(starve, rejoin_2, rejoin_8, empty_run)
+
+
 CASES = {
     'workload': workload,
     'acquire': acquire,
     'irregular': irregular,
     'orders': orders,
     'max_delay': max_delay,
-    'starve': starve,
+    'starve': starve_chain,
     'pause': pause,
     'fade': fade,
     'core_reset': core_reset,
     'xpol_reset': xpol_reset,
     'config': config_case,
     'taps': taps,
-    'rejoin_2': rejoin_2,
-    'rejoin_8': rejoin_8,
-    'empty_run': empty_run,
 }

@@ -1,9 +1,9 @@
 module demod_tb;
 
-  localparam int MAX_CORE_CYCLES = 65536;
-  localparam int MAX_XPOL_CYCLES = 65536;
+  localparam int MAX_CORE_CYCLES = 262144;
+  localparam int MAX_XPOL_CYCLES = 262144;
   localparam int MAX_REQUESTS = 4096;
-  localparam int MAX_SYMBOLS = 4096;
+  localparam int MAX_SYMBOLS = 16384;
   localparam int MAX_RESPONSES = 8192;
   localparam int PARAM_COUNT = 9;
   localparam int DRIVE_DELAY_PS = 1000;

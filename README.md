@@ -15,7 +15,7 @@ Both outlines of the current RTL pass sign-off. Run release-12 (`runs/release-12
 
 So the layouts come from a clean checkout, but the passing sign-off is not one `make signoff` from a clean checkout of one commit, which is how the requirements define signed off. The figures below come from release-12's sign-off reports at 1b2093c; the base outline first, the reduced outline in the row of its own. Commits after 1b2093c change only documents and run records.
 
-The RTL agrees with the reference model bit for bit and cycle for cycle on fifteen testbench runs, and the `taps` and `fade` runs also pass at `TAPS` 8 and 12 (`make check-taps`).
+The RTL agrees with the reference model bit for bit and cycle for cycle on twelve testbench runs, and the `taps` and `fade` runs also pass at `TAPS` 8 and 12 (`make check-taps`).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -56,7 +56,7 @@ The project needs the machine's sign-off command `signoff`, which is its only si
 |---|---|
 | `make ci` | the test command: checks the generated cases against the model, runs the `taps` and `fade` cases at every accepted `TAPS` (`make check-taps`), runs the SRAM model's spoiled copy (`make test-check-sram-model`), runs `signoff` on lock, design, bench, coverage and mutants, and takes the flow through placement with the floorplan check and `signoff run --early` |
 | `make cases` | regenerates the bench cases in `tests/cases/` from the reference model |
-| `make bench` | the fifteen testbench runs under `signoff` |
+| `make bench` | the twelve testbench runs under `signoff` |
 | `make synth`, `make floorplan`, `make place` | flow stages; each reruns only when the content of its inputs changes |
 | `make slack` | worst setup slack by register group of the placed design |
 | `make cts`, `make route`, `make eco`, `make resize`, `make gds` | later flow stages (scan stitching comes with placement; `eco` repairs timing and slew on the routed database; `resize` removes short repeaters, upsizes drive-1 gates and buffers drive-1-only gates on long nets on the paths that still fail, routes their nets again, and keeps a round only when setup improves) |
@@ -67,7 +67,7 @@ The project needs the machine's sign-off command `signoff`, which is its only si
 | `make release` | on each final database, `signoff run --record` on the checks that give the recorded figures (`runs/signoff.csv`), then `signoff run --release` in full; the sign-off command refuses `--record` and `--release` in one run |
 | `make views` | hand-off views in `build/views/VARIANT` (GDS, LEF abstract, Liberty models per mode and corner, netlists with and without supplies, SPEF per corner, self-contained SDC per mode, pin table), read back by OpenROAD and KLayout; without `VARIANT` both outlines |
 | `make hold-census` | the hold repairs' delay cells of a layout's final database (or `HOLD_ODB`) by what starts and ends their paths, with the hold slack of their loads without them (`scripts/hold_census.tcl`) |
-| `make check-xprop`, `make check-scan`, `make check-joins`, `make check-taps`, `make check-sram-model` | the four-state reset check, the scan flush, the geometric join check of every routed net, the `taps` and `fade` cases at `TAPS` 4, 8 and 12, and the fifteen cases with the two-port SRAM model that stops on a read and a write of one word, with `test-` targets that run them on spoiled inputs |
+| `make check-xprop`, `make check-scan`, `make check-joins`, `make check-taps`, `make check-sram-model` | the four-state reset check, the scan flush, the geometric join check of every routed net, the `taps` and `fade` cases at `TAPS` 4, 8 and 12, and the twelve cases with the two-port SRAM model that stops on a read and a write of one word, with `test-` targets that run them on spoiled inputs |
 
 `build/` holds every result and is made anew by `make`.
 
@@ -79,7 +79,7 @@ Scripts and patches of trial runs stay in the tree but are not part of the flow,
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `TAPS` is set in `demod_pkg.sv` |
 | `model/` | bit-exact, cycle-exact reference model and the case generator |
-| `tb/`, `tests/cases/` | self-checking testbench and the fifteen generated cases |
+| `tb/`, `tests/cases/` | self-checking testbench and the twelve generated cases |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | flow settings and Tcl hooks: outline, macros, pins, scan, power grid, checks |
 | `scripts/` | project checks and tools (floorplan check, sizing, slack by group, the NCO table generator) |
