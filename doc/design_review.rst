@@ -1,7 +1,7 @@
 Quillota-DEMOD design review
 ============================
 
-The plan was reviewed twice by readers who had no part in it and were given only the requirements and the plan, and its later changes to the SRAM clocking, the snapshot wrapper, the placement of the SRAM pin flops and the alignment buffers once more. Each finding below is a failing case that was worked through the plan, with the fix that the specification now carries and the testbench run or flow check that covers it. Run names are the cases of the testbench (Quillota-DEMOD verification).
+The plan was reviewed twice by readers who had no part in it and were given only the requirements and the plan, and its later changes to the SRAM clocking, the snapshot wrapper, the placement of the SRAM pin flops, the alignment buffers and the frame sequencer's backlog discard once more. Each finding below is a failing case that was worked through the plan, with the fix that the specification now carries and the testbench run or flow check that covers it. Run names are the cases of the testbench (Quillota-DEMOD verification).
 
 First review
 ------------
@@ -229,3 +229,33 @@ Three cases of one cause were found in release 1.3: the buffers could not hold a
      - low
      - The specification states each (Alignment buffers, Resets) and the interface the outcome on one word.
      - Documents only.
+
+Review of the backlog discard
+-----------------------------
+
+A branch at delay 256 that starved in a fade could not rejoin in release 1.3, because the frames resumed with the backlog that the other branches had built while it held them back. The mend, the backlog discard of the frame sequencer, was reviewed by a reader who had no part in it and was given only the requirements and the specification, and the rows from the second on are that reader's findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 37 25
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - Co-polar main at delay 256, ``STARVE`` 2, fades for about 100 cycles and starves 32 cycles after its last sample. The frames resume with the other three branches at slack 5 (15 to 17 at ``STARVE`` 8), and in FILL it holds at most 259 samples, so it never joins. At ``STARVE`` 8 a branch at delay 249 or 250 is lost the same way, and cross-polar main at delay 256 too.
+     - high
+     - While a branch in FILL waits at 259 samples, the running branches discard two samples after each frame start, one symbol, until it joins (Frame sequencer).
+     - ``starve``, parts ``rejoin_2`` and ``rejoin_8``.
+   * - The first form of the discard read the waiting branch's count in the cycle after the frame start. A co-polar branch whose samples arrive one cycle after the others' writes the sample judged in the frame start at 259 and discards its oldest in that cycle, so it read 258 there, the running branches never discarded and the branch never joined, at delay 250 to 256.
+     - high
+     - The test takes the count of the frame start, with its arrivals and before the branch's own discard.
+     - ``starve``, part ``rejoin_phases`` (all eight arrival phases).
+   * - A running branch whose samples come 7 cycles early and then 7 cycles late, within one sample of arrival jitter, is silent for 22 cycles. When a branch in RUN holds 258 samples, a branch with slack below 2 and 16 cycles of silence starves, so it starves and loses its samples. This rule is older than the discard, which makes it more frequent because branches rejoin sooner.
+     - medium
+     - None in this change. A silence limit above 22 cycles needs a new bound on the count of the running buffer at delay 256 while the rule waits, which has not been worked out.
+     - Not covered. Reference-model and RTL probes only.
+   * - A waiting branch that is restarted by a ``DELAY_b`` write in the cycle after the frame start still makes the running branches discard, which costs one symbol. A branch turned OFF in that cycle does not.
+     - low
+     - None. The specification states that the test uses the states before the restarts of the cycle.
+     - Not covered.
