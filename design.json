@@ -47,7 +47,7 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+case=workload", "+case=acquire", "+case=irregular", "+case=orders", "+case=max_delay", "+case=starve", "+case=pause", "+case=fade", "+case=core_reset", "+case=xpol_reset", "+case=config", "+case=taps", "+case=rejoin_2", "+case=rejoin_8", "+case=empty_run"]
+    "plusargs": ["+case=workload", "+case=acquire", "+case=irregular", "+case=orders", "+case=max_delay", "+case=starve", "+case=pause", "+case=fade", "+case=core_reset", "+case=xpol_reset", "+case=config", "+case=taps", "+case=rejoin_2", "+case=rejoin_8", "+case=empty_run", "+case=rejoin_phases"]
   },
   "spec": "doc/specification.rst",
   "model": "model/demod_model.py",

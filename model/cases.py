@@ -1682,6 +1682,115 @@ def empty_run():
     return stimulus, False, check
 
 
+PHASE_FADE = 10
+PHASE_ROUND = 291
+
+
+def rejoin_phases():
+    """cp_main at delay 256 starves and refills eight times, its samples visible 0 to 7 cycles after the others'.
+
+    Each fade leaves the frames resuming with the backlog of the other three branches, at slack 4
+    or 5, so cp_main waits in FILL at 259 samples until they have discarded it. Its last sample
+    before each fade is held back to the others' next arrival, so that it starves on their arrival
+    pattern and the frames resume on it."""
+    phases = [0, 1, 2, 3, 4, 5, 6, 7]
+    lead = 281
+    fades = [lead + k * PHASE_ROUND for k in range(len(phases))]
+    slots = fades[-1] + PHASE_ROUND + 40
+    visible = regular_visible(200, slots)
+    stimulus = standard(visible[-1] + 30)
+    link = hop_link(41, slots // 2 + 200)
+    initialize(stimulus, 10, timing=0x0A04)
+    stimulus.write(10, 0x0E, 2)
+    stimulus.write(10, 0x10, 256)
+
+    # cp_main keeps its stream index and moves only its arrival cycles
+    main = {s: visible[s] for s in range(lead)}
+    for k, (fade, following) in enumerate(zip(fades, fades[1:] + [slots])):
+        for s in range(fade + PHASE_FADE, following):
+            main[s] = visible[s] + phases[k]
+        if following < slots and phases[k]:
+            main[following - 1] = visible[following]
+    stimulus.place(link, visible, [0, 0, 0, 0], enabled=lambda b, s, when: b > 0)
+    for s, when in main.items():
+        stimulus.place_one(link, 0, s, when, -256)
+    stimulus.link = link
+
+    end = visible[-1] - 100
+    stimulus.read(end, 0x02, 1)
+    stimulus.read(end, 0x14, 4)
+    stimulus.read(end, 0x18, 4)
+
+    def check(model):
+        events = [entry for entry in model.log if entry[1] in ('drop', 'overflow')]
+        expect(not events, 'events %s' % events[:4])
+        arrivals = arrival_cycles(model, 0)
+        reference = arrival_cycles(model, 1)
+        others = set(reference) & set(arrival_cycles(model, 2)) & set(arrival_cycles(model, 3))
+        starts = [frame.start for frame in model.history]
+        frames = {frame.start: frame for frame in model.history}
+        starves = [entry for entry in model.log if entry[1] == 'starve' and entry[0] < end]
+        joins = [entry for entry in model.log if entry[1] == 'join' and entry[0] > visible[lead]]
+        trims = [entry for entry in model.log if entry[1] == 'trim']
+
+        # each round starves 16 STARVE cycles after its last sample and ends where the next one starves
+        due = [arrivals[bisect.bisect_right(arrivals, visible[fade]) - 1] + 16 * 2 for fade in fades]
+        found = []
+        for k, fade in enumerate(fades):
+            name = 'round %d, phase %d' % (k, phases[k])
+            starved = due[k]
+            finish = due[k + 1] if k + 1 < len(phases) else end
+            starved_here = [entry for entry in starves if visible[fade] <= entry[0] < finish]
+            expect(starved_here == [(starved, 'starve', 0)],
+                   '%s: starved %s, due in %d' % (name, starved_here, starved))
+            round_starts = [start for start in starts if starved <= start < finish]
+            expect(round_starts[0] == starved and all(start in others for start in round_starts),
+                   '%s: frame starts off the others\' arrivals %s' %
+                   (name, [start for start in round_starts if start not in others][:4]))
+
+            # the 259th sample after the restart, and the first frame start that holds it
+            back = visible[fade + PHASE_FADE]
+            full = arrivals[bisect.bisect_right(arrivals, starved) + 258]
+            held = starts[bisect.bisect_left(starts, full)]
+            joined = [entry for entry in joins if starved <= entry[0] < finish]
+            expect(len(joined) == 1 and joined[0][2] == 0,
+                   '%s: joins %s, cp_main holds 259 samples from the frame start %d' % (name, joined, held))
+            join = joined[0][0]
+            waited = bisect.bisect_left(starts, join) - bisect.bisect_left(starts, held)
+            expect(waited == 1, '%s: cp_main joined in %d, %d frame starts after it held 259 samples in %d' %
+                   (name, join, waited, held))
+
+            # backlog as the slack of cp_div, and its discard after the frame start at 259 samples
+            backlog = [bisect.bisect_right(reference, start) - stream_index(link, frames[start], 1)
+                       for start in (starved, held, join)]
+            expect(backlog[0] in (4, 5) and backlog[1] == backlog[0] and backlog[2] == backlog[0] - 2,
+                   '%s: cp_div slack %s at the resumed frames, at 259 samples and at the join' % (name, backlog))
+            shed = sorted((entry[0], entry[2]) for entry in trims if starved <= entry[0] < finish)
+            expect(shed == sorted((held + i, b) for i in (1, 2) for b in (1, 2, 3)),
+                   '%s: running branches discarded %s, frame start %d' % (name, shed, held))
+
+            # phase of the returned samples against the others' arrivals and the frame start
+            returned = [cycle for cycle in arrivals if back <= cycle <= join]
+            offsets = set(cycle - reference[bisect.bisect_right(reference, cycle) - 1] for cycle in returned)
+            phase = arrivals[bisect.bisect_left(arrivals, held)] - held
+            expect(offsets == {phase}, '%s: arrivals %s after the others\', %d after the frame start' %
+                   (name, sorted(offsets), phase))
+
+            later = [frames[start] for start in round_starts if start >= join]
+            expect(all(frame.present == [True] * 4 for frame in later), '%s: cp_main left the frames' % name)
+            check_alignment(link, later, name)
+            found.append((phase, starved, backlog[0], held, join, joined[0][3]))
+        expect(len(starves) == len(phases), 'starved %s' % starves)
+        expect(sorted(entry[0] for entry in found) == list(range(8)), 'phases %s' % found)
+
+        counted = [(address, data) for cycle, address, data in read_times(model) if cycle >= end]
+        expect(len(counted) == 3 and counted[0][1][0] >> 2 & 0xF == 0xF, 'STATUS %s' % counted[:1])
+        expect(counted[1:] == [(0x14, [0, 0, 0, 0]), (0x18, [len(phases), 0, 0, 0])],
+               'DROP and EVENTS %s' % counted[1:])
+        rejoin_phases.result = found
+    return stimulus, False, check
+
+
 CASES = {
     'workload': workload,
     'acquire': acquire,
@@ -1698,4 +1807,5 @@ CASES = {
     'rejoin_2': rejoin_2,
     'rejoin_8': rejoin_8,
     'empty_run': empty_run,
+    'rejoin_phases': rejoin_phases,
 }
