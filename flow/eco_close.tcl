@@ -95,8 +95,11 @@ foreach path_end [find_timing_paths -path_delay min -slack_max 0.02 -group_path_
 # through buf_1 and buf_2 fanout buffers with 0.8 ns edges and a nand2b_2 driving 214 fF to its register. On every
 # path within 0.02 ns of failing at slow, a buffer or inverter of drive 1 or 2 takes drive 4, and another gate
 # whose output edge is slower than 0.5 ns takes the drive-4 cell of its family or, without one, a buf_8 behind it.
+# A drive-1 register with such an edge takes drive 2: in release-13's reduced outline a MAC weight register drove
+# 186 fF with a 1.17 ns edge, and the path through it stayed at -0.17 ns after every other repair.
 set upsizes {}
 set heavy {}
+set registers {}
 foreach path_end [find_timing_paths -path_delay max -slack_max 0.02 -group_path_count 50 -endpoint_path_count 1] {
   foreach pin [[$path_end path] pins] {
     if {[get_property $pin direction] ne "output" || [string first / [get_full_name $pin]] < 0} {
@@ -104,7 +107,13 @@ foreach path_end [find_timing_paths -path_delay max -slack_max 0.02 -group_path_
     }
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     set cell [[$inst getMaster] getName]
-    if {$inst in $upsizes || $inst in $heavy || [regexp {^sg13g2_(sdf|df|dlh|slgcp)} $cell]} {
+    if {$inst in $upsizes || $inst in $heavy || $inst in $registers || [regexp {^sg13g2_(dlh|slgcp)} $cell]} {
+      continue
+    }
+    if {[regexp {^sg13g2_(sdf|df)} $cell]} {
+      if {[regexp {_1$} $cell] && [get_property $pin slew_max] > 0.5} {
+        lappend registers $inst
+      }
       continue
     }
     if {[regexp {^sg13g2_(buf|inv)_[12]$} $cell]} {
@@ -185,6 +194,15 @@ foreach inst $slow_drivers {
   }
 }
 
+foreach inst $registers {
+  set cell [[$inst getMaster] getName]
+  set stronger [regsub {_1$} $cell _2]
+  if {[[ord::get_db] findMaster $stronger] ne "NULL"} {
+    replace_cell [$inst getName] $stronger
+    puts "ECO close: [$inst getName] from $cell to $stronger on a failing path"
+  }
+}
+
 set count 0
 foreach inst $upsizes {
   set cell [[$inst getMaster] getName]
@@ -252,7 +270,8 @@ foreach net [dict values $touched] {
   }
 }
 puts "ECO close: [llength $holds] delay cells, [llength $sinks] clock buffers, [llength $slow_drivers] slow drivers,\
-  [llength $upsizes] upsized and [llength $heavy] heavy gates on failing paths, [dict size $touched] nets routed again"
+  [llength $upsizes] upsized and [llength $heavy] heavy gates and [llength $registers] registers on failing paths,\
+  [dict size $touched] nets routed again"
 source $::env(FASTROUTE_TCL)
 global_route -end_incremental -congestion_report_file [file join $::env(REPORTS_DIR) congestion_eco_close.rpt]
 
