@@ -443,3 +443,14 @@ Each run that decided something has a record in this folder. WNS and TNS are set
      - base 1,077,545, reduced 1,082,304 final
      - layouts of the delay-256 mend; column density in both outlines; the first sign-off failed only on the
        testbench's SRAM model at time zero and the reduced outline's frozen check started too early
+   * - release-13
+     - ed0fdc0, fresh clone
+     - both: synthesis to GDS; the sign-off command had passed LVS on both when the machine was shut down
+     - base -0.039, reduced -0.171 after the closing stage (clock tree stage +0.037 and -0.027)
+     - not recorded
+     - met at fast in both, not recorded
+     - 0 in both
+     - not recorded
+     - not recorded
+     - layouts of the backlog discard; both outlines miss setup after the closing stage; the register upsizing of
+       a796e88 followed (``runs/release-13.rst``)
