@@ -135,6 +135,70 @@ foreach pin [get_pins -hierarchical */CLK] {
   }
 }
 
+# late capture clocks
+# In release-13's reduced outline the carry registers of tile 0's MAC were clocked 0.157 ns before the register
+# that launches their 36-level paths from first_c, which still failed by 0.149 ns after every gate repair. A
+# register that fails setup at slow while its clock arrives more than 0.1 ns before the launching register's gets
+# one or two buf_1 in front of its clock pin, each taken as 0.15 ns at slow and 0.08 ns at fast (the Liberty gives
+# 0.12 and 0.065 ns into one clock pin). Taken at 0.12 ns each, the buffers cover the miss and leave the register
+# clocked no more than 0.1 ns after its launching register. The delay also stays within the hold slack at fast of
+# every data, scan and reset pin of the register less 0.05 ns, and within the setup slack of the paths that the
+# register launches less 0.1 ns.
+set skews {}
+set sink_insts {}
+foreach iterm $sinks {
+  lappend sink_insts [$iterm getInst]
+}
+set late {}
+foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
+  set start ""
+  foreach pin [lrange [[$path_end path] pins] 1 end] {
+    if {[get_property $pin lib_pin_name] eq "CLK"} {
+      set start $pin
+      break
+    }
+  }
+  if {[$path_end is_path_delay] || $start eq ""
+      || ![regexp {^sg13g2_(sdf|df)} [get_property [get_cells -of_objects $start] ref_name]]} {
+    continue
+  }
+  lappend late [list [get_cells -of_objects [[$path_end path] pin]] [expr {-[$path_end slack] * 1e9}] $start \
+    [expr {[$path_end target_clk_delay] * 1e9}]]
+}
+foreach candidate $late {
+  lassign $candidate cell miss start capture
+  set lead [expr {[get_property $start arrival_max_rise] - $capture}]
+  set name [get_full_name $cell]
+  set inst [sta::sta_to_db_inst $cell]
+  if {$lead < 0.1 || ![regexp {^sg13g2_(sdf|df)} [get_property $cell ref_name]] || $inst in $sink_insts
+      || [dict exists $skews $inst]} {
+    continue
+  }
+  set hold 1e9
+  set launch 1e9
+  foreach pin [get_pins -of_objects $cell] {
+    set port [get_property $pin lib_pin_name]
+    if {$port eq "CLK"} {
+      continue
+    } elseif {[get_property $pin direction] eq "input"} {
+      set hold [expr {min($hold, [get_property $pin slack_min])}]
+    } else {
+      set launch [expr {min($launch, [get_property $pin slack_max])}]
+    }
+  }
+  set needed [expr {int(ceil($miss / 0.12))}]
+  set count [expr {min(2, $needed, int(floor(($lead + 0.1) / 0.12)), int(floor(($hold - 0.05) / 0.08)),
+    int(floor(($launch - 0.1) / 0.15)))}]
+  if {$count < 1} {
+    puts [format "ECO close: %s fails by %.3f ns with its clock %.3f ns early, but hold %.3f or launch %.3f ns\
+      leaves no room for a clock delay" $name $miss $lead $hold $launch]
+    continue
+  }
+  puts [format "ECO close: %s fails by %.3f ns with its clock %.3f ns early, %d clock buffers (hold %.3f, launch\
+    %.3f ns)" $name $miss $lead $count $hold $launch]
+  dict set skews $inst $count
+}
+
 # signal edges
 # A driver whose load pins see more slew than the Liberty allows takes the four-drive cell of its family when there
 # is one, and gets a buf_4 behind it otherwise.
@@ -168,6 +232,14 @@ foreach iterm $sinks {
   insert_before $iterm sg13g2_buf_8 close_clock_$count
   puts "ECO close: clock buffer close_clock_$count in front of [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   incr count
+}
+set count 0
+dict for {inst buffers} $skews {
+  set iterm [$inst findITerm CLK]
+  for {set buffer 0} {$buffer < $buffers} {incr buffer} {
+    insert_before $iterm sg13g2_buf_1 close_skew_$count
+    incr count
+  }
 }
 set count 0
 foreach inst $slow_drivers {
@@ -269,7 +341,8 @@ foreach net [dict values $touched] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "ECO close: [llength $holds] delay cells, [llength $sinks] clock buffers, [llength $slow_drivers] slow drivers,\
+puts "ECO close: [llength $holds] delay cells, [llength $sinks] clock buffers, [dict size $skews] late clocks,\
+  [llength $slow_drivers] slow drivers,\
   [llength $upsizes] upsized and [llength $heavy] heavy gates and [llength $registers] registers on failing paths,\
   [dict size $touched] nets routed again"
 source $::env(FASTROUTE_TCL)
