@@ -149,25 +149,28 @@ set sink_insts {}
 foreach iterm $sinks {
   lappend sink_insts [$iterm getInst]
 }
+# Path ends are read whole before any property query, which can free them.
 set late {}
 foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
+  if {![$path_end is_path_delay]} {
+    lappend late [list [[$path_end path] pin] [expr {-[$path_end slack] * 1e9}] \
+      [expr {[$path_end target_clk_delay] * 1e9}] [lrange [[$path_end path] pins] 1 end]]
+  }
+}
+foreach candidate $late {
+  lassign $candidate end miss capture pins
   set start ""
-  foreach pin [lrange [[$path_end path] pins] 1 end] {
+  foreach pin $pins {
     if {[get_property $pin lib_pin_name] eq "CLK"} {
       set start $pin
       break
     }
   }
-  if {[$path_end is_path_delay] || $start eq ""
-      || ![regexp {^sg13g2_(sdf|df)} [get_property [get_cells -of_objects $start] ref_name]]} {
+  if {$start eq "" || ![regexp {^sg13g2_(sdf|df)} [get_property [get_cells -of_objects $start] ref_name]]} {
     continue
   }
-  lappend late [list [get_cells -of_objects [[$path_end path] pin]] [expr {-[$path_end slack] * 1e9}] $start \
-    [expr {[$path_end target_clk_delay] * 1e9}]]
-}
-foreach candidate $late {
-  lassign $candidate cell miss start capture
   set lead [expr {[get_property $start arrival_max_rise] - $capture}]
+  set cell [get_cells -of_objects $end]
   set name [get_full_name $cell]
   set inst [sta::sta_to_db_inst $cell]
   if {$lead < 0.1 || ![regexp {^sg13g2_(sdf|df)} [get_property $cell ref_name]] || $inst in $sink_insts
