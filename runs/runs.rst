@@ -454,3 +454,16 @@ Each run that decided something has a record in this folder. WNS and TNS are set
      - not recorded
      - layouts of the backlog discard; both outlines miss setup after the closing stage; the register upsizing of
        a796e88 followed (``runs/release-13.rst``)
+   * - release-14
+     - a796e88, fresh clone
+     - both: synthesis to GDS and ``make signoff``; base SIGNOFF FAIL on setup and one M2.b spacing, reduced
+       SIGNOFF FAIL on setup alone
+     - base -0.039, reduced -0.149
+     - base -0.039, reduced -0.159
+     - base +0.019, reduced +0.041 at fast
+     - 0 in both
+     - 0 router violations; sign-off DRC base 1 (M2.b), reduced 0
+     - not recorded
+     - layouts of the backlog discard; both failing registers are clocked before their launching registers; the
+       closing stage's clock step of 4cb57a2 reached -0.020 ns on a copy of the reduced resize database
+       (``runs/release-14.rst``)

@@ -2,25 +2,25 @@
 
 Quillota-DEMOD is the four-branch, space-diversity, cross-polar-canceling QAM demodulator of one polarization of a licensed-band microwave modem. Two co-polar and two cross-polar branches of T/2 samples are aligned, equalized by fractionally spaced LMS equalizers and summed into one symbol, which is derotated by a decision-directed carrier loop, sliced for square QAM of 4 to 1024 points and sent to the LDPC decoder as a 24-bit soft symbol, one every 16 cycles. A Mueller and Muller timing loop drives the sampling-clock steering word, and configuration travels as framed packets on 16-bit streams. The block is one flat level, `demod`, in IHP SG13G2 at 133 MHz with eight kit SRAMs in an L-shaped outline.
 
-![routed layout](runs/release-12-base.png)
+![routed layout](runs/release-14-base.png)
 
 ## Status
 
-Both outlines of the current RTL pass sign-off. Run release-12 (`runs/release-12.rst`) built both layouts of the RTL of commit 5287b43, which mends three cases in which a branch at delay 256 lost samples around a join, with `make signoff NUM_CORES=7` from a fresh clone of commit c56c0f7 and an empty build folder. That run's sign-off failed only on the testbench's SRAM model, which flagged the wrapper registers' start values at time zero, and on the reduced outline's frozen comparison, which started before the base layout was finished. Commit 1b2093c mends both and changes no input of the flow, and `make signoff` at 1b2093c in the same checkout found every stage up to date and gave:
+The current RTL is not signed off. It adds the backlog discard of the frame sequencer (commit 309cb23) to the RTL that release-12 signed off, and its layouts miss setup in both outlines. Run release-14 (`runs/release-14.rst`) was `make signoff NUM_CORES=7` from a fresh clone of commit a796e88 with an empty build folder:
 
-| layout | `make signoff` at 1b2093c | project's checks |
+| layout | `make signoff` at a796e88 | failing item |
 |---|---|---|
-| base | SIGNOFF PASS, 28 passed | scan flush, four-state, floorplan and net join checks pass |
-| reduced | SIGNOFF PASS, 29 passed | the same checks pass; the pin comparison passes |
+| base | SIGNOFF FAIL, 26 passed | setup -0.039 ns at slow, 1 endpoint (`u_sequencer.full_held[10]`); one Metal2 spacing (M2.b) at (1705.92, 1181.34) um |
+| reduced | SIGNOFF FAIL, 28 passed | setup -0.149 ns at slow, 2 endpoints (`u_mac.carry_q[0]` of tile 0) |
 
-So the layouts come from a clean checkout, but the passing sign-off is not one `make signoff` from a clean checkout of one commit, which is how the requirements define signed off. The figures below come from release-12's sign-off reports at 1b2093c; the base outline first, the reduced outline in the row of its own. Commits after 1b2093c change only documents and run records.
+Every other check of the sign-off command passes on both layouts, hold included (+0.019 and +0.041 ns at fast). The project's own checks of that run had not ended when these figures were written. Both failing registers are clocked well before the registers that launch them, and commit 4cb57a2 adds a clock step to the closing stage that delays such registers. On a copy of release-14's reduced resize-stage database it took the closing stage from -0.149 to -0.020 ns, and on the base copy from -0.001 to +0.018 ns; it has not run in a clean-checkout build. The figures below are release-14's where the run column names it. The others come from release-12 (`runs/release-12.rst`), whose RTL lacks the backlog discard and which signed off both outlines, though not in one `make signoff` from a clean checkout of one commit.
 
 The RTL agrees with the reference model bit for bit and cycle for cycle on twelve testbench runs, and the `taps` and `fade` runs also pass at `TAPS` 8 and 12 (`make check-taps`).
 
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput | 16 cycles per symbol or fewer | 16.0 (`bench_cycles_per_symbol`) | release-12 |
-| `clk_core` setup | 7.518 ns at slow, 1.08 V, 125 C, 5 % OCV, 0.2 ns uncertainty | +0.027 ns | release-12 |
+| `clk_core` setup | 7.518 ns at slow, 1.08 V, 125 C, 5 % OCV, 0.2 ns uncertainty | -0.039 ns, reduced outline -0.149 ns (not met) | release-14 |
 | hold | 0.05 ns uncertainty, slow and fast | +0.043 ns at fast, +0.182 ns at slow | release-12 |
 | clock skew | | `clk_core` 0.420 ns by sign-off's clock check | release-12 |
 | cells | about 31,000 as placed | 60,613 at `TAPS` = 4 by sign-off's count (buffers and ties aside; 62,000 planned), 72,002 in the final layout | release-12 |
@@ -38,11 +38,11 @@ The RTL agrees with the reference model bit for bit and cycle for cycle on twelv
 | reset | no control output unknown after reset | `make check-xprop` passes (Icarus, 500 cycles) | release-12 |
 | CI | about 20 minutes | 620 s for `.ci/run` on this machine at `NUM_CORES=8` and an empty HOME, from a fresh clone of commit 38098c4, beside a layout run | |
 
-`signoff/pending` is empty. The known gaps, with their causes, are in the verification document and the run records.
+`signoff/pending` lists both setup misses and the base outline's Metal2 spacing. The known gaps, with their causes, are in the verification document and the run records.
 
 ## Releases
 
-The layouts of release-12 have not been through `signoff run --release` or `make views`, so they are not released yet, and the integration notes still describe release-9's layouts where they give figures. Release 1.3 is the commit tagged `v1.3`. It hands over both layouts of run release-9 from one netlist, with the views that `make views` writes for each (GDS, LEF abstract, Liberty models for `func` and `shift` at slow and fast, netlists with and without supply pins, SPEF per extraction corner, self-contained SDC per mode and the pin table), all read back, and the integration notes in `doc/integration.rst`. Both layouts pass the release bars (`signoff run --release`: base 30 passed, reduced 31 passed) and `make signoff`. The stages up to the resize stage were built at 7d1507b and the closing stage at 8ab5660 in one checkout, and no `make signoff` from a clean checkout of the release commit has run, so release 1.3 is not signed off as the requirements define it. Its RTL has the three delay-256 faults that 5287b43 mends.
+Neither the layouts of release-12 nor those of release-14 have been through `signoff run --release` or `make views`, so they are not released, and the integration notes still describe release-9's layouts where they give figures. Release 1.3 is the commit tagged `v1.3`. It hands over both layouts of run release-9 from one netlist, with the views that `make views` writes for each (GDS, LEF abstract, Liberty models for `func` and `shift` at slow and fast, netlists with and without supply pins, SPEF per extraction corner, self-contained SDC per mode and the pin table), all read back, and the integration notes in `doc/integration.rst`. Both layouts pass the release bars (`signoff run --release`: base 30 passed, reduced 31 passed) and `make signoff`. The stages up to the resize stage were built at 7d1507b and the closing stage at 8ab5660 in one checkout, and no `make signoff` from a clean checkout of the release commit has run, so release 1.3 is not signed off as the requirements define it. Its RTL has the three delay-256 faults that 5287b43 mends.
 
 Release 1.2 (tag `v1.2`) handed over the layouts of release-6, in which the reduced layout failed sign-off only on the sign-off command's extraction of one SRAM tie net; its RTL has the four defects that 7d1507b mends. Release 1.1 (tag `v1.1`) handed over the layouts of release-4, and release 1.0 (tag `v1.0`) those of release-3.
 
@@ -83,6 +83,6 @@ Scripts and patches of trial runs stay in the tree but are not part of the flow,
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | flow settings and Tcl hooks: outline, macros, pins, scan, power grid, checks |
 | `scripts/` | project checks and tools (floorplan check, sizing, slack by group, the NCO table generator) |
-| `signoff/` | sign-off configuration, the locked limits and the open sign-off items (`pending`, empty) |
+| `signoff/` | sign-off configuration, the locked limits and the open sign-off items (`pending`) |
 | `doc/` | specification, interface, floorplan, verification, integration notes, design review |
 | `runs/` | run table and records with layout pictures, and the patches of trial runs that are not part of the flow |
