@@ -28,8 +28,14 @@ Design, bench, coverage, mutants, equivalence, crossings, the gate-level runs, p
 placement, routing, antennas, the power grid, IR drop, LVS and the reduced outline's frozen checks pass on both.
 Hold is met: +0.019 ns at fast in the base outline and +0.041 ns in the reduced one. ``clk_core`` skew is 0.306 and
 0.367 ns. The router reported no violation, and the Metal2 spacing in the base outline was not read before this
-record was written. The project's own checks (scan flush, four-state, floorplan, net joins) and the pin comparison
-were still running then.
+record was written. The project's own checks pass on both layouts, and ``make signoff`` ended with exit status 1 from the sign-off
+verdicts alone::
+
+    SCAN PASS 8 chains flushed in 1099 cycles, lengths 843 843 842 842 842 842 842 842 (both)
+    XPROP PASS 500 cycles after reset with no unknown output, 29 soft symbols, 7 response words (both)
+    FLOORPLAN CHECK PASSED (both)
+    JOINS PASS 72774 of 72774 nets in one piece (base), 73020 of 73020 (reduced)
+    PIN COMPARISON PASSED: 158 pins off the east edge in place, 25 east pins in order
 
 .. list-table::
    :header-rows: 1

@@ -13,7 +13,7 @@ The current RTL is not signed off. It adds the backlog discard of the frame sequ
 | base | SIGNOFF FAIL, 26 passed | setup -0.039 ns at slow, 1 endpoint (`u_sequencer.full_held[10]`); one Metal2 spacing (M2.b) at (1705.92, 1181.34) um |
 | reduced | SIGNOFF FAIL, 28 passed | setup -0.149 ns at slow, 2 endpoints (`u_mac.carry_q[0]` of tile 0) |
 
-Every other check of the sign-off command passes on both layouts, hold included (+0.019 and +0.041 ns at fast). The project's own checks of that run had not ended when these figures were written. Both failing registers are clocked well before the registers that launch them, and commit 4cb57a2 adds a clock step to the closing stage that delays such registers. On a copy of release-14's reduced resize-stage database it took the closing stage from -0.149 to -0.020 ns, and on the base copy from -0.001 to +0.018 ns; it has not run in a clean-checkout build. The figures below are release-14's where the run column names it. The others come from release-12 (`runs/release-12.rst`), whose RTL lacks the backlog discard and which signed off both outlines, though not in one `make signoff` from a clean checkout of one commit.
+Every other check of the sign-off command passes on both layouts, hold included (+0.019 and +0.041 ns at fast). The project's own checks of that run (scan flush, four-state, floorplan, net joins) and the pin comparison pass. Both failing registers are clocked well before the registers that launch them, and commit 4cb57a2 adds a clock step to the closing stage that delays such registers. On a copy of release-14's reduced resize-stage database it took the closing stage from -0.149 to -0.020 ns, and on the base copy from -0.001 to +0.018 ns; it has not run in a clean-checkout build. The figures below are release-14's where the run column names it. The others come from release-12 (`runs/release-12.rst`), whose RTL lacks the backlog discard and which signed off both outlines, though not in one `make signoff` from a clean checkout of one commit.
 
 The RTL agrees with the reference model bit for bit and cycle for cycle on twelve testbench runs, and the `taps` and `fade` runs also pass at `TAPS` 8 and 12 (`make check-taps`).
 
