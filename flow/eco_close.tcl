@@ -139,11 +139,12 @@ foreach pin [get_pins -hierarchical */CLK] {
 # In release-13's reduced outline the carry registers of tile 0's MAC were clocked 0.157 ns before the register
 # that launches their 36-level paths from first_c, which still failed by 0.149 ns after every gate repair. A
 # register that fails setup at slow while its clock arrives more than 0.1 ns before the launching register's gets
-# one or two buf_1 in front of its clock pin, each taken as 0.15 ns at slow and 0.08 ns at fast (the Liberty gives
-# 0.12 and 0.065 ns into one clock pin). Taken at 0.12 ns each, the buffers cover the miss and leave the register
-# clocked no more than 0.1 ns after its launching register. The delay also stays within the hold slack at fast of
-# every data, scan and reset pin of the register less 0.05 ns, and within the setup slack of the paths that the
-# register launches less 0.1 ns.
+# one or two buf_1 in front of its clock pin. On release-14's reduced outline the 33 such buffers took 0.096 to
+# 0.162 ns at slow and 0.037 to 0.056 ns at fast, so one buffer at 0.12 ns left carry_q[0] 0.020 ns short. Each
+# buffer is taken as 0.095 ns to cover the miss and as 0.12 ns to keep the register clocked no more than 0.1 ns
+# after its launching register. The delay also stays within the hold slack at fast of every data, scan and reset
+# pin of the register less 0.05 ns, at 0.06 ns a buffer, and within the setup slack of the paths that the register
+# launches less 0.1 ns, at 0.15 ns a buffer.
 set skews {}
 set sink_insts {}
 foreach iterm $sinks {
@@ -189,8 +190,8 @@ foreach candidate $late {
       set launch [expr {min($launch, [get_property $pin slack_max])}]
     }
   }
-  set needed [expr {int(ceil($miss / 0.12))}]
-  set count [expr {min(2, $needed, int(floor(($lead + 0.1) / 0.12)), int(floor(($hold - 0.05) / 0.08)),
+  set needed [expr {int(ceil($miss / 0.095))}]
+  set count [expr {min(2, $needed, int(floor(($lead + 0.1) / 0.12)), int(floor(($hold - 0.05) / 0.06)),
     int(floor(($launch - 0.1) / 0.15)))}]
   if {$count < 1} {
     puts [format "ECO close: %s fails by %.3f ns with its clock %.3f ns early, but hold %.3f or launch %.3f ns\
@@ -338,6 +339,15 @@ foreach inst [$block getInsts] {
       dict set touched [$net getName] $net
     }
   }
+}
+
+# notches
+# The resize stage's router left a 5 nm Metal2 jog on net _089067_ of release-14's base outline (at 1705.92,
+# 1181.22 um). Its notch measures 0.209 um against the 0.21 um of M2.b at sign-off, and the router does not flag
+# it. The net is routed again here.
+set notched [dict create base {_089067_} reduced {}]
+foreach name [dict get $notched $::env(FLOW_VARIANT)] {
+  dict set touched $name [$block findNet $name]
 }
 foreach net [dict values $touched] {
   if {[$net getWire] ne "NULL"} {
