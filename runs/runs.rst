@@ -467,3 +467,15 @@ Each run that decided something has a record in this folder. WNS and TNS are set
      - layouts of the backlog discard; both failing registers are clocked before their launching registers; the
        closing stage's clock step of 4cb57a2 reached -0.020 ns on a copy of the reduced resize database
        (``runs/release-14.rst``)
+   * - release-15
+     - f413e78 (closing stage of 5bb2a02), fresh clone on release-14's stages up to the resize stage
+     - both: closing stage to GDS and ``make signoff``; SIGNOFF PASS on both, the project's checks and the pin
+       comparison pass
+     - base +0.018, reduced +0.027
+     - 0 in both
+     - base +0.019, reduced +0.042 at fast
+     - 0 in both
+     - 0 router violations, sign-off DRC passes in both
+     - base 1,091,532, reduced 1,091,108 final
+     - layouts of the backlog discard; the clock step at measured buffer delays and one net routed again
+       (``runs/release-15.rst``)

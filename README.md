@@ -2,43 +2,36 @@
 
 Quillota-DEMOD is the four-branch, space-diversity, cross-polar-canceling QAM demodulator of one polarization of a licensed-band microwave modem. Two co-polar and two cross-polar branches of T/2 samples are aligned, equalized by fractionally spaced LMS equalizers and summed into one symbol, which is derotated by a decision-directed carrier loop, sliced for square QAM of 4 to 1024 points and sent to the LDPC decoder as a 24-bit soft symbol, one every 16 cycles. A Mueller and Muller timing loop drives the sampling-clock steering word, and configuration travels as framed packets on 16-bit streams. The block is one flat level, `demod`, in IHP SG13G2 at 133 MHz with eight kit SRAMs in an L-shaped outline.
 
-![routed layout](runs/release-14-base.png)
+![routed layout](runs/release-15-base.png)
 
 ## Status
 
-The current RTL is not signed off. It adds the backlog discard of the frame sequencer (commit 309cb23) to the RTL that release-12 signed off, and its layouts miss setup in both outlines. Run release-14 (`runs/release-14.rst`) was `make signoff NUM_CORES=7` from a fresh clone of commit a796e88 with an empty build folder:
-
-| layout | `make signoff` at a796e88 | failing item |
-|---|---|---|
-| base | SIGNOFF FAIL, 26 passed | setup -0.039 ns at slow, 1 endpoint (`u_sequencer.full_held[10]`); one Metal2 spacing (M2.b) at (1705.92, 1181.34) um |
-| reduced | SIGNOFF FAIL, 28 passed | setup -0.149 ns at slow, 2 endpoints (`u_mac.carry_q[0]` of tile 0) |
-
-Every other check of the sign-off command passes on both layouts, hold included (+0.019 and +0.041 ns at fast). The project's own checks of that run (scan flush, four-state, floorplan, net joins) and the pin comparison pass. Both failing registers are clocked well before the registers that launch them, and commit 4cb57a2 adds a clock step to the closing stage that delays such registers. On a copy of release-14's reduced resize-stage database it took the closing stage from -0.149 to -0.020 ns, and on the base copy from -0.001 to +0.018 ns; it has not run in a clean-checkout build. The figures below are release-14's where the run column names it. The others come from release-12 (`runs/release-12.rst`), whose RTL lacks the backlog discard and which signed off both outlines, though not in one `make signoff` from a clean checkout of one commit.
+Both outlines of the current RTL pass sign-off. Run release-15 (`runs/release-15.rst`) was `make signoff NUM_CORES=4` in a fresh clone of commit f413e78 and gave SIGNOFF PASS on the base outline (28 checks passed) and on the reduced outline (29 passed). The scan flush, four-state, floorplan and net join checks and the pin comparison pass as well. Its build folder began with release-14's databases up to the resize stage, which had been built from an empty folder at a796e88 with inputs equal to f413e78's, so that run rebuilt the closing stage, the GDS and every check. A `make signoff` that rebuilds every stage at f413e78 in one checkout has not run. Every figure below comes from release-15 unless the run column names another.
 
 The RTL agrees with the reference model bit for bit and cycle for cycle on twelve testbench runs, and the `taps` and `fade` runs also pass at `TAPS` 8 and 12 (`make check-taps`).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput | 16 cycles per symbol or fewer | 16.0 (`bench_cycles_per_symbol`) | release-12 |
-| `clk_core` setup | 7.518 ns at slow, 1.08 V, 125 C, 5 % OCV, 0.2 ns uncertainty | -0.039 ns, reduced outline -0.149 ns (not met) | release-14 |
-| hold | 0.05 ns uncertainty, slow and fast | +0.043 ns at fast, +0.182 ns at slow | release-12 |
-| clock skew | | `clk_core` 0.420 ns by sign-off's clock check | release-12 |
-| cells | about 31,000 as placed | 60,613 at `TAPS` = 4 by sign-off's count (buffers and ties aside; 62,000 planned), 72,002 in the final layout | release-12 |
-| utilization | 50 % over the L free area | 50.3 % in the final layout by sign-off's count; the reduced outline 52.5 % by the same count | release-12 |
-| outline | L, twice as wide as tall | 2,600 x 1,300 um bounding box, `die_area_um2` 3,380,000; reduced 2,497.28 x 1,300 um, 3,246,464 | release-12 |
-| pins | 183 on their planned edges; none off the east edge moved in the reduced outline | 183, floorplan check passes; the pin comparison passes (158 pins off the east edge in place, 25 east pins in order) | release-12 |
-| routing | Metal1 to Metal5, no violation | no overflow, no router violation; routing, antenna, DRC and LVS checks pass | release-12 |
-| electrical | Liberty and SRAM slew, capacitance and fanout limits | every limit met | release-12 |
-| static IR drop | 2.5 % per rail | 0.170 % (2.04 mV) | release-12 |
-| power | | 87.4 mW at the sign-off workload, 37.1 mW of it in the clock network | release-12 |
-| coverage | 90 % of lines and branches | 98.2 % of lines and 96.0 % of branches | release-12 |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | release-12 |
-| scan | eight chains, lockup latch at the clock change | 8 chains of 842 and 841 flops flushed in 1,098 cycles on the final netlist of each outline | release-12 |
-| reduced outline | the same limits | setup +0.063 ns, hold +0.048 ns at fast, `clk_core` skew 0.279 ns, every electrical limit met, IR drop 0.175 %, DRC, LVS and the frozen checks pass | release-12 |
-| reset | no control output unknown after reset | `make check-xprop` passes (Icarus, 500 cycles) | release-12 |
+| throughput | 16 cycles per symbol or fewer | 16.0 (`bench_cycles_per_symbol`) | release-15 |
+| `clk_core` setup | 7.518 ns at slow, 1.08 V, 125 C, 5 % OCV, 0.2 ns uncertainty | +0.018 ns | release-15 |
+| hold | 0.05 ns uncertainty, slow and fast | +0.019 ns at fast, +0.156 ns at slow | release-15 |
+| clock skew | | `clk_core` 0.306 ns by sign-off's clock check | release-15 |
+| cells | about 31,000 as placed | 60,879 at `TAPS` = 4 by sign-off's count (buffers and ties aside; 62,000 planned), 73,202 in the final layout | release-15 |
+| utilization | 50 % over the L free area | 50.7 % in the final layout by sign-off's count; the reduced outline 52.8 % by the same count | release-15 |
+| outline | L, twice as wide as tall | 2,600 x 1,300 um bounding box, `die_area_um2` 3,380,000; reduced 2,497.28 x 1,300 um, 3,246,464 | release-15 |
+| pins | 183 on their planned edges; none off the east edge moved in the reduced outline | 183, floorplan check passes; the pin comparison passes (158 pins off the east edge in place, 25 east pins in order) | release-15 |
+| routing | Metal1 to Metal5, no violation | no overflow, no router violation; routing, antenna, DRC and LVS checks pass | release-15 |
+| electrical | Liberty and SRAM slew, capacitance and fanout limits | every limit met | release-15 |
+| static IR drop | 2.5 % per rail | 0.188 % (2.26 mV) | release-15 |
+| power | | 87.9 mW at the sign-off workload, 37.5 mW of it in the clock network | release-15 |
+| coverage | 90 % of lines and branches | 98.2 % of lines and 96.1 % of branches | release-15 |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | release-15 |
+| scan | eight chains, lockup latch at the clock change | 8 chains of 843 and 842 flops flushed in 1,099 cycles on the final netlist of each outline | release-15 |
+| reduced outline | the same limits | setup +0.027 ns, hold +0.042 ns at fast, `clk_core` skew 0.367 ns, every electrical limit met, IR drop 0.216 %, DRC, LVS and the frozen checks pass | release-15 |
+| reset | no control output unknown after reset | `make check-xprop` passes (Icarus, 500 cycles) | release-15 |
 | CI | about 20 minutes | 620 s for `.ci/run` on this machine at `NUM_CORES=8` and an empty HOME, from a fresh clone of commit 38098c4, beside a layout run | |
 
-`signoff/pending` lists both setup misses and the base outline's Metal2 spacing. The known gaps, with their causes, are in the verification document and the run records.
+`signoff/pending` is empty. The known gaps, with their causes, are in the verification document and the run records.
 
 ## Releases
 
