@@ -7,13 +7,12 @@ of scan chains. The base outline is 2,600 um wide. The reduced outline gives a s
 east edge to the LDPC decoder and keeps every pin off the east edge where it was. This note gives what the chip
 level must provide to the block and what it can rely on, for both outlines.
 
-The layouts described here are those of run release-9 (built with the flow of commit 8ab5660), and every figure
-below comes from them unless it names another run. The layouts of release-12, which carry the delay-256 mend, pass
-sign-off (runs, release-12) but their views have not been written, so these notes have not been redone for them;
-only the clock and scan flop counts below are release-12's. With sign-off's extraction corners the base layout meets setup
-with 0.079 ns at the slow corner and hold with 0.023 ns at the fast corner, and the reduced layout setup with
-0.079 ns and hold with 0.040 ns. Both pass sign-off. Every port group of both layouts has positive slack at both
-corners.
+The layouts described here are those of run release-15 (commit f413e78), and every figure below comes from them
+unless it names another run. With sign-off's extraction corners the base layout meets setup with 0.018 ns at the
+slow corner and hold with 0.019 ns at the fast corner, and the reduced layout setup with 0.027 ns and hold with
+0.042 ns. Both pass sign-off. Every port group of both layouts has positive slack in both modes at both corners
+under the project's constraints, the least being the cross-polar inputs' hold at fast (+0.042 ns base, +0.047 ns
+reduced).
 
 Outlines
 --------
@@ -191,57 +190,59 @@ extraction.
    * - layout
      - clock
      - corner
-     - registers
+     - sinks
      - insertion min / mean / max (ns)
      - skew (ns)
    * - base
      - ``clk_core``
      - slow
-     - 6,385
-     - 2.148 / 2.216 / 2.636
-     - 0.488
+     - 6,448
+     - 2.160 / 2.249 / 2.466
+     - 0.306
    * - base
      - ``clk_core``
      - fast
-     - 6,385
-     - 0.962 / 1.004 / 1.234
-     - 0.272
+     - 6,448
+     - 0.974 / 1.026 / 1.190
+     - 0.216
    * - base
      - ``clk_xpol``
      - slow
-     - 207
-     - 0.912 / 0.953 / 1.057
-     - 0.144
+     - 291
+     - 1.022 / 1.052 / 1.119
+     - 0.098
    * - base
      - ``clk_xpol``
      - fast
-     - 207
-     - 0.380 / 0.405 / 0.452
-     - 0.072
+     - 291
+     - 0.434 / 0.456 / 0.509
+     - 0.076
    * - reduced
      - ``clk_core``
      - slow
-     - 6,385
-     - 1.899 / 1.995 / 2.274
-     - 0.376
+     - 6,448
+     - 1.838 / 2.004 / 2.228
+     - 0.390
    * - reduced
      - ``clk_core``
      - fast
-     - 6,385
-     - 0.859 / 0.897 / 1.037
-     - 0.178
+     - 6,448
+     - 0.858 / 0.904 / 1.033
+     - 0.175
    * - reduced
      - ``clk_xpol``
      - slow
-     - 207
-     - 1.122 / 1.309 / 1.437
-     - 0.315
+     - 291
+     - 1.264 / 1.319 / 1.543
+     - 0.279
    * - reduced
      - ``clk_xpol``
      - fast
-     - 207
-     - 0.495 / 0.585 / 0.645
-     - 0.149
+     - 291
+     - 0.566 / 0.600 / 0.719
+     - 0.153
+
+The ``clk_xpol`` sinks are its 290 flops and the scan lockup latch.
 
 The SRAM clock pins are clocked early, each from its own buffer, to give the read paths margin. Ten of the twelve
 SRAM clock pins are on ``clk_core`` (the read side of all four alignment buffers and the four snapshot memories),
@@ -257,20 +258,20 @@ mean of their clock:
      - ``clk_xpol`` SRAM pins (ns before the mean)
    * - base
      - slow
-     - 0.841 to 1.293
-     - 0.418
+     - 0.833 to 1.289
+     - 0.521 to 0.523
    * - base
      - fast
-     - 0.357 to 0.579
-     - 0.170
+     - 0.354 to 0.594
+     - 0.227 to 0.228
    * - reduced
      - slow
-     - 1.069 to 1.248
-     - 0.796 to 0.797
+     - 1.072 to 1.256
+     - 0.803 to 0.804
    * - reduced
      - fast
-     - 0.444 to 0.569
-     - 0.353 to 0.354
+     - 0.490 to 0.559
+     - 0.361 to 0.362
 
 The timing models carry each clock's insertion delay on its pin (``min_clock_tree_path`` and
 ``max_clock_tree_path``), and their arcs already count the tree. A chip-level tree that balances the block against
@@ -354,11 +355,11 @@ early at the fast corner for ``-min``. Both modes assume the same arrivals, whic
      - ``clk_core`` late at slow / early at fast (ns)
      - ``clk_xpol`` late at slow / early at fast (ns)
    * - base
-     - 2.248 / 0.922
-     - 0.988 / 0.365
+     - 2.283 / 0.940
+     - 1.087 / 0.413
    * - reduced
-     - 2.025 / 0.825
-     - 1.349 / 0.532
+     - 2.035 / 0.832
+     - 1.342 / 0.539
 
 A chip-level
 analysis that reads these files times setup at slow and hold at fast as the block was signed off. Setup at fast
@@ -369,7 +370,7 @@ Test
 ----
 
 Full scan runs on eight chains. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``, and every scan enable is on
-``scan_en``. Chains 1 to 7 hold 841 flops each and chain 0 holds 842. Chain 0 begins with the 290 ``clk_xpol``
+``scan_en``. Chains 0 and 1 hold 843 flops each and chains 2 to 7 hold 842. Chain 0 begins with the 290 ``clk_xpol``
 flops and passes to its ``clk_core`` flops through one lockup latch (``scan_lockup_xpol``, ``sg13g2_dllrq_1``),
 which is open while ``clk_xpol`` is low. Both outlines have the same chains in the same order. The order is written
 by the flow to ``scan_chains.txt`` beside the final database.
@@ -432,12 +433,12 @@ point, so its figures hold only where the chip joins its straps to the stripes a
      - run
    * - base
      - 307 / 299
-     - 0.144 % (1.73 mV) / 0.142 % (1.70 mV) (estimate)
-     - release-9
+     - 0.14 % (1.72 mV) / 0.19 % (2.26 mV) (estimate)
+     - release-15
    * - reduced
      - 289 / 290
-     - 0.154 % (1.85 mV) / 0.198 % (2.37 mV) (estimate)
-     - release-9
+     - 0.17 % (2.02 mV) / 0.22 % (2.59 mV) (estimate)
+     - release-15
 
 The limit of 2.5 % per rail is the block's share of the chip's budget, because the drops of the chip's grid and the
 block's grid add. The chip's own grid, down to the TopVia2 arrays, must stay within the rest. The drop figures are
@@ -448,10 +449,10 @@ Power
 -----
 
 At the sign-off workload (the testbench's ``workload`` case, one symbol every 16 cycles, both clocks at 7.518 ns,
-mode ``func``, typical corner) the base layout draws 86.7 mW and the reduced layout
-87.5 mW. In the base layout 63.8 mW is internal power, 22.9 mW switching and 0.015 mW leakage, and the clock network
-takes 37.0 mW (37.1 mW in the reduced layout). The eight SRAMs draw 0.66 mW, an estimate from the kit's Liberty models at the typical corner. The
-activity comes from a simulation without cell delays, so glitch power is left out.
+mode ``func``, typical corner) the base layout draws 87.9 mW and the reduced layout 88.6 mW. In the base layout
+65.1 mW is internal power, 22.8 mW switching and 0.016 mW leakage, and the clock network takes 37.5 mW (37.0 mW in
+the reduced layout). The eight SRAMs draw 0.66 mW, an estimate from the kit's Liberty models at the typical corner.
+The activity comes from a simulation without cell delays, so glitch power is left out.
 
 Views
 -----
@@ -500,26 +501,41 @@ hand-off constraints apply to the model as to any cell. It leaves out the follow
 - the slew at each pin, because the input arcs are scalars taken with an ideal transition at the pin
 - the clock period and the uncertainty, which the top's constraints give
 
-Read against the hand-off constraints, setup at slow and hold at fast, the models of release-6's base layout
-differed from its flat netlist with its SPEF as follows; this comparison was not repeated on release-9's layouts (in the reduced layout, +0.03 to +0.20 ns of setup at the inputs,
-+0.06 ns at the outputs and +0.93 ns at the reset pins at slow, and at fast +0.01 to +0.06 ns of hold at the inputs and
--0.01 ns at the outputs). The models take an ideal transition at every pin, the clock pins included, while a
-driver at the chip level sees only a pin's capacitance and not the block's wire behind it.
+Read against the hand-off constraints, setup at slow and hold at fast, the models of ``func`` differ from the flat
+netlist with its SPEF as follows (``make views`` prints the comparison for each port group, mode and corner). The
+models take an ideal transition at every pin, the clock pins included, while a driver at the chip level sees only a
+pin's capacitance and not the block's wire behind it.
 
 .. list-table::
    :header-rows: 1
 
-   * - ports
+   * - layout
+     - ports
      - setup at slow, model less flat (ns)
      - hold at fast, model less flat (ns)
-   * - inputs
-     - -0.03 to +0.22 (configuration inputs most)
-     - +0.03 to +0.06
-   * - outputs
+   * - base
+     - inputs
+     - -0.03 to +0.23 (configuration inputs most)
+     - +0.04 to +0.07
+   * - base
+     - outputs
      - +0.05
      - -0.01
-   * - reset pins, bound of 7.5 ns
-     - +0.82
+   * - base
+     - reset pins, bound of 7.5 ns
+     - +0.84
+     - none reported by either side
+   * - reduced
+     - inputs
+     - +0.06 to +0.19 (configuration inputs most)
+     - +0.02 to +0.06
+   * - reduced
+     - outputs
+     - +0.06
+     - -0.01
+   * - reduced
+     - reset pins, bound of 7.5 ns
+     - +1.14
      - none reported by either side
 
-A chip-level analysis that needs the last 0.22 ns at an input reads the netlist and SPEF instead of the model.
+A chip-level analysis that needs the last 0.23 ns at an input reads the netlist and SPEF instead of the model.

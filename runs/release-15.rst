@@ -93,6 +93,28 @@ routed 219 nets again. In the base outline it gave ``full_held[10]`` one clock b
 of scan inputs under 0.02 ns of hold, upsized one buffer and routed 9 nets again, ``_089067_`` among them, whose new
 wire lies on the track grid.
 
+Release
+-------
+
+``make release-level`` ran for both outlines side by side in the same checkout from 03:44, after ``make signoff``
+(``signoff run --record`` on the recorded checks, then ``signoff run --release``). The record it wrote equals the
+one of ``make signoff``. In release mode the sign-off command leaves out the kit's extra DRC rules and density,
+which ``make signoff`` had run and passed::
+
+    SIGNOFF PASS demod-base: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS demod-reduced: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+``make views`` ran beside it from 03:45 to 04:20 and wrote and read back every view of both layouts::
+
+    LEF PASS 2600.00 by 1300.00 um, Metal1 to Metal5 obstructed over the L of 2535000.0 um2  (base)
+    LEF PASS 2497.28 by 1300.00 um, Metal1 to Metal5 obstructed over the L of 2401464.0 um2  (reduced)
+    PINS PASS 183 pins of the pin table agree with the abstract's 183 signal pins  (both)
+    READBACK PASS func at slow, func at fast, shift at slow, shift at fast  (both)
+    GDS PASS build/views/base/demod.gds: top cell demod of 2600.0 by 1300.0 um with 8 SRAMs merged
+    GDS PASS build/views/reduced/demod.gds: top cell demod of 2497.28 by 1300.0 um with 8 SRAMs merged
+
+The integration notes take their clock, port, drop, power and model figures from this run.
+
 Antennas
 --------
 

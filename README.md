@@ -35,9 +35,9 @@ The RTL agrees with the reference model bit for bit and cycle for cycle on twelv
 
 ## Releases
 
-Neither the layouts of release-12 nor those of release-14 have been through `signoff run --release` or `make views`, so they are not released, and the integration notes still describe release-9's layouts where they give figures. Release 1.3 is the commit tagged `v1.3`. It hands over both layouts of run release-9 from one netlist, with the views that `make views` writes for each (GDS, LEF abstract, Liberty models for `func` and `shift` at slow and fast, netlists with and without supply pins, SPEF per extraction corner, self-contained SDC per mode and the pin table), all read back, and the integration notes in `doc/integration.rst`. Both layouts pass the release bars (`signoff run --release`: base 30 passed, reduced 31 passed) and `make signoff`. The stages up to the resize stage were built at 7d1507b and the closing stage at 8ab5660 in one checkout, and no `make signoff` from a clean checkout of the release commit has run, so release 1.3 is not signed off as the requirements define it. Its RTL has the three delay-256 faults that 5287b43 mends.
+Release 1.4 is the commit tagged `v1.4`. It hands over both layouts of run release-15 from one netlist, with the views that `make views` writes for each (GDS, LEF abstract, Liberty models for `func` and `shift` at slow and fast, netlists with and without supply pins, SPEF per extraction corner, self-contained SDC per mode and the pin table), all read back, and the integration notes in `doc/integration.rst`, whose figures are release-15's. Both layouts pass the release bars (`signoff run --release`: base 29 passed, reduced 30 passed) and `make signoff` (runs, release-15). Their stages up to the resize stage were built at a796e88 in release-14's clean checkout, with inputs equal to the release commit's, and the closing stage onward at f413e78.
 
-Release 1.2 (tag `v1.2`) handed over the layouts of release-6, in which the reduced layout failed sign-off only on the sign-off command's extraction of one SRAM tie net; its RTL has the four defects that 7d1507b mends. Release 1.1 (tag `v1.1`) handed over the layouts of release-4, and release 1.0 (tag `v1.0`) those of release-3.
+Release 1.3 (tag `v1.3`) handed over both layouts of run release-9, whose stages up to the resize stage were built at 7d1507b and the closing stage at 8ab5660 in one checkout. Its RTL has the three delay-256 faults that 5287b43 mends and lacks the backlog discard of 309cb23. Release 1.2 (tag `v1.2`) handed over the layouts of release-6, in which the reduced layout failed sign-off only on the sign-off command's extraction of one SRAM tie net; its RTL has the four defects that 7d1507b mends. Release 1.1 (tag `v1.1`) handed over the layouts of release-4, and release 1.0 (tag `v1.0`) those of release-3.
 
 ## Tools
 
