@@ -29,7 +29,7 @@ The RTL agrees with the reference model bit for bit and cycle for cycle on twelv
 | scan | eight chains, lockup latch at the clock change | 8 chains of 843 and 842 flops flushed in 1,099 cycles on the final netlist of each outline | release-15 |
 | reduced outline | the same limits | setup +0.027 ns, hold +0.042 ns at fast, `clk_core` skew 0.367 ns, every electrical limit met, IR drop 0.216 %, DRC, LVS and the frozen checks pass | release-15 |
 | reset | no control output unknown after reset | `make check-xprop` passes (Icarus, 500 cycles) | release-15 |
-| CI | about 20 minutes | 620 s for `.ci/run` on this machine at `NUM_CORES=8` and an empty HOME, from a fresh clone of commit 38098c4, beside a layout run | |
+| CI | about 20 minutes | 1,129 s for `.ci/run` on this machine at `NUM_CORES=8` and an empty HOME, from a fresh clone of commit 206577c | |
 
 `signoff/pending` is empty. The known gaps, with their causes, are in the verification document and the run records.
 
