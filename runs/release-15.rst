@@ -3,8 +3,8 @@ release-15: both outlines of the backlog discard with the closing stage's clock 
 
 This run gives the layouts of the backlog discard the closing stage of commit 5bb2a02. That stage delays the clock of
 a failing register that is clocked well before its launching register, counting each ``sg13g2_buf_1`` at the
-delays measured in release-14's reduced outline, and it routes again the base outline's net ``_089067_``, whose
-5 nm Metal2 jog from the resize stage sign-off had read as an M2.b notch.
+delays measured in release-14's reduced outline, and it routes again the base outline's net ``_089067_``, which
+kept a 5 nm Metal2 jog from the resize stage that sign-off had read as an M2.b notch.
 
 The run was ``make signoff NUM_CORES=4 SIGNOFF_FLAGS=--record`` in a fresh clone of f413e78, which differs from
 5bb2a02 only in ``signoff/pending``. Its build folder began as a copy of release-14's flow results. The content
