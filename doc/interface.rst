@@ -91,7 +91,7 @@ Every output is driven from a register. No combinational path runs from an input
 Sample inputs
 -------------
 
-A sample is transferred in a cycle in which ``valid`` is high. There is no back-pressure. The nominal rate is two samples per branch in every 16 cycles. Samples offered while the domain is in reset are dropped. A sample that finds its buffer full can wait in a one-sample holding register, and a sample that the buffer cannot keep is dropped (specification, Alignment buffers).
+A sample is transferred in a cycle in which ``valid`` is high. There is no back-pressure. The nominal rate is two samples per branch in every 16 cycles. Samples offered while the domain is in reset are dropped. A sample that finds its buffer full can wait in a holding queue, five samples deep for a co-polar branch and six for a cross-polar one, and a sample that the buffer cannot keep is dropped (specification, Alignment buffers).
 
 Soft symbol and steering outputs
 --------------------------------
@@ -266,7 +266,7 @@ Registers are 16 bits wide. Unused bits read as zero.
      - STARVE
      - read, write
      - 8
-     - [7:0] frame periods of silence, 0 disables
+     - [7:0] frame periods of silence, 23 cycles at least, 0 disables
    * - ``8'h0F``
      - ACQ_LEVEL
      - read, write

@@ -259,13 +259,15 @@ Alignment buffers
 
 Each branch has an alignment buffer: an SRAM of 256 words, one sample per word, and a four-word register stage behind its read port. The core domain sees a count of samples that are visible and not yet consumed or discarded. A buffer can hold 260 visible samples, 256 in the SRAM and four in the register stage.
 
-At the nominal rate a branch presents one sample every 8 cycles. With one sample of arrival jitter each sample is presented up to 7 cycles before or after its nominal cycle, so at most three samples of a branch arrive in consecutive cycles. The capacity that the buffers guarantee is 259 visible samples, enough for the largest delay of 256 samples, the two samples of the next frame and one sample of arrival jitter. ``DELAY_b`` is clamped to 256 when written.
+At the nominal rate a branch presents one sample every 8 cycles. With one sample of arrival jitter each sample is presented up to 7 cycles before or after its nominal cycle, so at most three samples of a branch arrive in consecutive cycles, and two samples in a row can be 22 cycles apart. The capacity that the buffers guarantee is 259 visible samples, enough for the largest delay of 256 samples, the two samples of the next frame and one sample of arrival jitter. ``DELAY_b`` is clamped to 256 when written.
 
-A co-polar sample presented with ``valid`` high in cycle t is captured by the input register at the end of cycle t and judged in cycle t + 1. It is written at the end of that cycle if the count in cycle t + 1, as it stands before that cycle's restarts, joins and takes, is below 260 or the branch is in FILL, and if the read side has already fetched the SRAM word that it overwrites, that is, if the write pointer is less than 256 words ahead of the SRAM read pointer as it stands at the start of the cycle. Otherwise the sample waits in a one-sample holding register, either until a frame has taken from the branch or because the SRAM has no collision handling and would read the word at the edge at which it is written. The held sample goes ahead of the input register and is judged again in each cycle by the same rule. A sample captured while it waits is dropped. When the held sample is written, the sample captured in the same cycle moves into the holding register, to be judged in the next cycle. A sample waits for its word when a frame takes from a branch, or a branch in FILL discards a sample, while the buffer is within one word of full, and it waits for the count while a branch in RUN holds 260 samples. A written sample is visible from the cycle after the one in which it is written, t + 2 when it has not waited, and the SRAM write itself follows a cycle later from a register at the macro pins. A dropped sample is seen in the cycle after the drop, when the drop count has changed and the branch restarts.
+Samples that the buffer cannot take yet wait in a holding queue in front of it, five samples deep on the co-polar side and six on the cross-polar side. The depth is set by a fade. A running branch at delay 256 can reach 260 samples, with one sample waiting on the co-polar side and two on the cross-polar side, when a frame start is due, because its samples can arrive up to 15 cycles ahead of those of the branch that sets the frame starts, and one sample early. If that branch has just fallen silent, the frame waits until it starves (section Frame sequencer), up to 22 cycles, and the running branch presents up to four more samples in the meantime, three at the nominal rate and one of jitter.
 
-A cross-polar sample is captured by its input register at the ``clk_xpol`` edge that ends its cycle and written at the next ``clk_xpol`` edge unless the write side sees the buffer full. Samples that meet a full buffer wait in two holding registers and are written, oldest first and ahead of the input register, one at each edge at which the buffer is not full. A sample captured while both holding registers wait is dropped. The write pointer is Gray coded and passes through a two-stage synchronizer into ``clk_core``. The sample becomes visible in the ``clk_core`` cycle that follows the third ``clk_core`` rising edge strictly after the write edge: two edges for the synchronizer and one for a register that decodes the Gray pointer into the arrival count, so that no frame decision depends on a synchronizer output through logic in the same cycle.
+A co-polar sample presented with ``valid`` high in cycle t is captured by the input register at the end of cycle t and judged in cycle t + 1. It is written at the end of that cycle if the count in cycle t + 1, as it stands before that cycle's restarts, joins and takes, is below 260 or the branch is in FILL, and if the read side has already fetched the SRAM word that it overwrites, that is, if the write pointer is less than 256 words ahead of the SRAM read pointer as it stands at the start of the cycle. Otherwise the sample waits in the holding queue, either until a frame has taken from the branch or because the SRAM has no collision handling and would read the word at the edge at which it is written. The oldest waiting sample goes ahead of the others and of the input register, and it is judged again in each cycle by the same rule. A sample captured while five samples wait is dropped. When a waiting sample is written, the sample captured in the same cycle joins the end of the queue, to be judged in its turn. A sample waits for its word when a frame takes from a branch, or a branch in FILL discards a sample, while the buffer is within one word of full, and it waits for the count while a branch in RUN holds 260 samples. A written sample is visible from the cycle after the one in which it is written, t + 2 when it has not waited, and the SRAM write itself follows a cycle later from a register at the macro pins. A dropped sample is seen in the cycle after the drop, when the drop count has changed and the branch restarts.
 
-The SRAM read pointer of every buffer advances at the end of every cycle in which the register stage, counting a read in flight, holds fewer than four samples and a visible sample is not yet in it, and it moves up to the oldest kept sample at the end of the cycle after the one in which a take, a join or any other discard passes it. A read reaches the SRAM at the end of the cycle after the one in which the pointer passes its word. A frame takes its samples from the register stage, or reads them from the SRAM in the two cycles after its start if they are not yet in it, and the samples reach the sample line before the first slot reads them. In the cross-polar buffers a released pointer follows the SRAM read pointer by at most one word per cycle, stepping toward it as it stands in that cycle, because a discard can move the read pointer by many words. Only the released pointer is Gray coded and passed to ``clk_xpol`` through a two-stage synchronizer. The write side sees the buffer full when the write pointer less the synchronized released pointer is 256 or more. The released pointer lags the read pointer, so the full flag is conservative, and the write side sees a freed word some cycles after the core frees it. The holding registers keep the samples that arrive in the meantime.
+A cross-polar sample is captured by its input register at the ``clk_xpol`` edge that ends its cycle and written at the next ``clk_xpol`` edge unless the write side sees the buffer full. Samples that meet a full buffer wait in the holding queue and are written, oldest first and ahead of the input register, one at each edge at which the buffer is not full. A sample captured while six samples wait is dropped. The write pointer is Gray coded and passes through a two-stage synchronizer into ``clk_core``. The sample becomes visible in the ``clk_core`` cycle that follows the third ``clk_core`` rising edge strictly after the write edge: two edges for the synchronizer and one for a register that decodes the Gray pointer into the arrival count, so that no frame decision depends on a synchronizer output through logic in the same cycle.
+
+The SRAM read pointer of every buffer advances at the end of every cycle in which the register stage, counting a read in flight, holds fewer than four samples and a visible sample is not yet in it, and it moves up to the oldest kept sample at the end of the cycle after the one in which a take, a join or any other discard passes it. A read reaches the SRAM at the end of the cycle after the one in which the pointer passes its word. A frame takes its samples from the register stage, or reads them from the SRAM in the two cycles after its start if they are not yet in it, and the samples reach the sample line before the first slot reads them. In the cross-polar buffers a released pointer follows the SRAM read pointer by at most one word per cycle, stepping toward it as it stands in that cycle, because a discard can move the read pointer by many words. Only the released pointer is Gray coded and passed to ``clk_xpol`` through a two-stage synchronizer. The write side sees the buffer full when the write pointer less the synchronized released pointer is 256 or more. The released pointer lags the read pointer, so the full flag is conservative, and the write side sees a freed word some cycles after the core frees it. The holding queue keeps the samples that arrive in the meantime.
 
 A dropped sample increments the branch's drop count (``DROP_b``, eight bits, wrapping). The cross-polar drop counts are kept in ``clk_xpol`` as Gray codes and are seen in ``clk_core`` through synchronizers, with the same delay as the write pointer.
 
@@ -283,7 +285,7 @@ A restart discards every sample visible in the cycle of the restart and puts the
 * its drop count, as seen in the core domain, changes (an overflow, counted in ``OVERFLOW_b``),
 * it is in RUN and starves (counted in ``STARVED_b``).
 
-The silence of a branch is the number of cycles since a sample last became visible on it. It is zero in the cycle after a restart and saturates at 4095. A branch in RUN starves when its silence reaches 16 ``STARVE`` cycles (``STARVE`` of zero disables this), or, in a cycle in which some branch in RUN holds 258 or more samples, when its slack is below 2 and its silence is 16 or more. The second rule keeps a silent branch from filling the buffers of the healthy ones.
+The silence of a branch is the number of cycles since a sample last became visible on it. It is zero in the cycle after a restart and saturates at 4095. A branch in RUN starves when its silence reaches 16 ``STARVE`` cycles and 23 cycles (``STARVE`` of zero disables this), or, in a cycle in which some branch in RUN holds 258 or more samples, when its slack is below 2 and its silence is 23 or more. The second rule keeps a silent branch from filling the buffers of the healthy ones. One sample of arrival jitter leaves a co-polar branch silent for at most 21 cycles, and a cross-polar branch for at most 22, because its synchronizer can add a cycle, so neither rule starves a branch whose samples keep coming.
 
 In each cycle t, after the restarts of that cycle have removed their branches from RUN and FILL, a frame starts when at least 16 cycles have passed since the previous start and
 
@@ -294,16 +296,20 @@ The reference slack m is the least slack in RUN, or, when RUN is empty, the leas
 
 Because a joining branch waits until its slack matches that of the running branches, a branch that rejoins after starvation, a restart, a delay change or a reset returns to the alignment that its delay sets. It is met to within one sample (T/2), and the offset depends on when the branch's samples become visible relative to the frame start.
 
-The running branches build up a backlog while the frames wait for a silent branch, and the frames then resume with that backlog as their reference slack. A branch in FILL holds at most 259 samples, so it cannot reach a slack above 259 - ``DELAY_b``. The running branches therefore give up their backlog one symbol per frame while such a branch waits. A branch waits when it is in FILL in the cycle that follows a frame start, and held 259 or more samples in the frame start, counting the samples that became visible in it and before its own discard in it, without a restart or OFF in that cycle. When some branch waits, RUN is not empty and every branch in RUN has slack 2 or more, every branch in RUN discards its oldest sample in the cycle that follows the frame start, and does so again in the next cycle, in which no frame can start either. The slacks of this test are those at the start of the cycle, without the samples that become visible in it, and the states are those before the restarts of the cycle. A branch that restarts or is OFF in either cycle discards nothing by this rule. Each such frame start lowers the reference slack of the next frame by two, and the symbol of the two discarded samples is not produced. The running branches keep their alignment to one another, and the waiting branch joins at the alignment that its delay sets, at a reference slack of 2 or 3 when it holds ``DELAY_b`` + 3 samples. At ``STARVE`` = 8 the frames can resume at a reference slack of 15 to 17, and up to seven symbols are then discarded in as many consecutive frames.
+The running branches build up a backlog while the frames wait for a silent branch, and the frames then resume with that backlog as their reference slack, up to 16 cycles late against every branch's samples. A branch in FILL holds at most 259 samples, so it cannot reach a slack above 259 - ``DELAY_b``, and a branch in RUN at delay 256 is left with no room for a late frame. The running branches therefore give up that backlog one symbol per frame while it keeps a branch at 259 samples.
+
+The running branches hold a backlog from the cycle in which a branch in RUN starves up to the cycle that follows a frame start in which RUN is empty or some branch in RUN has slack below 2. A branch is full after a frame start when it is in FILL or RUN in the cycle that follows the start, and held 259 or more samples in the start, counting the samples that became visible in it and before its own discard in it, without a restart or OFF in that cycle. When the running branches hold a backlog, some branch is full after a frame start, RUN is not empty and every branch in RUN has slack 2 or more, every branch in RUN discards its oldest sample in the cycle that follows the frame start, and does so again in the next cycle, in which no frame can start either. The slacks of this test are those at the start of the cycle, without the samples that become visible in it, and the states and the backlog are those before the restarts of the cycle. A branch that restarts or is OFF in either cycle discards nothing by this rule. Each such frame start lowers the reference slack of the next frame by two, and the symbol of the two discarded samples is not produced. The running branches keep their alignment to one another, and a branch in FILL joins at the alignment that its delay sets, at a reference slack of 2 or 3 when it holds ``DELAY_b`` + 3 samples. At ``STARVE`` = 8 the frames can resume at a reference slack of 15 to 17, and up to seven symbols are then discarded in as many consecutive frames.
+
+Without a starvation the running branches discard nothing. Arrival jitter alone can raise the reference slack to 4 for a frame or two, and a branch in FILL at 259 samples then waits in FILL until the slack falls again.
 
 Resets
 ------
 
 Each clock domain has an active-low reset pin, asserted asynchronously and released through a two-stage reset synchronizer. Logic acts from the third rising edge of its clock after the pin rises. The first ``clk_core`` edge that acts captures the inputs of the cycle before it, so a sample or configuration word presented in that cycle is the first one accepted. ``scan_mode`` bypasses the synchronizers.
 
-A ``clk_core`` reset returns every register of the core to its reset value, empties the co-polar buffers, with their holding registers, and the read side of the cross-polar buffers, and holds the cross-polar write side, with its holding registers, in reset through its own synchronizer in ``clk_xpol``, so cross-polar samples are discarded. The cross-polar inputs stay stopped for two ``clk_xpol`` edges more, through the synchronizer that a ``clk_xpol`` reset also uses. ``cfg_in_ready`` is low and no sample is accepted while the core is in reset. When the reset ends, ``cfg_out`` sends the sync word and a status packet (interface, packets).
+A ``clk_core`` reset returns every register of the core to its reset value, empties the co-polar buffers, with their holding queues, and the read side of the cross-polar buffers, and holds the cross-polar write side, with its holding queues, in reset through its own synchronizer in ``clk_xpol``, so cross-polar samples are discarded. The cross-polar inputs stay stopped for two ``clk_xpol`` edges more, through the synchronizer that a ``clk_xpol`` reset also uses. ``cfg_in_ready`` is low and no sample is accepted while the core is in reset. When the reset ends, ``cfg_out`` sends the sync word and a status packet (interface, packets).
 
-A ``clk_xpol`` reset stops the cross-polar input registers through its reset synchronizer and a further two-stage synchronizer in ``clk_xpol``. The inputs are stopped from the cycle that follows the second ``clk_xpol`` rising edge after the pin falls, up to the cycle that follows the fourth such edge after it rises, so even a short pulse stops them for two cycles. A sample offered while they are stopped is dropped and not counted. The core sees the stop through a two-stage synchronizer in ``clk_core``. The cross-polar branches are OFF from the cycle that follows the second ``clk_core`` rising edge after the inputs stop, up to the cycle that follows the second such edge after they restart. A frame that starts before the first OFF cycle includes the cross-polar branches, and a frame that has started keeps its cross-polar samples. While OFF, the cross-polar branches discard every visible sample, which empties both buffers. Samples that wait in the holding registers when the inputs stop are still written as the buffers empty, and the OFF branches discard them. The write pointers, holding registers and drop counts keep their values, because only a ``clk_core`` reset clears them, so no register sees the cross-polar reset pin between its clock edges except those of its reset synchronizer. The core keeps running on the co-polar branches, and the cross-polar branches rejoin through FILL.
+A ``clk_xpol`` reset stops the cross-polar input registers through its reset synchronizer and a further two-stage synchronizer in ``clk_xpol``. The inputs are stopped from the cycle that follows the second ``clk_xpol`` rising edge after the pin falls, up to the cycle that follows the fourth such edge after it rises, so even a short pulse stops them for two cycles. A sample offered while they are stopped is dropped and not counted. The core sees the stop through a two-stage synchronizer in ``clk_core``. The cross-polar branches are OFF from the cycle that follows the second ``clk_core`` rising edge after the inputs stop, up to the cycle that follows the second such edge after they restart. A frame that starts before the first OFF cycle includes the cross-polar branches, and a frame that has started keeps its cross-polar samples. While OFF, the cross-polar branches discard every visible sample, which empties both buffers. Samples that wait in the holding queues when the inputs stop are still written as the buffers empty, and the OFF branches discard them. The write pointers, holding queues and drop counts keep their values, because only a ``clk_core`` reset clears them, so no register sees the cross-polar reset pin between its clock edges except those of its reset synchronizer. The core keeps running on the co-polar branches, and the cross-polar branches rejoin through FILL.
 
 Samples offered while their domain is in reset are dropped and not counted.
 

@@ -3,7 +3,7 @@ import cmath
 import math
 
 from demod_model import (SYNC, ESC, ACQUIRE, TRACK, FADE, TAPS, BRANCHES, FILL, RUN, SNAP_ENTRIES, Demodulator,
-                         header_word, signed, unpack_sample)
+                         COPOLAR_HOLD, header_word, signed, unpack_sample)
 from stimulus import CORE_PERIOD, Link, PulseLink, Stimulus, regular_visible, xpol_cycle_for
 
 # four-branch hop: a clean main path, a dispersive diversity path and the
@@ -449,24 +449,27 @@ def check_join_rounds(model, roles):
 
 
 def copolar_bursts(stimulus, link, visible, starts):
-    """Samples of cp_main in consecutive cycles, the first judged in a frame start F.
+    """Samples of cp_main in consecutive cycles around a frame start F.
 
     The branch runs at delay 256 and holds 258 samples in the first F, so the two samples
-    judged in F and F + 1 are written. Before the second F the two samples due after it are
-    moved ahead of it, so the branch holds 260 there, and two samples follow. The first waits
-    in the holding register in F, because the count is at the limit, and in F + 1, because its
-    SRAM word is read only after the frame's take, and it is written in F + 2. The second is
-    captured while the first waits, so it is dropped. The samples keep their order and data."""
-    for frame_start, extra in zip(starts, (0, 1)):
-        slot = bisect.bisect_right(visible, frame_start) + extra
-        moved = [(slot, frame_start + 1), (slot + 1, frame_start + 2)]
-        if extra:
-            moved = [(slot - 1, frame_start - 3), (slot, frame_start - 1), (slot + 1, frame_start + 1),
-                     (slot + 2, frame_start + 2)]
-        for s, when in moved:
-            stimulus.cp[0][visible[s] - 2] = None
-        for s, when in moved:
-            stimulus.place_one(link, 0, s, when, 0)
+    judged in F and F + 1 are written. Before the second F the eight samples due after it are
+    moved ahead of it, into consecutive cycles that end with one judged in F, so the branch
+    reaches 260 before F and the rest wait in the holding queue. The sample judged in F is
+    captured while five wait, so it is dropped. The waiting samples keep their order and data,
+    and are written from F + 2 on, after the frame's take has freed their words."""
+    first = bisect.bisect_right(visible, starts[0])
+    moved = [(first, starts[0] + 1), (first + 1, starts[0] + 2)]
+    second = bisect.bisect_right(visible, starts[1])
+    kept = set(visible[s] for s in range(second))
+    cycles = [when for when in range(starts[1] + 1, starts[1] - 30, -1) if when not in kept][:COPOLAR_BURST]
+    moved += list(zip(range(second, second + COPOLAR_BURST), reversed(cycles)))
+    for s, when in moved:
+        stimulus.cp[0][visible[s] - 2] = None
+    for s, when in moved:
+        stimulus.place_one(link, 0, s, when, 0)
+
+
+COPOLAR_BURST = 8
 
 
 SLACK_ROUNDS = 16
@@ -671,13 +674,18 @@ def max_delay():
         events = [entry for entry in model.log
                   if gap[0] <= entry[0] < gap[1] and entry[1] in ('wait', 'drop', 'overflow', 'starve')]
         kept, dropped = bursts
-        expect(events == [(dropped, 'wait', 0), (dropped + 1, 'wait', 0), (dropped + 1, 'drop', 0),
-                          (dropped + 2, 'overflow', 0)], 'burst events %s' % events)
+        waits = [entry[0] for entry in events if entry[1] == 'wait']
+        expect(waits == list(range(waits[0], dropped + 2)) and len(waits) >= COPOLAR_HOLD + 2 and
+               [entry for entry in events if entry[1] != 'wait'] == [(dropped, 'drop', 0), (dropped + 1, 'overflow', 0)],
+               'burst events %s' % events)
         arrivals = model.copolar_visible_at[0]
         expect(kept + 1 in arrivals and kept + 2 in arrivals, 'first burst writes')
-        expect([arrivals.count(dropped + k) for k in range(1, 5)] == [0, 0, 1, 0], 'second burst writes')
-        waited = model.copolar_values[0][arrivals.index(dropped + 3)]
-        expect(waited == unpack_sample(stimulus.cp[0][dropped - 1]), 'second burst sample replaced')
+        written = [cycle for cycle in arrivals if waits[0] < cycle <= dropped + 2 + COPOLAR_HOLD]
+        expect(written == list(range(dropped + 3, dropped + 3 + COPOLAR_HOLD)), 'second burst writes %s' % written)
+        presented = [cycle for cycle in range(waits[0] - 1, dropped - 1) if stimulus.cp[0][cycle] is not None]
+        values = [model.copolar_values[0][arrivals.index(cycle)] for cycle in written]
+        expect(values == [unpack_sample(stimulus.cp[0][cycle]) for cycle in presented],
+               'second burst samples out of order')
         counted = [(cycle - dropped, data) for cycle, address, data in read_times(model)
                    if address == 0x14 and gap[0] < cycle < gap[1]]
         expect(counted == [(3, [1])], 'DROP_0 read in F + 3 of the second burst %s' % counted)
@@ -728,9 +736,14 @@ def starve():
         taken = set(when - 2 for when in visible)
         for b, start in bursts.items():
             if b < 2:
-                for cycle in range(start, ends.get(b, start + 400) + 1):
+                last = ends.get(b, start + 400)
+                for cycle in range(start, last + 1):
                     if cycle not in taken:
                         stimulus.cp[b][cycle] = junk(cycle)
+                # a regular sample captured in the drop cycle would be dropped as well
+                if b in ends:
+                    for cycle in range(last + 1, last + 17):
+                        stimulus.cp[b][cycle] = None
             else:
                 first = xpol_cycle_for(start, stimulus.core_period, stimulus.xpol_period, stimulus.xpol_offset)
                 last = ends.get(b, first + 400)
@@ -804,7 +817,7 @@ def pause():
     # and 259 at the next. There it joins, and its sample due seven cycles after that frame
     # start is presented in the start itself, one cycle after the sample that the join lets in.
     first_kept = 6
-    tail = regular_visible(visible[-1] + 8, first_kept + 260 + JOIN_SETTLE + 6)
+    tail = regular_visible(visible[-1] + 15, first_kept + 260 + JOIN_SETTLE + 6)
     join = tail[first_kept + 259]
     restart = tail[first_kept] - 1
     main = [when + (s >= first_kept) for s, when in enumerate(tail)]

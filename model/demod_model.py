@@ -40,6 +40,11 @@ DATA = 3
 
 CAPACITY = 259
 LIMIT = 260
+# one sample of arrival jitter leaves a branch silent for 22 cycles at most
+SILENCE = 23
+# samples that can wait to be written, co-polar and cross-polar
+COPOLAR_HOLD = 5
+XPOL_HOLD = 6
 
 COSINE = [math.floor(2047 * math.cos(2 * math.pi * k / 1024) + 0.5) for k in range(1024)]
 SINE = [math.floor(2047 * math.sin(2 * math.pi * k / 1024) + 0.5) for k in range(1024)]
@@ -267,9 +272,10 @@ class Demodulator:
         self.copolar_visible_at = [[], []]
         self.copolar_drops = [0, 0]
         self.copolar_captured = [None, None]
-        self.copolar_held = [None, None]
+        self.copolar_held = [[], []]
         self.last_start = None
         self.trim_next = False
+        self.backlog = False
         self.capacity_seen = [False] * BRANCHES
         self.symbol_count = 0
         self.frames = []
@@ -309,15 +315,15 @@ class Demodulator:
                 entry = self.xpol_inputs[ended]
                 for index, writer in enumerate(self.writers):
                     branch = index + 2
-                    # samples that meet a full buffer wait in two holding registers, oldest first
+                    # samples that meet a full buffer wait in the holding queue, oldest first
                     queue = writer.held + ([writer.captured] if writer.captured is not None else [])
                     if queue:
                         synced = self.released_at(branch, self.xpol_offset + (edge - 2) * self.xpol_period)
                         if len(writer.values) - synced >= 256:
                             writer.wait_times.append(time)
-                            if len(queue) > 2:
+                            if len(queue) > XPOL_HOLD:
                                 writer.drop_times.append(time)
-                                queue = queue[:2]
+                                queue = queue[:XPOL_HOLD]
                         else:
                             writer.values.append(queue.pop(0))
                             writer.write_times.append(time)
@@ -631,21 +637,27 @@ class Demodulator:
                 for b in range(BRANCHES):
                     if (value >> b) & 1 and not (self.ctrl_enable >> b) & 1:
                         enable_rise.add(b)
-        # In the cycle after a frame start that leaves a FILL branch at the capacity, the running
-        # branches discard a sample, and again in the next cycle. The test takes the FILL count of
-        # the frame start, and the running slack as the previous cycle left it, before the arrivals
-        # and restarts of this one.
+        # The running branches hold a backlog from a starvation up to the cycle after a frame start
+        # that leaves RUN empty or some branch in it with slack below 2. In the cycle after a frame
+        # start that leaves a FILL or RUN branch at the capacity while they hold it, the running
+        # branches discard a sample, and again in the next cycle. The test takes the count of the
+        # frame start, and the running slack as the previous cycle left it, before the arrivals and
+        # restarts of this one.
         xoff = self.xpol_seen[t]
         enabled = [b for b in range(BRANCHES) if (self.ctrl_enable >> b) & 1 and not (b >= 2 and xoff)]
         trim = self.trim_next
         self.trim_next = False
+        backlog = self.backlog
         if self.last_start is not None and t - self.last_start == 1:
             run = [b for b in enabled if self.branch_state[b] == RUN]
             left = [self.previous_visible[b] - self.head[b] for b in range(BRANCHES)]
-            waiting = [b for b in enabled if self.branch_state[b] == FILL and self.capacity_seen[b]]
-            if run and waiting and all(left[b] - self.delay[b] >= 2 for b in run):
-                trim = True
-                self.trim_next = True
+            full = [b for b in enabled if self.branch_state[b] in (FILL, RUN) and self.capacity_seen[b]]
+            if run and all(left[b] - self.delay[b] >= 2 for b in run):
+                if self.backlog and full:
+                    trim = True
+                    self.trim_next = True
+            else:
+                backlog = False
 
         any_full = any(self.branch_state[b] == RUN and counts[b] >= 258 for b in range(BRANCHES))
         starve_limit = 16 * self.starve
@@ -660,10 +672,12 @@ class Demodulator:
                 self.log.append((t, 'overflow', b))
             if self.branch_state[b] == RUN:
                 silent = self.silence[b]
-                if (self.starve and silent >= starve_limit) or (any_full and slack < 2 and silent >= 16):
+                if silent >= SILENCE and ((self.starve and silent >= starve_limit) or (any_full and slack < 2)):
                     restart[b] = True
+                    backlog = True
                     events.append((b, 'starve'))
                     self.log.append((t, 'starve', b))
+        self.backlog = backlog
         self.previous_drop = drops
         self.previous_visible = visible
         self.capacity_seen = [counts[b] >= CAPACITY and not restart[b] and b in enabled for b in range(BRANCHES)]
@@ -730,32 +744,30 @@ class Demodulator:
         # Co-polar writes at the end of this cycle. A sample is written when the count, taken
         # before the restarts, joins and takes of the cycle, is below the limit or the branch
         # fills, and the read side has fetched the word that it overwrites. Until then it waits
-        # in the holding register, and a sample captured meanwhile is dropped.
+        # in the holding queue, and a sample captured while the queue is full is dropped.
         for b in range(2):
             captured = self.copolar_captured[b]
-            held = self.copolar_held[b]
-            pending = held if held is not None else captured
-            if pending is None:
+            queue = self.copolar_held[b] + ([captured] if captured is not None else [])
+            if not queue:
                 continue
             fill = start_state[b] == FILL and (self.ctrl_enable >> b) & 1
             keep = counts[b] < LIMIT or fill
             free = len(self.copolar_values[b]) - self.read_front[b] < 256
             if not (keep and free):
                 self.log.append((t, 'wait', b))
-                if held is None:
-                    self.copolar_held[b] = captured
-                elif captured is not None:
+                if len(queue) > COPOLAR_HOLD:
                     self.copolar_drops[b] += 1
                     self.log.append((t, 'drop', b))
+                    queue.pop()
+                self.copolar_held[b] = queue
                 continue
-            self.copolar_values[b].append(pending)
+            self.copolar_values[b].append(queue.pop(0))
             self.copolar_visible_at[b].append(t + 1)
             # a co-polar FILL branch discards its oldest sample as it writes one at the capacity
             if b in filling and not present[b] and counts[b] >= CAPACITY:
                 self.head[b] += 1
                 self.log.append((t, 'shed', b))
-            if held is not None:
-                self.copolar_held[b] = captured
+            self.copolar_held[b] = queue
 
         # Sram read pointers. A discard can move the read pointer by many words, so the
         # pointer that the cross-polar write side sees is released one word per cycle behind

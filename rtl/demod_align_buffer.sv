@@ -28,10 +28,12 @@ module demod_align_buffer (
   output logic [19:0] sample_newer
 );
 
+  localparam int HOLD = 5;
+
   logic        input_valid;
   logic [19:0] input_data;
-  logic        held_valid;
-  logic [19:0] held_data;
+  logic [HOLD-1:0] held_valid;
+  logic [19:0] held_data [HOLD];
   logic        pending;
   logic [19:0] pending_data;
   logic [8:0]  write_pointer;
@@ -41,8 +43,6 @@ module demod_align_buffer (
   logic        word_free;
   logic [7:0]  drop_count_plus;
   logic        keep;
-  logic        held_waits;
-  logic        input_waits;
   logic        drop;
   logic        arrival;
   logic [8:0]  released_unused;
@@ -60,18 +60,16 @@ module demod_align_buffer (
 
   // A sample is written once the count allows or the branch fills, and once the read side
   // has fetched the word that it overwrites, because a write to a word that the sram reads at
-  // the same edge corrupts the read. Until then it waits in the holding register, which goes
-  // ahead of the input register, and a sample that arrives meanwhile is dropped.
-  assign pending = held_valid || input_valid;
-  assign pending_data = held_valid ? held_data : input_data;
+  // the same edge corrupts the read. Until then it waits in the holding queue, oldest first and
+  // ahead of the input register, and a sample that arrives while the queue is full is dropped.
+  assign pending = held_valid[0] || input_valid;
+  assign pending_data = held_valid[0] ? held_data[0] : input_data;
   assign occupied = write_pointer - read_front;
   assign word_free = !occupied[8];
   assign keep = room || filling;
   assign write_enable = pending && keep && word_free;
   assign write_ready = pending && word_free;
-  assign held_waits = held_valid && !write_enable;
-  assign input_waits = !held_valid && input_valid && !write_enable;
-  assign drop = held_waits && input_valid;
+  assign drop = held_valid[HOLD-1] && !write_enable && input_valid;
   assign write_addr = write_pointer[7:0];
   assign write_data = {12'd0, pending_data};
   assign arrival_count = {2'd0, arrival};
@@ -81,18 +79,26 @@ module demod_align_buffer (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= '0;
-      held_valid <= 1'b0;
-      held_data <= '0;
+      held_valid <= '0;
+      for (int i = 0; i < HOLD; i++)
+        held_data[i] <= '0;
       arrival <= 1'b0;
       drop_count <= '0;
       drop_change <= 1'b0;
     end else begin
       write_pointer <= write_enable ? write_pointer_plus : write_pointer;
 
-      // holding register, refilled from the input register once the held sample has gone
-      if (!held_waits) begin
-        held_valid <= held_valid ? input_valid : input_waits;
-        held_data <= input_data;
+      // holding queue, valid from entry 0 up, refilled behind the sample written
+      if (write_enable && held_valid[0]) begin
+        for (int i = 0; i < HOLD - 1; i++)
+          held_data[i] <= held_valid[i + 1] ? held_data[i + 1] : input_data;
+        held_data[HOLD-1] <= input_data;
+        held_valid <= input_valid ? held_valid : held_valid >> 1;
+      end else if (!write_enable && input_valid && !held_valid[HOLD-1]) begin
+        for (int i = 0; i < HOLD; i++)
+          if (!held_valid[i])
+            held_data[i] <= input_data;
+        held_valid <= {held_valid[HOLD-2:0], 1'b1};
       end
 
       arrival <= write_enable;

@@ -28,10 +28,12 @@ module demod_align_fifo (
 );
 
   // write side
+  localparam int HOLD = 6;
+
   logic        input_valid;
   logic [19:0] input_data;
-  logic [1:0]  held_valid;
-  logic [19:0] held_data [2];
+  logic [HOLD-1:0] held_valid;
+  logic [19:0] held_data [HOLD];
   logic        pending;
   logic [8:0]  write_pointer;
   logic [8:0]  write_gray;
@@ -76,11 +78,11 @@ module demod_align_fifo (
   assign full = released_gray_xpol == {~write_gray[8:7], write_gray[6:0]};
 
   // The released pointer reaches this side several cycles after the core has freed words,
-  // so samples that meet a full buffer wait in two holding registers, oldest first. A sample
-  // that arrives while both wait is dropped.
+  // so samples that meet a full buffer wait in the holding queue, oldest first. A sample that
+  // arrives while the queue is full is dropped.
   assign pending = held_valid[0] || input_valid;
   assign write_enable = pending && !full;
-  assign drop = held_valid[1] && full && input_valid;
+  assign drop = held_valid[HOLD-1] && full && input_valid;
   assign write_addr = write_pointer[7:0];
   assign write_data = {12'd0, held_valid[0] ? held_data[0] : input_data};
 
@@ -90,22 +92,22 @@ module demod_align_fifo (
       write_pointer <= '0;
       write_gray <= '0;
       held_valid <= '0;
-      held_data[0] <= '0;
-      held_data[1] <= '0;
+      for (int i = 0; i < HOLD; i++)
+        held_data[i] <= '0;
       drop_binary <= '0;
       drop_gray <= '0;
     end else begin
-      // holding registers, refilled behind the sample written
-      if (full) begin
-        if (!held_valid[0])
-          held_data[0] <= input_data;
-        else if (!held_valid[1])
-          held_data[1] <= input_data;
-        held_valid <= held_valid[0] ? {held_valid[1] || input_valid, 1'b1} : {1'b0, input_valid};
-      end else if (held_valid[0]) begin
-        held_data[0] <= held_valid[1] ? held_data[1] : input_data;
-        held_data[1] <= input_data;
-        held_valid <= {held_valid[1] && input_valid, held_valid[1] || input_valid};
+      // holding queue, valid from entry 0 up, refilled behind the sample written
+      if (!full && held_valid[0]) begin
+        for (int i = 0; i < HOLD - 1; i++)
+          held_data[i] <= held_valid[i + 1] ? held_data[i + 1] : input_data;
+        held_data[HOLD-1] <= input_data;
+        held_valid <= input_valid ? held_valid : held_valid >> 1;
+      end else if (full && input_valid && !held_valid[HOLD-1]) begin
+        for (int i = 0; i < HOLD; i++)
+          if (!held_valid[i])
+            held_data[i] <= input_data;
+        held_valid <= {held_valid[HOLD-2:0], 1'b1};
       end
 
       if (write_enable) begin

@@ -41,6 +41,8 @@ module demod_sequencer
   branch_state_t state [BRANCHES];
   logic [11:0] silence_count [BRANCHES];
   logic [11:0] starve_limit;
+  // one sample of arrival jitter leaves a branch silent for 22 cycles at most
+  localparam logic [11:0] SILENCE_LIMIT = 12'd23;
   logic [3:0]  silent;
   logic [3:0]  quiet;
   logic [3:0]  off;
@@ -58,7 +60,8 @@ module demod_sequencer
   logic [3:0]  shed_now;
   logic [3:0]  shed_kept;
   logic [3:0]  capacity_last;
-  logic [3:0]  fill_at_capacity;
+  logic [3:0]  start_at_capacity;
+  logic        backlog;
   logic [3:0]  run_short;
   logic        trim_first;
   logic        trim_second;
@@ -187,19 +190,20 @@ module demod_sequencer
   assign over_limit = {beyond_capacity[3:2], at_capacity[1:0] & write_ready};
   assign shed_now = filling & ~restart & ~present & over_limit;
 
-  // A branch in FILL that holds 259 samples cannot wait for a larger reference slack. After
-  // each frame start that leaves one waiting, the running branches discard two samples, one
-  // in each of the next two cycles, in which no frame can start. The test is made in the
-  // cycle after the start from registers alone, to keep it off the frame decision. The count
-  // is that of the start, because a co-polar branch may discard in the start itself.
+  // A branch that holds 259 samples has no room for a larger reference slack. While the running
+  // branches hold the backlog of a starvation, each frame start that leaves a FILL or RUN branch
+  // at 259 makes them discard two samples, one in each of the next two cycles, in which no frame
+  // can start. The test is made in the cycle after the start from registers alone, to keep it
+  // off the frame decision. The count is that of the start, because a co-polar branch may
+  // discard in the start itself.
   always_comb begin
     for (int b = 0; b < BRANCHES; b++) begin
-      fill_at_capacity[b] = filling[b] && !fresh[b] && capacity_last[b];
+      start_at_capacity[b] = (filling[b] || running[b]) && !fresh[b] && capacity_last[b];
       run_short[b] = running[b] && ready_margin[b][5];
     end
   end
 
-  assign trim_first = spacing == 5'd1 && running != 4'd0 && run_short == 4'd0 && fill_at_capacity != 4'd0;
+  assign trim_first = spacing == 5'd1 && running != 4'd0 && run_short == 4'd0 && backlog && start_at_capacity != 4'd0;
   assign trim = trim_first || trim_second ? running : 4'd0;
 
   // A restart recomputes the margins and a join takes priority, so the slack and margin
@@ -227,7 +231,7 @@ module demod_sequencer
       leaving_off[b] = !off[b] && state[b] == OFF;
       quiet[b] = arrival_count[b] == 3'd0;
       silence_limit[b] = silence_count[b] >= starve_limit;
-      silence_long[b] = silence_count[b] >= 12'd16;
+      silence_long[b] = silence_count[b] >= SILENCE_LIMIT;
       silent[b] = quiet[b] && silence_limit[b];
       full_run[b] = running[b] && count_full[b];
     end
@@ -236,12 +240,22 @@ module demod_sequencer
   // starvation and restarts
   always_comb begin
     for (int b = 0; b < BRANCHES; b++) begin
-      starve[b] = running[b] && starve_periods != 8'd0 && silent[b];
+      starve[b] = running[b] && starve_periods != 8'd0 && silent[b] && silence_long[b];
       if (running[b] && full_run != 4'd0 && ready_margin[b] < 6'sd0 && quiet[b] && silence_long[b])
         starve[b] = 1'b1;
       restart_early[b] = leaving_off[b] || drop_change[b] || starve[b];
       restart[b] = restart_early[b] || delay_write[b];
     end
+  end
+
+  // backlog of a starvation, held until a frame start leaves RUN empty or some branch in it short
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      backlog <= 1'b0;
+    else if (starve != 4'd0)
+      backlog <= 1'b1;
+    else if (spacing == 5'd1 && (running == 4'd0 || run_short != 4'd0))
+      backlog <= 1'b0;
   end
 
   assign spacing_done = spacing == 5'd16;
@@ -342,8 +356,13 @@ module demod_sequencer
         full_joined[b][c] = margin(sum3(12'($signed(slack_taken[c][10:0])), {3'd0, delay[b]}, -12'sd258, 1'b0));
         accept_joined[b][c] = margin(sum3(12'($signed(slack_taken[c][10:0])), {3'd0, delay[b]}, -12'sd259, 1'b0));
       end
+    end
+  end
 
-      // a joining branch takes the margins of the reference slack
+  // A joining branch takes the margins of the reference slack. This loop is kept apart from the
+  // one above, because a branch can join on the margin of a higher-numbered reference.
+  always_comb begin
+    for (int b = 0; b < BRANCHES; b++) begin
       ready_next[b] = '0;
       full_next[b] = '0;
       accept_next[b] = '0;
