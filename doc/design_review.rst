@@ -139,7 +139,7 @@ These faults were found in the design of release 1.2, each by a failing case. Th
      - ``xpol_reset`` (a reset falling in each cycle from F - 3 to F + 8 around a frame start, every soft symbol compared with the model).
    * - The co-polar branches at ``DELAY_b`` = 256 wait in FILL for a frame start while running cross-polar branches set the reference slack. They join holding 259 samples, and the sample judged in the same cycle is dropped against that count, so the branches restart every 2,000 cycles and never contribute.
      - high
-     - A co-polar sample that finds 260 samples in a branch in RUN waits in a holding register for the next take, and only a sample captured while one waits is dropped (Alignment buffers).
+     - A co-polar sample that finds 260 samples in a branch in RUN waits in the holding queue for the next take, and only a sample captured while the queue is full is dropped (Alignment buffers).
      - ``max_delay`` (co-polar branches at delay 256 joining running cross-polar branches at 16 arrival phases, and the reverse).
    * - At ``TAPS`` = 12 a snapshot slot was rounded up to two 64-bit words, so an entry took eight words and the ring held 8 entries where 10 are asked for.
      - medium
@@ -185,7 +185,7 @@ The fixes above were reviewed by a reader who had no part in them and was given 
      - The crossing check of sign-off.
    * - With the first fix, a sample written only because a frame took from a full co-polar buffer was followed by a sample in the next cycle whose SRAM word was written at the same edge at which the word it replaced was read, which the two-port SRAM does not resolve.
      - high
-     - A kept sample is written only once its SRAM word has been read, and waits in a holding register until then (next section).
+     - A kept sample is written only once its SRAM word has been read, and waits in the holding queue until then (next section).
      - ``max_delay`` (samples in consecutive cycles at delay 256), and the testbench's SRAM model, which stops a run on a read and a write of one word at one edge.
 
 Review of the alignment buffers at delay 256
@@ -207,19 +207,19 @@ Three cases of one cause were found in release 1.3: the buffers could not hold a
      - ``pause`` (16 joins at slack 3).
    * - Cross-polar main at delay 256 joins with 259 or 260 samples and one more written. The released pointer of the frame's take reaches the write side some cycles later, and the next sample meets a full buffer and is dropped, at 7 of 16 arrival phases.
      - high
-     - A sample that meets a full buffer waits in a holding register.
+     - A sample that meets a full buffer waits in the holding queue.
      - ``starve`` (16 joins at slack 3).
    * - Co-polar main joins from FILL with 259 samples, and its sample due seven cycles after the frame start comes in the start itself. It is judged in the next cycle with 257 samples visible and dropped, because a sample after one written at 259 was always dropped.
      - high
-     - The sample waits in the holding register until its SRAM word has been read, and is then written.
+     - The sample waits in the holding queue until its SRAM word has been read, and is then written.
      - ``pause`` (the early sample at the join).
    * - A co-polar branch in RUN at delay 256 with the frames at slack 3 holds 259 samples before each frame start, and a sample of its own that comes one cycle early is dropped, while a cross-polar branch holds 260 there.
      - high
-     - A co-polar branch in RUN holds 260 samples, which the SRAM and the register stage hold, and a sample that finds 260 waits in the holding register for the next take.
+     - A co-polar branch in RUN holds 260 samples, which the SRAM and the register stage hold, and a sample that finds 260 waits in the holding queue for the next take.
      - Probes of samples moved by 1 or 7 cycles around the joins, on the reference model and in part on the RTL (verification, Known gaps). No testbench case.
    * - A cross-polar branch in FILL at the limit frees a word about nine ``clk_xpol`` cycles after the write that filled it, longer than the eight-cycle sample spacing, so with one early sample a later sample is dropped.
      - high
-     - The cross-polar discard in FILL counts the arrivals of its own cycle, one cycle sooner, and the write side has two holding registers.
+     - The cross-polar discard in FILL counts the arrivals of its own cycle, one cycle sooner, and the write side has a holding queue.
      - The same probes. No testbench case.
    * - The reference slack can reach 4 after RUN has emptied, if a FILL branch with slack 4 starts a frame. A branch at delay 256 then needs 260 samples at a frame start to join.
      - medium

@@ -296,9 +296,9 @@ The reference slack m is the least slack in RUN, or, when RUN is empty, the leas
 
 Because a joining branch waits until its slack matches that of the running branches, a branch that rejoins after starvation, a restart, a delay change or a reset returns to the alignment that its delay sets. It is met to within one sample (T/2), and the offset depends on when the branch's samples become visible relative to the frame start.
 
-The running branches build up a backlog while the frames wait for a silent branch, and the frames then resume with that backlog as their reference slack, up to 16 cycles late against every branch's samples. A branch in FILL holds at most 259 samples, so it cannot reach a slack above 259 - ``DELAY_b``, and a branch in RUN at delay 256 is left with no room for a late frame. The running branches therefore give up that backlog one symbol per frame while it keeps a branch at 259 samples.
+The running branches build up a backlog while the frames wait for a silent branch, and the frames then resume with that backlog as their reference slack, as late against every branch's samples as the wait made them. A branch in FILL holds at most 259 samples, so it cannot reach a slack above 259 - ``DELAY_b``, and a branch in RUN at delay 256 is left at the buffer's limit. The running branches therefore give up that backlog one symbol per frame while it keeps some branch at 259 samples or more.
 
-The running branches hold a backlog from the cycle in which a branch in RUN starves up to the cycle that follows a frame start in which RUN is empty or some branch in RUN has slack below 2. A branch is full after a frame start when it is in FILL or RUN in the cycle that follows the start, and held 259 or more samples in the start, counting the samples that became visible in it and before its own discard in it, without a restart or OFF in that cycle. When the running branches hold a backlog, some branch is full after a frame start, RUN is not empty and every branch in RUN has slack 2 or more, every branch in RUN discards its oldest sample in the cycle that follows the frame start, and does so again in the next cycle, in which no frame can start either. The slacks of this test are those at the start of the cycle, without the samples that become visible in it, and the states and the backlog are those before the restarts of the cycle. A branch that restarts or is OFF in either cycle discards nothing by this rule. Each such frame start lowers the reference slack of the next frame by two, and the symbol of the two discarded samples is not produced. The running branches keep their alignment to one another, and a branch in FILL joins at the alignment that its delay sets, at a reference slack of 2 or 3 when it holds ``DELAY_b`` + 3 samples. At ``STARVE`` = 8 the frames can resume at a reference slack of 15 to 17, and up to seven symbols are then discarded in as many consecutive frames.
+The running branches hold a backlog from the cycle after one in which a branch in RUN starves, through the cycle that follows a frame start in which RUN is empty or some branch in RUN has slack below 2, unless a branch starves in that cycle too. A branch is full after a frame start when it is in FILL or RUN in the cycle that follows the start, and held 259 or more samples in the start, counting the samples that became visible in it and before its own discard in it, without a restart or OFF in the start. When the running branches hold a backlog, some branch is full after a frame start, RUN is not empty and every branch in RUN has slack 2 or more, every branch in RUN discards its oldest sample in the cycle that follows the frame start, and does so again in the next cycle, in which no frame can start either. The slacks of this test are those at the start of the cycle, without the samples that become visible in it, and the states are those before the restarts of the cycle. A branch that restarts or is OFF in either cycle discards nothing by this rule. Each such frame start lowers the reference slack of the next frame by two, and the symbol of the two discarded samples is not produced. The running branches keep their alignment to one another, and a branch in FILL joins at the alignment that its delay sets, at a reference slack of 2 or 3 when it holds ``DELAY_b`` + 3 samples. At ``STARVE`` = 8 the frames can resume at a reference slack of 15 to 17, and up to seven symbols are then discarded in as many consecutive frames.
 
 Without a starvation the running branches discard nothing. Arrival jitter alone can raise the reference slack to 4 for a frame or two, and a branch in FILL at 259 samples then waits in FILL until the slack falls again.
 

@@ -342,12 +342,15 @@ foreach inst [$block getInsts] {
 }
 
 # notches
-# The resize stage's router left a 5 nm Metal2 jog on net _089067_ of release-14's base outline (at 1705.92,
-# 1181.22 um). Its notch measures 0.209 um against the 0.21 um of M2.b at sign-off, and the router does not flag
-# it. The net is routed again here.
-set notched [dict create base {_089067_} reduced {}]
+# Nets named here are routed again, for a Metal2 notch that the router leaves unflagged. Names belong to one
+# netlist, so the list is empty until a layout of the current netlist shows such a notch.
+set notched [dict create base {} reduced {}]
 foreach name [dict get $notched $::env(FLOW_VARIANT)] {
-  dict set touched $name [$block findNet $name]
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "ECO close: net $name to route again is not in this netlist"
+  }
+  dict set touched $name $net
 }
 foreach net [dict values $touched] {
   if {[$net getWire] ne "NULL"} {
