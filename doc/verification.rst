@@ -58,7 +58,7 @@ The workload run prints ``FIGURE cycles_per_symbol`` as the number of cycles bet
 Runs
 ----
 
-Sign-off allows twelve testbench runs, so the ``starve`` run chains several cases, each part starting from its own reset of both clocks. The generator checks every part alone, and the chained run must give exactly the symbols and response words of its parts.
+Sign-off allows twelve testbench runs, so the ``max_delay``, ``starve`` and ``pause`` runs chain several cases, each part starting from its own reset of both clocks. The generator checks every part alone, and the chained run must give exactly the symbols and response words of its parts.
 
 .. list-table::
    :header-rows: 1
@@ -95,6 +95,12 @@ Sign-off allows twelve testbench runs, so the ``starve`` run chains several case
      - co-polar main at delay 256 and ``STARVE`` 2 fades and starves eight times, and each time its samples return 0 to 7 cycles after those of the other branches, one round at each of the eight phases, while the frames resume at slack 4 or 5. In each round it must not join at the frame start at which it holds 259 samples again, the three running branches must each discard one sample in each of the two cycles after that start and at no other time, and it must join at the next frame start, stay present and aligned, with no drop in the whole part and ``STARVED_0`` reading 8
    * - ``starve``, part ``empty_run``
      - RUN empties while co-polar main fills at delay 256: co-polar diversity runs alone and falls silent, both cross-polar branches restart, and when it starves they start the frames from FILL at reference slack 4 (joins with discards 0 and 1). Co-polar main must join at the frame start after the first one at which it holds 259 samples, and then stay present and aligned with no drop for more than 2,000 cycles
+   * - ``max_delay``, parts ``early_cp`` and ``early_xp``
+     - co-polar main, and in the second part cross-polar main, refills at delay 256 sixteen times while the other three branches run at slack 3 and the frames start 7 cycles after their pairs. From the frame start before the first one at which the refilling branch holds 259 samples, the other three present their next three samples 7 cycles early and so hold slack 4 at that start. No branch has starved, so the running branches must not discard, no symbol is lost and the frames stay 16 cycles apart. At each of the 16 arrival phases the branch must join at the next frame start, and then stay present and aligned, with ``DROP_b`` and ``EVENTS_b`` reading 0. At the phase at which its 260th sample becomes visible in the first of these frame starts, cross-polar main joins there already, at slack 4, because its count includes that sample
+   * - ``pause``, parts ``swing_cp`` and ``swing_xp``
+     - at ``STARVE`` 8, co-polar diversity swings 16 times from a sample 7 cycles early to the next one 7 cycles late, once at each arrival phase against the frames, and is silent for 22 cycles each time, while co-polar main at delay 256 holds 258 samples at every frame start. When the late sample completes a pair, that frame start waits for it. The branch must not starve and must stay present and aligned, with ``STARVED_b`` and ``DROP_b`` reading 0. The second part does the same with cross-polar diversity beside cross-polar main at delay 256
+   * - ``pause``, parts ``fades_cp``, ``fades_xp`` and ``fades_mixed``
+     - at ``STARVE`` 0, every sample of every branch comes at a random offset from 7 cycles early to 7 cycles late, drawn from a fixed seed, and one branch fades six times for 30 to 300 cycles, starves by the rule of 258 samples and rejoins at delay 0. The faded branch is co-polar diversity beside co-polar main at delay 256, cross-polar diversity beside cross-polar main at delay 256, and cross-polar main beside co-polar main at delay 256. The branch at delay 256 must never drop a sample or restart, the faded branch starves at most once in each fade, the running branches discard only after a starvation, and ``DROP_b`` reads 0 and ``EVENTS_b`` the starvations
 
 Sign-off and project checks
 ---------------------------
@@ -135,7 +141,7 @@ wire after routing. The other two have not been seen to fail, since no spoiled i
 Known gaps
 ----------
 
-The mutation check draws three mutants that no input can expose: a flipped bit of the constant -2 in the updater's saturation, which only acts where both designs already saturate, a stuck bit in the low-side saturation of the slicer error, which cannot be reached because decisions lie within plus and minus 1023, and an inverted bit in the cross-polar released pointer's comparison with the new head after a take. With that bit inverted the comparison holds only when the released pointer stands one word past the new head, but a take that moves the read pointer forward finds the released pointer at or behind the old read pointer, and so behind the new head. One mutant in control logic also survives, an inverted low bit of the word after the head when a branch discards its oldest sample. The following reasoning, which no proof has checked, shows that it cannot change an output for a branch in FILL. That word is used only when the discard finds the register stage empty, and a branch in FILL discards only while it holds 259 samples or more, when its stage is full. A branch in RUN also discards its oldest sample in the two cycles after a frame start while a FILL branch waits at 259 samples, and whether its stage can be empty then has not been shown. A missing reset of one branch's overflow counter survived the first draw after the mend, and ``core_reset`` now overflows every buffer before the reset and reads the counts after it. The four-state check runs on a copy of the RTL with four patches in ``tests/xprop`` for limitations of Icarus 13, and it fails when a patch no longer applies. One of them passes the read stage's module variables to its functions as arguments, because Icarus leaves a variable that a function reads out of the caller's sensitivity. Without it the check reported unknown soft symbols from the front end's second timing round on, while Verilator gave the expected samples for the same stimulus. The joins at delay 256 are run at slack 2 and 3 with the samples on their nominal cycles, and with one early sample at a join. Samples moved by 1 or 7 cycles either way, and three samples in consecutive cycles, around the delay-256 joins at all 16 phases were run on the reference model (1,280 runs, no drop), and 24 of them, drawn at random, on the RTL with the SRAM model, where each matched the model. These probes are not cases of the testbench. The frames resume with a reference slack above 3 after the fade of one branch, and when RUN empties and a FILL branch with slack 4 starts the frames. The parts ``rejoin_2``, ``rejoin_8``, ``rejoin_phases`` and ``empty_run`` of the ``starve`` run run both with a branch at delay 256 that waits at 259 samples. Only ``rejoin_phases`` checks the discards themselves, the others the join that follows them and the alignment after it. No case has a branch restart or go OFF in one of the two discard cycles. The arrival phase of the waiting branch is swept for co-polar main alone (``rejoin_phases``), and phase 1, the one at which the first form of the rule failed, only at slack 4. In ``rejoin_2`` the fade of cross-polar main is placed one sample later than the first place at which the frames would have resumed at slack 3 or less, and a check that the branch waits at least one frame start guards it. A running branch whose samples come 7 cycles early and then 7 cycles late is silent for 22 cycles, and the starvation rule for a branch in RUN at 258 samples then starves it although it is within one sample of arrival jitter (design review, Review of the backlog discard). Probes on the model and the RTL show it, and no case runs it. The cross-polar accesses of one SRAM word in the cases lie at least 23 ns apart, because the clocks keep their phase in all but one case, so the SRAM model's collision check acts mainly on the co-polar buffers. In ``xpol_reset`` the cross-polar branches are OFF only from about four cycles after the pin falls, so the first OFF cycle of the twelve resets around a frame start falls between F + 1 and F + 12 and none removes the branches from frame F itself. No case sees a drop in a cycle in which its branch is OFF, so the rule that OFF wins over that restart is not exercised. The cases do not exercise a ``CARRIER_FREQ`` write in cycle c0 + 5, a ``TIMING_INTEG`` write in c0 + 11 or a restore command while in FADE. A slow drift of the sampling phase over many seconds, which the centring term is there to hold, is far beyond any simulated run. The carrier integrator is not part of a snapshot, so after a fade the acquisition starts from the integrator as it was held.
+The mutation check draws three mutants that no input can expose: a flipped bit of the constant -2 in the updater's saturation, which only acts where both designs already saturate, a stuck bit in the low-side saturation of the slicer error, which cannot be reached because decisions lie within plus and minus 1023, and an inverted bit in the cross-polar released pointer's comparison with the new head after a take. With that bit inverted the comparison holds only when the released pointer stands one word past the new head, but a take that moves the read pointer forward finds the released pointer at or behind the old read pointer, and so behind the new head. One mutant in control logic also survives, an inverted low bit of the word after the head when a branch discards its oldest sample. The following reasoning, which no proof has checked, shows that it cannot change an output for a branch in FILL. That word is used only when the discard finds the register stage empty, and a branch in FILL discards only while it holds 259 samples or more, when its stage is full. A branch in RUN also discards its oldest sample in the two cycles after a frame start while a FILL branch waits at 259 samples, and whether its stage can be empty then has not been shown. A missing reset of one branch's overflow counter survived the first draw after the mend, and ``core_reset`` now overflows every buffer before the reset and reads the counts after it. The four-state check runs on a copy of the RTL with four patches in ``tests/xprop`` for limitations of Icarus 13, and it fails when a patch no longer applies. One of them passes the read stage's module variables to its functions as arguments, because Icarus leaves a variable that a function reads out of the caller's sensitivity. Without it the check reported unknown soft symbols from the front end's second timing round on, while Verilator gave the expected samples for the same stimulus. The joins at delay 256 are run at slack 2 and 3 with the samples on their nominal cycles, and with one early sample at a join. Samples moved by 1 or 7 cycles either way, and three samples in consecutive cycles, around the delay-256 joins at all 16 phases were run on the reference model (1,280 runs, no drop), and 24 of them, drawn at random, on the RTL with the SRAM model, where each matched the model. These probes are not cases of the testbench. The frames resume with a reference slack above 3 after the fade of one branch, and when RUN empties and a FILL branch with slack 4 starts the frames. The parts ``rejoin_2``, ``rejoin_8``, ``rejoin_phases`` and ``empty_run`` of the ``starve`` run run both with a branch at delay 256 that waits at 259 samples. Only ``rejoin_phases`` checks the discards themselves, the others the join that follows them and the alignment after it. No case has a branch restart or go OFF in one of the two discard cycles. The arrival phase of the waiting branch is swept for co-polar main alone (``rejoin_phases``), and phase 1, the one at which the first form of the rule failed, only at slack 4. In ``rejoin_2`` the fade of cross-polar main is placed one sample later than the first place at which the frames would have resumed at slack 3 or less, and a check that the branch waits at least one frame start guards it. The cross-polar accesses of one SRAM word in the cases lie at least 23 ns apart, because the clocks keep their phase in all but one case, so the SRAM model's collision check acts mainly on the co-polar buffers. In ``xpol_reset`` the cross-polar branches are OFF only from about four cycles after the pin falls, so the first OFF cycle of the twelve resets around a frame start falls between F + 1 and F + 12 and none removes the branches from frame F itself. No case sees a drop in a cycle in which its branch is OFF, so the rule that OFF wins over that restart is not exercised. The cases do not exercise a ``CARRIER_FREQ`` write in cycle c0 + 5, a ``TIMING_INTEG`` write in c0 + 11 or a restore command while in FADE. A slow drift of the sampling phase over many seconds, which the centring term is there to hold, is far beyond any simulated run. The carrier integrator is not part of a snapshot, so after a fade the acquisition starts from the integrator as it was held.
 
 The ECO stage's closing table comes from an extraction in the session that made the changes. Up to eco-3 every
 extraction after the first in that session compounded the corner factors of ``adjust_rc`` (1.27 times nominal

@@ -1791,6 +1791,308 @@ def rejoin_phases():
     return stimulus, False, check
 
 
+BRANCH_NAMES = ('cp_main', 'cp_div', 'xp_main', 'xp_div')
+SWING_LEAD = 272
+SWING_SLOTS = 16
+SWING_STEPS = (None, 0, 1, 2, 3, 4, 5, 6)
+
+
+def jitter_swing(full, swinging):
+    """A branch in RUN swings from 7 cycles early to 7 cycles late at all 16 arrival phases against the frames.
+
+    A sample 7 cycles early followed by one 7 late leaves the branch silent for 22 cycles, while the
+    branch at delay 256 holds 258 samples from the last arrival of each pair up to the frame start.
+    Each round swings the sample that completes a pair and then the one that opens a pair. The
+    second swing holds the frame start back to its late sample, so the frames then start 7 cycles
+    after the pairs. Before the next round every stream steps later, which sets the lag of the
+    frames behind the pairs to 7, 6 and so on down to 1, after a first round at lag 0, and each lag
+    places the two early samples of its round at two of the 16 phases."""
+    slots = SWING_LEAD + len(SWING_STEPS) * SWING_SLOTS + 40
+    nominal = regular_visible(200, slots)
+    swings = []
+    for k, step in enumerate(SWING_STEPS):
+        first = SWING_LEAD + k * SWING_SLOTS
+        if step:
+            nominal[first:] = [when + step for when in nominal[first:]]
+        swings += [(first + 1, first + 2), (first + 6, first + 7)]
+    visible = [list(nominal) for b in range(BRANCHES)]
+    for early, late in swings:
+        visible[swinging][early] -= 7
+        visible[swinging][late] += 7
+
+    stimulus = standard(nominal[-1] + 40)
+    link = hop_link(51 + swinging, slots // 2 + 200)
+    initialize(stimulus, 10, timing=0x0A04)
+    stimulus.write(10, 0x10 + full, 256)
+    for b in range(BRANCHES):
+        for s, when in enumerate(visible[b]):
+            stimulus.place_one(link, b, s, when, -256 if b == full else 0)
+    stimulus.link = link
+    end = nominal[-1] - 100
+    stimulus.read(end, 0x02, 1)
+    stimulus.read(end, 0x14, 4)
+    stimulus.read(end, 0x18, 4)
+
+    def check(model):
+        name = '%s swings beside %s' % (BRANCH_NAMES[swinging], BRANCH_NAMES[full])
+        events = [entry for entry in model.log if entry[1] in ('drop', 'overflow', 'starve')]
+        expect(not events, '%s: events %s' % (name, events[:4]))
+        arrivals = arrival_cycles(model, swinging)
+        expect(arrivals[:slots] == visible[swinging], '%s: arrivals moved' % name)
+
+        # the phase of each early sample's nominal cycle after the frame start before it
+        starts = [frame.start for frame in model.history]
+        phases = []
+        for k, (early, late) in enumerate(swings):
+            expect(arrivals[late] - arrivals[early] == 22, '%s: swing %d silent for %d cycles' %
+                   (name, k, arrivals[late] - arrivals[early]))
+            start = starts[bisect.bisect_right(starts, nominal[early]) - 1]
+            phases.append(nominal[early] - start)
+
+            # the second swing of a round starts its frame with the late sample
+            if k % 2:
+                expect(arrivals[late] in starts, '%s: no frame start with the late sample of swing %d in %d' %
+                       (name, k, arrivals[late]))
+        expect(sorted(phases) == list(range(16)), '%s: phases %s' % (name, phases))
+
+        frames = [frame for frame in model.history if visible[swinging][swings[0][0]] - 16 <= frame.start < end]
+        expect(all(frame.present == [True] * 4 for frame in frames), '%s: branch left the frames' % name)
+        check_alignment(link, frames, name)
+        counted = [(address, data) for cycle, address, data in read_times(model) if cycle >= end]
+        expect(len(counted) == 3 and counted[0][1][0] >> 2 & 0xF == 0xF, '%s: STATUS %s' % (name, counted[:1]))
+        expect(counted[1:] == [(0x14, [0, 0, 0, 0]), (0x18, [0, 0, 0, 0])], '%s: DROP and EVENTS %s' %
+               (name, counted[1:]))
+        jitter_swing.phases[swinging] = phases
+    return stimulus, False, check
+
+
+jitter_swing.phases = {}
+
+
+def swing_cp():
+    return jitter_swing(0, 1)
+
+
+def swing_xp():
+    return jitter_swing(2, 3)
+
+
+EARLY_ROUNDS = 16
+EARLY_SPAN = 274
+EARLY_LAG = 7
+
+
+def early_join(branch):
+    """A branch refills at delay 256 while the other three present a few samples 7 cycles early, at all 16 phases.
+
+    The branch first runs at delay 0 with its samples 7 cycles after the others', so the frames
+    start 7 cycles after the others' pairs. Every stream then moves one sample earlier, and the
+    frames run at slack 3 every 16 cycles. In each round the branch restarts at delay 256. From the
+    frame start before the one at which it first holds 259 samples, the other three present their
+    next three samples 7 cycles early, so they hold slack 4 at that start and the branch cannot join
+    there. No branch has starved, so the running branches hold no backlog and must not discard, and
+    the branch joins at the next frame start. The rounds restart the branch on even and odd samples
+    in turn, which gives two phases 8 cycles apart, and its stream steps one cycle ahead before every
+    second round, so that it stays within one sample of the others."""
+    slots = JOIN_LEAD + EARLY_ROUNDS * EARLY_SPAN + 40
+    nominal = [regular_visible(200, slots) for b in range(BRANCHES)]
+    nominal[branch][4:] = [when + EARLY_LAG for when in nominal[branch][4:]]
+    for times in nominal:
+        times[SLACK_GAIN] -= 4
+        for s in range(SLACK_GAIN + 1, slots):
+            times[s] -= 8
+    times = nominal[branch]
+    restarts = []
+    for k in range(EARLY_ROUNDS):
+        slot = JOIN_LEAD + k * EARLY_SPAN + 2 + k % 2
+        restarts.append(times[slot])
+        if k and k % 2 == 0:
+            for s in range(slot + 2, slots):
+                times[s] -= 1
+    link = hop_link(55 + branch, slots // 2 + 200)
+    end = nominal[1][-1] - 60
+
+    def build(visible):
+        stimulus = standard(nominal[1][-1] + 40)
+        initialize(stimulus, 10, timing=0x0A04)
+        stimulus.write(10, 0x0E, 0)
+        for b in range(BRANCHES):
+            for s, when in enumerate(visible[b]):
+                stimulus.place_one(link, b, s, when, -256 if b == branch else 0)
+        stimulus.link = link
+        for cycle in restarts:
+            stimulus.write(cycle - 3, 0x10 + branch, 256)
+        stimulus.read(end, 0x02, 1)
+        stimulus.read(end, 0x14, 4)
+        stimulus.read(end, 0x18, 4)
+        return stimulus
+
+    # the frame starts at which the branch first holds 259 samples, found without the early samples
+    from generate import simulate
+    starts = [frame.start for frame in simulate(build(nominal)).history]
+    held = []
+    for cycle in restarts:
+        filled = times[bisect.bisect_right(times, cycle) + 258]
+        held.append(starts[bisect.bisect_left(starts, filled)])
+    visible = [list(stream) for stream in nominal]
+    early = []
+    for start in held:
+        for b in range(BRANCHES):
+            if b != branch:
+                moved = [s for s in range(slots) if start - 16 < nominal[b][s] <= start + 8]
+                for s in moved:
+                    visible[b][s] -= 7
+                early.append(moved)
+    stimulus = build(visible)
+
+    def check(model):
+        name = '%s refills at delay 256' % BRANCH_NAMES[branch]
+        expect(all((cycle, 0x10 + branch) in model.processed for cycle in restarts), '%s: restarts moved' % name)
+        events = [entry for entry in model.log if entry[1] in ('drop', 'overflow', 'starve', 'trim')]
+        expect(not events, '%s: events %s' % (name, events[:6]))
+        found = [frame.start for frame in model.history if restarts[0] <= frame.start < end]
+        gaps = set(b - a for a, b in zip(found, found[1:]))
+        expect(gaps == {16}, '%s: frame gaps %s' % (name, gaps))
+        expect(all(arrival_cycles(model, b)[:slots] == visible[b] for b in range(BRANCHES)), '%s: arrivals moved' %
+               name)
+        expect(all(len(moved) == 3 for moved in early), '%s: early samples %s' % (name, early))
+
+        # Each round joins at the frame start after the first one at which the branch holds 259 samples.
+        # A cross-polar branch counts the sample that becomes visible in the frame start, so when its
+        # 260th is visible there it joins the others at that start, at slack 4.
+        joins = [entry[0] for entry in model.log
+                 if entry[1] == 'join' and entry[2] == branch and entry[0] > restarts[0]]
+        due = []
+        phases = []
+        for cycle, start in zip(restarts, held):
+            filled = bisect.bisect_right(times, cycle) + 258
+            phases.append((times[filled] - start) % 16)
+            due.append(start if branch >= 2 and times[filled + 1] == start else start + 16)
+        expect(joins == due, '%s: joins at %s, due at %s, 259 samples held at %s' % (name, joins, due, held))
+        frames = {frame.start: frame for frame in model.history}
+        for k, join in enumerate(joins):
+            following = restarts[k + 1] if k + 1 < len(restarts) else end
+            later = [frames[when] for when in found if join <= when < following]
+            expect(all(frame.present == [True] * 4 for frame in later), '%s: round %d left the frames' % (name, k))
+            check_alignment(link, later, '%s, round %d' % (name, k))
+        expect(sorted(phases) == list(range(16)), '%s: phases %s' % (name, phases))
+
+        counted = [(address, data) for cycle, address, data in read_times(model) if cycle >= end]
+        expect(len(counted) == 3 and counted[0][1][0] >> 2 & 0xF == 0xF, '%s: STATUS %s' % (name, counted[:1]))
+        expect(counted[1:] == [(0x14, [0, 0, 0, 0]), (0x18, [0, 0, 0, 0])], '%s: DROP and EVENTS %s' %
+               (name, counted[1:]))
+        early_join.phases[branch] = phases
+    return stimulus, False, check
+
+
+early_join.phases = {}
+
+
+def early_cp():
+    return early_join(0)
+
+
+def early_xp():
+    return early_join(2)
+
+
+FADE_LEAD = 270
+
+
+def jitter_fades(full, fading, seed, count):
+    """A branch fades again and again while every sample of every branch comes up to 7 cycles off its nominal cycle.
+
+    Every sample is offered at a random offset from 7 cycles early to 7 cycles late, and after the
+    sample before it. Each fade silences the branch for 30 to 300 cycles. The frames wait on it while
+    the branch at delay 256 fills, it starves by the rule of 258 samples, and it rejoins at delay 0
+    when it returns. The running branches then resume the frames with the backlog that they built
+    while the frames waited. The branch at delay 256 must never drop a sample or restart, and the
+    running branches may discard only after a starvation."""
+    import numpy as np
+    rng = np.random.default_rng(seed)
+    fades = []
+    slot = FADE_LEAD
+    for k in range(count):
+        length = int(rng.integers(4, 38))
+        fades.append((slot, slot + length))
+        slot += length + int(rng.integers(30, 60))
+    slots = slot + 30
+    nominal = regular_visible(200, slots)
+    visible = []
+    for b in range(BRANCHES):
+        offsets = np.random.default_rng([seed, b])
+        times = []
+        for when in nominal:
+            early = max(-7, times[-1] + 1 - when) if times else -7
+            times.append(when + int(offsets.integers(early, 8)))
+        visible.append(times)
+    silent = set()
+    for first, last in fades:
+        silent.update(range(first, last))
+
+    stimulus = standard(nominal[-1] + 40)
+    link = hop_link(seed, slots // 2 + 200)
+    initialize(stimulus, 10, timing=0x0A04)
+    stimulus.write(10, 0x0E, 0)
+    stimulus.write(10, 0x10 + full, 256)
+    for b in range(BRANCHES):
+        for s, when in enumerate(visible[b]):
+            if not (b == fading and s in silent):
+                stimulus.place_one(link, b, s, when, -256 if b == full else 0)
+    stimulus.link = link
+    end = nominal[-1] - 60
+    stimulus.read(end, 0x02, 1)
+    stimulus.read(end, 0x14, 4)
+    stimulus.read(end, 0x18, 4)
+
+    def check(model):
+        name = '%s fades beside %s' % (BRANCH_NAMES[fading], BRANCH_NAMES[full])
+        events = [entry for entry in model.log if entry[0] < end and entry[1] in ('drop', 'overflow', 'starve')]
+        lost = [entry for entry in events if entry[1] != 'starve' or entry[2] != fading]
+        expect(not lost, '%s: events %s' % (name, lost[:6]))
+        joined = [entry for entry in model.log if entry[1] == 'join' and entry[2] == full]
+        expect(len(joined) == 1, '%s: %s joins %s' % (name, BRANCH_NAMES[full], joined[:4]))
+        frames = [frame for frame in model.history if joined[0][0] <= frame.start < end]
+        expect(all(frame.present[full] for frame in frames), '%s: %s left the frames' % (name, BRANCH_NAMES[full]))
+
+        # at most one starvation in each fade, and discards only between a starvation and the next fade
+        bounds = [visible[fading][first] for first, last in fades] + [end]
+        starved = []
+        for k, (first, last) in enumerate(fades):
+            inside = [entry[0] for entry in events if bounds[k] <= entry[0] < bounds[k + 1]]
+            expect(len(inside) <= 1 and all(cycle < visible[fading][last] for cycle in inside),
+                   '%s: fade %d from %d to %d starved at %s' % (name, k, bounds[k], visible[fading][last], inside))
+            starved += inside
+        expect(len(starved) == len(events), '%s: starved before the first fade %s' % (name, events[:2]))
+        trims = [entry[0] for entry in model.log if entry[1] == 'trim']
+        early = [cycle for cycle in trims
+                 if not [start for start in starved if start < cycle and bisect.bisect(bounds, start) ==
+                         bisect.bisect(bounds, cycle)]]
+        expect(not early, '%s: running branches discarded without a starvation at %s' % (name, early[:6]))
+
+        counted = [(address, data) for cycle, address, data in read_times(model) if cycle >= end]
+        expect(len(counted) == 3 and counted[1] == (0x14, [0, 0, 0, 0]) and
+               counted[2] == (0x18, [len(starved) if b == fading else 0 for b in range(BRANCHES)]),
+               '%s: DROP and EVENTS %s, %d starvations' % (name, counted[1:], len(starved)))
+        jitter_fades.results[(full, fading)] = (len(fades), len(starved), len(trims))
+    return stimulus, False, check
+
+
+jitter_fades.results = {}
+
+
+def fades_cp():
+    return jitter_fades(0, 1, 60, 6)
+
+
+def fades_xp():
+    return jitter_fades(2, 3, 61, 6)
+
+
+def fades_mixed():
+    return jitter_fades(0, 2, 66, 6)
+
+
 def chain(*builders):
     """Cases run one after another in one testbench run, each from its own reset of both clocks.
 
@@ -1839,14 +2141,22 @@ def starve_chain():
     return chain(starve, rejoin_2, rejoin_8, empty_run, rejoin_phases)
 
 
+def max_delay_chain():
+    return chain(max_delay, early_cp, early_xp)
+
+
+def pause_chain():
+    return chain(pause, swing_cp, swing_xp, fades_cp, fades_xp, fades_mixed)
+
+
 CASES = {
     'workload': workload,
     'acquire': acquire,
     'irregular': irregular,
     'orders': orders,
-    'max_delay': max_delay,
+    'max_delay': max_delay_chain,
     'starve': starve_chain,
-    'pause': pause,
+    'pause': pause_chain,
     'fade': fade,
     'core_reset': core_reset,
     'xpol_reset': xpol_reset,
