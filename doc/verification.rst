@@ -100,7 +100,7 @@ Sign-off allows twelve testbench runs, so the ``max_delay``, ``starve`` and ``pa
    * - ``pause``, parts ``swing_cp`` and ``swing_xp``
      - at ``STARVE`` 8, co-polar diversity swings 16 times from a sample 7 cycles early to the next one 7 cycles late, once at each arrival phase against the frames, and is silent for 22 cycles each time, while co-polar main at delay 256 holds 258 samples at every frame start. When the late sample completes a pair, that frame start waits for it. The branch must not starve and must stay present and aligned, with ``STARVED_b`` and ``DROP_b`` reading 0. The second part does the same with cross-polar diversity beside cross-polar main at delay 256
    * - ``pause``, parts ``fades_cp``, ``fades_xp`` and ``fades_mixed``
-     - at ``STARVE`` 0, every sample of every branch comes at a random offset from 7 cycles early to 7 cycles late, drawn from a fixed seed, and one branch fades six times for 30 to 300 cycles, starves by the rule of 258 samples and rejoins at delay 0. The faded branch is co-polar diversity beside co-polar main at delay 256, cross-polar diversity beside cross-polar main at delay 256, and cross-polar main beside co-polar main at delay 256. The branch at delay 256 must never drop a sample or restart, the faded branch starves at most once in each fade, the running branches discard only after a starvation, and ``DROP_b`` reads 0 and ``EVENTS_b`` the starvations
+     - at ``STARVE`` 0, every sample of every branch comes at a random offset from 7 cycles early to 7 cycles late, drawn from a fixed seed, and one branch fades six times for 30 to 300 cycles, starves by the rule of 258 samples and rejoins at delay 0. The faded branch is co-polar diversity beside co-polar main at delay 256, cross-polar diversity beside cross-polar main at delay 256, and cross-polar main beside co-polar main at delay 256. The branch at delay 256 must never drop a sample or restart, the faded branch starves at most once in each fade, the running branches discard only after a starvation, and ``DROP_b`` reads 0 and ``EVENTS_b`` the starvations. In the first and the last part two samples of co-polar main wait in its holding queue while the frames wait for the faded branch to starve
 
 Sign-off and project checks
 ---------------------------
