@@ -271,7 +271,7 @@ The SRAM read pointer of every buffer advances at the end of every cycle in whic
 
 A dropped sample increments the branch's drop count (``DROP_b``, eight bits, wrapping). The cross-polar drop counts are kept in ``clk_xpol`` as Gray codes and are seen in ``clk_core`` through synchronizers, with the same delay as the write pointer.
 
-A branch in FILL gains two samples between frames, and it joins only at a frame start at which its slack is at least the reference slack m. At delay 256 with m = 3 it therefore needs 259 samples at that frame start, and it must keep taking samples while it waits. A branch in FILL keeps its newest samples and discards its oldest, which a join would discard in any case, so the alignment that the join sets is unchanged. A co-polar branch in FILL keeps every sample, and in a cycle in which it writes one judged at a count of 259 or more it discards its oldest sample, unless it joins a frame in that cycle. The cross-polar write side cannot see the branch state, so a cross-polar branch in FILL discards its oldest sample in every cycle in which its count, with the samples that become visible in that cycle, is 260 or more, unless it joins a frame in that cycle. A branch in FILL therefore joins at a reference slack of at most 259 - ``DELAY_b``, and the running branches give up samples when the reference slack is larger (section Frame sequencer).
+A branch in FILL gains two samples between frames, and it joins only at a frame start at which its slack is at least the reference slack m. At delay 256 with m = 3 it therefore needs 259 samples at that frame start, and it must keep taking samples while it waits. A branch in FILL keeps its newest samples and discards its oldest, which a join would discard in any case, so the alignment that the join sets is unchanged. A co-polar branch in FILL keeps every sample, and in a cycle in which it writes one judged at a count of 259 or more it discards its oldest sample, unless it joins a frame in that cycle. The cross-polar write side cannot see the branch state, so a cross-polar branch in FILL discards its oldest sample in every cycle in which its count, with the samples that become visible in that cycle, is 260 or more, unless it joins a frame in that cycle. A co-polar branch in FILL therefore joins at a reference slack of at most 259 - ``DELAY_b``. A cross-polar one joins at up to 260 - ``DELAY_b`` when its 260th sample becomes visible in the frame start itself, and otherwise at up to 259 - ``DELAY_b`` as well. The running branches give up samples when the reference slack is larger (section Frame sequencer).
 
 Frame sequencer
 ---------------
@@ -294,9 +294,9 @@ In each cycle t, after the restarts of that cycle have removed their branches fr
 
 The reference slack m is the least slack in RUN, or, when RUN is empty, the least slack among the FILL branches with slack 2 or more. Every FILL branch with slack m or more joins: it discards its oldest ``slack - m`` samples, moves to RUN and is present in this frame. Every present branch then takes its two oldest samples. The present mask of the frame is RUN after the joins.
 
-Because a joining branch waits until its slack matches that of the running branches, a branch that rejoins after starvation, a restart, a delay change or a reset returns to the alignment that its delay sets. It is met to within one sample (T/2), and the offset depends on when the branch's samples become visible relative to the frame start.
+Because a joining branch waits until its slack matches that of the running branches, a branch that rejoins after starvation, a restart, a delay change or a reset returns to the alignment that its delay sets. It is met to within one sample (T/2) when the samples come on their nominal cycles, and the offset depends on when the branch's samples become visible relative to the frame start. With one sample of arrival jitter the branch that sets the reference slack and the joining branch can each be a sample off, so the join is met to within two samples.
 
-The running branches build up a backlog while the frames wait for a silent branch, and the frames then resume with that backlog as their reference slack, as late against every branch's samples as the wait made them. A branch in FILL holds at most 259 samples, so it cannot reach a slack above 259 - ``DELAY_b``, and a branch in RUN at delay 256 is left at the buffer's limit. The running branches therefore give up that backlog one symbol per frame while it keeps some branch at 259 samples or more.
+The running branches build up a backlog while the frames wait for a silent branch, and the frames then resume with that backlog as their reference slack, as late against every branch's samples as the wait made them. A branch in FILL holds at most 259 samples, or 260 at a cross-polar join (section Alignment buffers), so at a large delay it cannot reach that reference slack, and a branch in RUN at delay 256 is left at the buffer's limit. The running branches therefore give up that backlog one symbol per frame while it keeps some branch at 259 samples or more.
 
 The running branches hold a backlog from the cycle after one in which a branch in RUN starves, through the cycle that follows a frame start in which RUN is empty or some branch in RUN has slack below 2, unless a branch starves in that cycle too. A branch is full after a frame start when it is in FILL or RUN in the cycle that follows the start, and held 259 or more samples in the start, counting the samples that became visible in it and before its own discard in it, without a restart or OFF in the start. When the running branches hold a backlog, some branch is full after a frame start, RUN is not empty and every branch in RUN has slack 2 or more, every branch in RUN discards its oldest sample in the cycle that follows the frame start, and does so again in the next cycle, in which no frame can start either. The slacks of this test are those at the start of the cycle, without the samples that become visible in it, and the states are those before the restarts of the cycle. A branch that restarts or is OFF in either cycle discards nothing by this rule. Each such frame start lowers the reference slack of the next frame by two, and the symbol of the two discarded samples is not produced. The running branches keep their alignment to one another, and a branch in FILL joins at the alignment that its delay sets, at a reference slack of 2 or 3 when it holds ``DELAY_b`` + 3 samples. At ``STARVE`` = 8 the frames can resume at a reference slack of 15 to 17, and up to seven symbols are then discarded in as many consecutive frames.
 
