@@ -285,7 +285,7 @@ A restart discards every sample visible in the cycle of the restart and puts the
 * its drop count, as seen in the core domain, changes (an overflow, counted in ``OVERFLOW_b``),
 * it is in RUN and starves (counted in ``STARVED_b``).
 
-The silence of a branch is the number of cycles since a sample last became visible on it. It is zero in the cycle after a restart and saturates at 4095. A branch in RUN starves when its silence reaches 16 ``STARVE`` cycles and 23 cycles (``STARVE`` of zero disables this), or, in a cycle in which some branch in RUN holds 258 or more samples, when its slack is below 2 and its silence is 23 or more. The second rule keeps a silent branch from filling the buffers of the healthy ones. One sample of arrival jitter leaves a co-polar branch silent for at most 21 cycles, and a cross-polar branch for at most 22, because its synchronizer can add a cycle, so neither rule starves a branch whose samples keep coming.
+The silence of a branch is the number of cycles since a sample last became visible on it or it last held 259 or more samples, counting the samples that became visible in that cycle. It is zero in the cycle after a restart and saturates at 4095. A full branch gathers no silence, because its samples can wait in the holding queue, and a cross-polar one can wait some cycles more after a take while the released pointer catches up. A branch in RUN starves when its silence reaches 16 ``STARVE`` cycles and 23 cycles (``STARVE`` of zero disables this), or, in a cycle in which some branch in RUN holds 258 or more samples, when its slack is below 2 and its silence is 23 or more. The second rule keeps a silent branch from filling the buffers of the healthy ones. One sample of arrival jitter leaves a co-polar branch silent for at most 21 cycles, and a cross-polar branch for at most 22, because its synchronizer can add a cycle, so neither rule starves a branch whose samples keep coming.
 
 In each cycle t, after the restarts of that cycle have removed their branches from RUN and FILL, a frame starts when at least 16 cycles have passed since the previous start and
 
@@ -298,9 +298,9 @@ Because a joining branch waits until its slack matches that of the running branc
 
 The running branches build up a backlog while the frames wait for a silent branch, and the frames then resume with that backlog as their reference slack, as late against every branch's samples as the wait made them. A branch in FILL holds at most 259 samples, or 260 at a cross-polar join (section Alignment buffers), so at a large delay it cannot reach that reference slack, and a branch in RUN at delay 256 is left at the buffer's limit. The running branches therefore give up that backlog one symbol per frame while it keeps some branch at 259 samples or more.
 
-The running branches hold a backlog from the cycle after one in which a branch in RUN starves, through the cycle that follows a frame start in which RUN is empty or some branch in RUN has slack below 2, unless a branch starves in that cycle too. A branch is full after a frame start when it is in FILL or RUN in the cycle that follows the start, and held 259 or more samples in the start, counting the samples that became visible in it and before its own discard in it, without a restart or OFF in the start. When the running branches hold a backlog, some branch is full after a frame start, RUN is not empty and every branch in RUN has slack 2 or more, every branch in RUN discards its oldest sample in the cycle that follows the frame start, and does so again in the next cycle, in which no frame can start either. The slacks of this test are those at the start of the cycle, without the samples that become visible in it, and the states are those before the restarts of the cycle. A branch that restarts or is OFF in either cycle discards nothing by this rule. Each such frame start lowers the reference slack of the next frame by two, and the symbol of the two discarded samples is not produced. The running branches keep their alignment to one another, and a branch in FILL joins at the alignment that its delay sets, at a reference slack of 2 or 3 when it holds ``DELAY_b`` + 3 samples. At ``STARVE`` = 8 the frames can resume at a reference slack of 15 to 17, and up to seven symbols are then discarded in as many consecutive frames.
+The test is made in the cycle that follows each frame start, with the states of that cycle before its restarts and the slacks at its start, that is after the takes of the frame start and without the samples that become visible in it. A branch is full after the frame start when it is in FILL or RUN in that cycle and held 259 or more samples in the frame start, counting the samples that became visible in it and before its own discard in it, without a restart or OFF in the frame start. The running branches hold a backlog from the cycle after one in which a branch in RUN starves, through the first such test cycle in which RUN is empty or some branch in RUN has slack below 2, unless a branch starves in that cycle too. Every branch in RUN discards its oldest sample in the test cycle, and again in the next cycle, in which no frame can start either, when RUN is not empty, every branch in RUN has slack 2 or more, and either the running branches hold a backlog and some branch is full, or some branch in FILL is full after this frame start and was full after the previous one, with no restart or OFF from the previous test cycle up to the cycle before this one. A branch that restarts or is OFF in either cycle discards nothing by this rule. Each such frame start lowers the reference slack of the next frame by two, and the symbol of the two discarded samples is not produced. The running branches keep their alignment to one another, and a branch in FILL joins at the alignment that its delay sets, at a reference slack of 2 or 3 when it holds ``DELAY_b`` + 3 samples. At ``STARVE`` = 8 the frames can resume at a reference slack of 15 to 17, and up to seven symbols are then discarded in as many consecutive frames.
 
-Without a starvation the running branches discard nothing. Arrival jitter alone can raise the reference slack to 4 for a frame or two, and a branch in FILL at 259 samples then waits in FILL until the slack falls again.
+Without a starvation the running branches discard only for a branch in FILL that has stayed full through a whole frame. Arrival jitter alone can raise the reference slack to 4 for a frame or two. A branch in FILL at 259 samples then waits, and it joins at the next frame start unless the reference slack is still above 259 - ``DELAY_b`` there, when the running branches give up one symbol for it. The second form keeps a branch from waiting for good when the running branches' own alignment holds the reference slack above 259 - ``DELAY_b``, and it gives up one symbol for that.
 
 Resets
 ------

@@ -277,6 +277,8 @@ class Demodulator:
         self.trim_next = False
         self.backlog = False
         self.capacity_seen = [False] * BRANCHES
+        self.full_last = [False] * BRANCHES
+        self.waited = [False] * BRANCHES
         self.symbol_count = 0
         self.frames = []
         self.schedule = {}
@@ -615,10 +617,12 @@ class Demodulator:
         for b in (2, 3):
             self.released_history[b - 2].append(self.released[b])
 
-        # silence
+        # silence, which a full branch does not gather, since its samples may wait to be written
         for b in range(BRANCHES):
             if self.restarted[b] or visible[b] > self.previous_visible[b]:
                 self.silence[b] = 0
+            elif self.full_last[b]:
+                self.silence[b] = 1
             else:
                 self.silence[b] = min(self.silence[b] + 1, 4095)
             self.restarted[b] = False
@@ -639,10 +643,10 @@ class Demodulator:
                         enable_rise.add(b)
         # The running branches hold a backlog from a starvation up to the cycle after a frame start
         # that leaves RUN empty or some branch in it with slack below 2. In the cycle after a frame
-        # start that leaves a FILL or RUN branch at the capacity while they hold it, the running
-        # branches discard a sample, and again in the next cycle. The test takes the count of the
-        # frame start, and the running slack as the previous cycle left it, before the arrivals and
-        # restarts of this one.
+        # start that leaves a FILL or RUN branch at the capacity while they hold it, or a FILL branch
+        # at the capacity for the second frame start in a row, the running branches discard a
+        # sample, and again in the next cycle. The test takes the count of the frame start, and the
+        # running slack as the previous cycle left it, before the arrivals and restarts of this one.
         xoff = self.xpol_seen[t]
         enabled = [b for b in range(BRANCHES) if (self.ctrl_enable >> b) & 1 and not (b >= 2 and xoff)]
         trim = self.trim_next
@@ -652,12 +656,15 @@ class Demodulator:
             run = [b for b in enabled if self.branch_state[b] == RUN]
             left = [self.previous_visible[b] - self.head[b] for b in range(BRANCHES)]
             full = [b for b in enabled if self.branch_state[b] in (FILL, RUN) and self.capacity_seen[b]]
+            waiting = [b for b in full if self.branch_state[b] == FILL]
+            again = [b for b in waiting if self.waited[b]]
             if run and all(left[b] - self.delay[b] >= 2 for b in run):
-                if self.backlog and full:
+                if (self.backlog and full) or again:
                     trim = True
                     self.trim_next = True
             else:
                 backlog = False
+            self.waited = [b in waiting for b in range(BRANCHES)]
 
         any_full = any(self.branch_state[b] == RUN and counts[b] >= 258 for b in range(BRANCHES))
         starve_limit = 16 * self.starve
@@ -681,9 +688,12 @@ class Demodulator:
         self.previous_drop = drops
         self.previous_visible = visible
         self.capacity_seen = [counts[b] >= CAPACITY and not restart[b] and b in enabled for b in range(BRANCHES)]
+        self.full_last = [counts[b] >= CAPACITY for b in range(BRANCHES)]
 
         for b in range(BRANCHES):
             off = not (self.ctrl_enable >> b) & 1 or (b >= 2 and xoff)
+            if off or restart[b]:
+                self.waited[b] = False
             if off:
                 self.branch_state[b] = OFF
                 self.head[b] = visible[b]

@@ -61,6 +61,8 @@ module demod_sequencer
   logic [3:0]  shed_kept;
   logic [3:0]  capacity_last;
   logic [3:0]  start_at_capacity;
+  logic [3:0]  fill_at_capacity;
+  logic [3:0]  waited;
   logic        backlog;
   logic [3:0]  run_short;
   logic        trim_first;
@@ -193,17 +195,19 @@ module demod_sequencer
   // A branch that holds 259 samples has no room for a larger reference slack. While the running
   // branches hold the backlog of a starvation, each frame start that leaves a FILL or RUN branch
   // at 259 makes them discard two samples, one in each of the next two cycles, in which no frame
-  // can start. The test is made in the cycle after the start from registers alone, to keep it
-  // off the frame decision. The count is that of the start, because a co-polar branch may
-  // discard in the start itself.
+  // can start, and so does a FILL branch left at 259 by two frame starts in a row. The test is
+  // made in the cycle after the start from registers alone, to keep it off the frame decision.
+  // The count is that of the start, because a co-polar branch may discard in the start itself.
   always_comb begin
     for (int b = 0; b < BRANCHES; b++) begin
       start_at_capacity[b] = (filling[b] || running[b]) && !fresh[b] && capacity_last[b];
+      fill_at_capacity[b] = filling[b] && !fresh[b] && capacity_last[b];
       run_short[b] = running[b] && ready_margin[b][5];
     end
   end
 
-  assign trim_first = spacing == 5'd1 && running != 4'd0 && run_short == 4'd0 && backlog && start_at_capacity != 4'd0;
+  assign trim_first = spacing == 5'd1 && running != 4'd0 && run_short == 4'd0
+                      && (backlog && start_at_capacity != 4'd0 || (fill_at_capacity & waited) != 4'd0);
   assign trim = trim_first || trim_second ? running : 4'd0;
 
   // A restart recomputes the margins and a join takes priority, so the slack and margin
@@ -256,6 +260,18 @@ module demod_sequencer
       backlog <= 1'b1;
     else if (spacing == 5'd1 && (running == 4'd0 || run_short != 4'd0))
       backlog <= 1'b0;
+  end
+
+  // FILL branches left at 259 by the last frame start
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      waited <= '0;
+    else
+      for (int b = 0; b < BRANCHES; b++)
+        if (off[b] || restart[b])
+          waited[b] <= 1'b0;
+        else if (spacing == 5'd1)
+          waited[b] <= fill_at_capacity[b];
   end
 
   assign spacing_done = spacing == 5'd16;
@@ -473,7 +489,8 @@ module demod_sequencer
         else if (present[b])
           state[b] <= RUN;
 
-        if (restart[b] || !quiet[b])
+        // a full branch gathers no silence, because its samples may wait to be written
+        if (restart[b] || !quiet[b] || at_capacity[b])
           silence_count[b] <= restart[b] ? 12'd0 : 12'd1;
         else if (silence_count[b] != 12'd4095)
           silence_count[b] <= silence_count[b] + 12'd1;
