@@ -58,7 +58,7 @@ The workload run prints ``FIGURE cycles_per_symbol`` as the number of cycles bet
 Runs
 ----
 
-Sign-off allows twelve testbench runs, so the ``starve`` run chains several cases, each part starting from its own reset of both clocks. The generator checks every part alone, and the chained run must give exactly the symbols and response words of its parts.
+Sign-off allows twelve testbench runs, so the ``max_delay`` and ``starve`` runs chain several cases, each part starting from its own reset of both clocks. The generator checks every part alone, and the chained run must give exactly the symbols and response words of its parts.
 
 .. list-table::
    :header-rows: 1
@@ -74,7 +74,7 @@ Sign-off allows twelve testbench runs, so the ``starve`` run chains several case
    * - ``orders``
      - every slicer order from 4 to 1024, rejoins that discard odd and even counts on every branch, a delay write to every branch while the frames wait on a short branch and a restarted branch already holds a pair, and delay writes in the frame start at which a restarted branch joins
    * - ``max_delay``
-     - a branch at delay 256 with no drop, a delay write above 256 read back as 256, a delay change in traffic that re-aligns the branch, restarts of the co-polar diversity branch to smaller delays in the cycle before a sample becomes visible, a cross-polar branch refilled by a burst that joins with a skip of several samples while its write side is one word short of full, and joins at delay 256 without a drop, first of the co-polar pair to the running cross-polar pair and then the other way round, each at all 16 arrival phases against the frame starts and with one branch of the pair joining with 258 samples and the other with 259, and both branches still in RUN 2,000 cycles after the last join. Between the two, co-polar main at delay 256 gets two samples in consecutive cycles, judged in a frame start and in the cycle after it. With 258 samples held at the frame both are written. With 260 the first waits in the holding register, for the frame's take and then for its SRAM word, and is written two cycles later. The second, captured while the first waits, is dropped, counted in ``DROP_0`` (read as 1 three cycles after the frame start) and ``OVERFLOW_0``, and the branch rejoins
+     - a branch at delay 256 with no drop, a delay write above 256 read back as 256, a delay change in traffic that re-aligns the branch, restarts of the co-polar diversity branch to smaller delays in the cycle before a sample becomes visible, a cross-polar branch refilled by a burst that joins with a skip of several samples while its write side is one word short of full, and joins at delay 256 without a drop, first of the co-polar pair to the running cross-polar pair and then the other way round, each at all 16 arrival phases against the frame starts and with one branch of the pair joining with 258 samples and the other with 259, and both branches still in RUN 2,000 cycles after the last join. Between the two, co-polar main at delay 256 gets two samples in consecutive cycles, judged in a frame start and in the cycle after it. With 258 samples held at the frame both are written. With 260 the first waits in the holding register, for the frame's take and then for its SRAM word, and is written two cycles later. The second, captured while the first waits, is dropped, counted in ``DROP_0`` (read as 1 three cycles after the frame start) and ``OVERFLOW_0``, and the branch rejoins. In a last part both cross-polar branches restart at delay 246 and refill from a burst of one sample per cycle, so they join with a skip of 12 while their write sides are full. Their holding queues then stay at six samples while the released pointers catch up, which leaves no drop only if each released pointer moves in the cycle of the take
    * - ``starve``
      - a silenced branch that starves and rejoins aligned, an overflow on each of the four branches, a starvation count driven to saturation, then 16 joins of cross-polar main at delay 256 while the other three branches start their frames with slack 3, one at each arrival phase, each in the first frame start at which its 259th sample is visible, with no drop, ``DROP_2`` unchanged, ``EVENTS_2`` at 0 and all four branches in RUN 2,000 cycles after the last join
    * - ``pause``

@@ -3,7 +3,7 @@ import cmath
 import math
 
 from demod_model import (SYNC, ESC, ACQUIRE, TRACK, FADE, TAPS, BRANCHES, FILL, RUN, SNAP_ENTRIES, Demodulator,
-                         COPOLAR_HOLD, header_word, signed, unpack_sample)
+                         COPOLAR_HOLD, XPOL_HOLD, header_word, signed, unpack_sample)
 from stimulus import CORE_PERIOD, Link, PulseLink, Stimulus, regular_visible, xpol_cycle_for
 
 # four-branch hop: a clean main path, a dispersive diversity path and the
@@ -701,6 +701,75 @@ def max_delay():
         max_delay.bursts = (kept, dropped, rejoin)
     return stimulus, False, check
 
+
+def refill_catch_up():
+    """Both cross-polar branches refill in a burst and join with a skip of 12 while their write sides wait.
+
+    The branches restart at delay 246 and their front ends deliver the backlog one sample per
+    cycle, timed so that the 260th sample is visible in the frame start at which they join. The
+    write sides find their buffers full from two cycles before that start, and the holding queues
+    grow until the words that the take frees reach clk_xpol. They peak at six samples and stay
+    there while the released pointers catch up with the jump of the read pointers, so the write
+    sides drop nothing only if each released pointer starts to move in the cycle of the take."""
+    slots = 100
+    refill_slot = 20
+    refill_delay = 246
+    visible = regular_visible(200, slots)
+    stimulus = standard(visible[-1] + 40)
+    link = hop_link(16, slots // 2 + 300)
+    initialize(stimulus, 10, timing=0x0A02)
+
+    # The burst stops four samples before the released pointers have caught up, because the
+    # queues would grow past six from there.
+    join = visible[53]
+    burst = [join - 259 + k for k in range(272)]
+    burst_end = xpol_cycle_for(burst[-1], stimulus.core_period, stimulus.xpol_period, stimulus.xpol_offset)
+    resume_slot = min(s for s in range(refill_slot, slots)
+                      if xpol_cycle_for(visible[s], stimulus.core_period, stimulus.xpol_period,
+                                        stimulus.xpol_offset) > burst_end + 2)
+
+    def latency(b, s):
+        if b >= 2 and s >= resume_slot:
+            return resume_slot - refill_slot - len(burst)
+        return 0
+    stimulus.place(link, visible, latency,
+                   enabled=lambda b, s, when: not (b >= 2 and refill_slot <= s < resume_slot))
+    for b in (2, 3):
+        for k, when in enumerate(burst):
+            stimulus.place_one(link, b, refill_slot + k, when, 0)
+    stimulus.write(visible[refill_slot] - 5, 0x12, [refill_delay, refill_delay])
+    stimulus.link = link
+    end = visible[-1] - 30
+    stimulus.read(end, 0x02, 1)
+    stimulus.read(end, 0x14, 4)
+    stimulus.read(end, 0x18, 4)
+
+    def check(model):
+        skip = 260 - refill_delay - 2
+        joins = [entry for entry in model.log if entry[1] == 'join' and entry[0] > visible[refill_slot]]
+        expect(skip >= 8 and joins == [(join, 'join', 2, skip), (join, 'join', 3, skip)], 'refill joins %s' % joins)
+        events = [entry for entry in model.log if entry[1] in ('drop', 'overflow', 'starve')]
+        expect(not events, 'events %s' % events[:4])
+
+        # samples waiting after each clk_xpol edge
+        for b in (2, 3):
+            captured = [stimulus.xpol_offset + (j + 1) * stimulus.xpol_period
+                        for j, word in enumerate(stimulus.xp[b - 2]) if word is not None]
+            written = model.writers[b - 2].write_times
+            waiting = {}
+            for j in range(stimulus.xpol_cycles):
+                time = stimulus.xpol_offset + j * stimulus.xpol_period
+                count = bisect.bisect_left(captured, time) - bisect.bisect_right(written, time)
+                if count:
+                    waiting[time // stimulus.core_period] = count
+            peak = [cycle for cycle, count in waiting.items() if count == XPOL_HOLD]
+            expect(max(waiting.values()) == XPOL_HOLD and min(waiting) < join < min(peak) < max(waiting) < join + 24,
+                   '%s holding queue %s, join in %d' % (('xp_main', 'xp_div')[b - 2], waiting, join))
+
+        counted = [(address, data) for cycle, address, data in read_times(model) if cycle >= end]
+        expect(counted[0][1][0] >> 2 & 0xF == 0xF, 'STATUS %s' % counted[:1])
+        expect(counted[1:] == [(0x14, [0, 0, 0, 0]), (0x18, [0, 0, 0, 0])], 'DROP and EVENTS %s' % counted[1:])
+    return stimulus, False, check
 
 def junk(cycle):
     # small samples, so a burst upsets the combined symbol little
@@ -1848,6 +1917,10 @@ def chain(*builders):
     return joined, False, check
 
 
+def max_delay_chain():
+    return chain(max_delay, refill_catch_up)
+
+
 def starve_chain():
     return chain(starve, rejoin_2, rejoin_8, empty_run, rejoin_phases)
 
@@ -1857,7 +1930,7 @@ CASES = {
     'acquire': acquire,
     'irregular': irregular,
     'orders': orders,
-    'max_delay': max_delay,
+    'max_delay': max_delay_chain,
     'starve': starve_chain,
     'pause': pause,
     'fade': fade,
