@@ -97,6 +97,8 @@ Sign-off allows twelve testbench runs, so the ``max_delay``, ``starve`` and ``pa
      - RUN empties while co-polar main fills at delay 256: co-polar diversity runs alone and falls silent, both cross-polar branches restart, and when it starves they start the frames from FILL at reference slack 4 (joins with discards 0 and 1). Co-polar main must join at the frame start after the first one at which it holds 259 samples, and then stay present and aligned with no drop for more than 2,000 cycles
    * - ``max_delay``, parts ``early_cp`` and ``early_xp``
      - co-polar main, and in the second part cross-polar main, refills at delay 256 sixteen times while the other three branches run at slack 3 and the frames start 7 cycles after their pairs. From the frame start before the first one at which the refilling branch holds 259 samples, the other three present their next three samples 7 cycles early and so hold slack 4 at that start. No branch has starved, so the running branches must not discard, no symbol is lost and the frames stay 16 cycles apart. At each of the 16 arrival phases the branch must join at the next frame start, and then stay present and aligned, with ``DROP_b`` and ``EVENTS_b`` reading 0. At the phase at which its 260th sample becomes visible in the first of these frame starts, cross-polar main joins there already, at slack 4, because its count includes that sample
+   * - ``max_delay``, part ``refill_catch_up``
+     - both cross-polar branches restart at delay 246 and refill from a burst of one sample per cycle, so they join with a skip of 12 while their write sides are full. Their holding queues then stay at six samples while the released pointers catch up, which leaves no drop only if each released pointer moves in the cycle of the take. The part must join both branches at the frame start in which their 260th sample becomes visible and end with ``DROP_b`` and ``EVENTS_b`` reading 0
    * - ``pause``, parts ``swing_cp`` and ``swing_xp``
      - at ``STARVE`` 8, co-polar diversity swings 16 times from a sample 7 cycles early to the next one 7 cycles late, once at each arrival phase against the frames, and is silent for 22 cycles each time, while co-polar main at delay 256 holds 258 samples at every frame start. When the late sample completes a pair, that frame start waits for it. The branch must not starve and must stay present and aligned, with ``STARVED_b`` and ``DROP_b`` reading 0. The second part does the same with cross-polar diversity beside cross-polar main at delay 256
    * - ``pause``, parts ``fades_cp``, ``fades_xp`` and ``fades_mixed``
