@@ -58,7 +58,7 @@ The workload run prints ``FIGURE cycles_per_symbol`` as the number of cycles bet
 Runs
 ----
 
-Sign-off allows twelve testbench runs, so the ``max_delay``, ``starve`` and ``pause`` runs chain several cases, each part starting from its own reset of both clocks. The generator checks every part alone, and the chained run must give exactly the symbols and response words of its parts.
+Sign-off allows twelve testbench runs, so the ``max_delay``, ``starve``, ``pause`` and ``orders`` runs chain several cases, each part starting from its own reset of both clocks. The generator checks every part alone, and the chained run must give exactly the symbols and response words of its parts.
 
 .. list-table::
    :header-rows: 1
@@ -101,8 +101,14 @@ Sign-off allows twelve testbench runs, so the ``max_delay``, ``starve`` and ``pa
      - at ``STARVE`` 8, co-polar diversity swings 16 times from a sample 7 cycles early to the next one 7 cycles late, once at each arrival phase against the frames, and is silent for 22 cycles each time, while co-polar main at delay 256 holds 258 samples at every frame start. When the late sample completes a pair, that frame start waits for it. The branch must not starve and must stay present and aligned, with ``STARVED_b`` and ``DROP_b`` reading 0. The second part does the same with cross-polar diversity beside cross-polar main at delay 256
    * - ``pause``, parts ``fades_cp``, ``fades_xp`` and ``fades_mixed``
      - at ``STARVE`` 0, every sample of every branch comes at a random offset from 7 cycles early to 7 cycles late, drawn from a fixed seed, and one branch fades six times for 30 to 300 cycles, starves by the rule of 258 samples and rejoins at delay 0. The faded branch is co-polar diversity beside co-polar main at delay 256, cross-polar diversity beside cross-polar main at delay 256, and cross-polar main beside co-polar main at delay 256. The branch at delay 256 must never drop a sample or restart, the faded branch starves at most once in each fade, the running branches discard only after a starvation, and ``DROP_b`` reads 0 and ``EVENTS_b`` the starvations. In the first and the last part two samples of co-polar main wait in its holding queue while the frames wait for the faded branch to starve
+   * - ``orders``, parts ``held_1``, ``held_2`` and ``held_8``
+     - co-polar and cross-polar main at delay 256 run 21 cycles ahead of the diversity pair at delay 0, which sets the frame starts, and hold 260 samples at every frame start. At ``STARVE`` 1, 2 and 8 in turn, one diversity branch (co-polar, cross-polar, co-polar) completes a frame pair with a sample 7 cycles early, presents its next sample 7 cycles late and then fades. Both main branches are at 260 samples from 11 cycles after that frame start, and their later samples wait in the holding queues until the faded branch starves 23 cycles after its last sample. At ``STARVE`` 1 and 2 their last visible samples are then older than the starvation limit. At ``STARVE`` 8 the frame that starts with the starvation runs at slack 4, and the backlog discards in the two cycles after it leave cross-polar main at slack 0 with its samples still waiting for the released pointer, while co-polar main holds 258 samples again four cycles after that start. Only the faded branch may starve, the running branches discard in those two cycles and at no other time, nothing is dropped, and the faded branch rejoins aligned, with ``DROP_b`` reading 0 and ``EVENTS_b`` the one starvation
+   * - ``orders``, parts ``refill_cp`` and ``refill_xp``
+     - co-polar main, and in the second part cross-polar main, joins at delay 256, 21 cycles ahead of its diversity branch, also at delay 256, and then holds 260 samples at every frame start while the other pair is off. The diversity branch restarts without a starvation, by a ``DELAY_1`` write in the first part and by its ``CTRL.ENABLE`` bit switched off and on in the second. The main branch then runs alone at slack 4, so the diversity branch cannot join by slack. The running branch must not discard before the diversity branch has been full at two frame starts in a row, it must then give up exactly one symbol in the two cycles after the second of them, and the diversity branch must join at the next frame start, within two samples of the main branch, with no drop or starvation
 
 The parts ``swing_cp``, ``swing_xp``, ``early_cp``, ``early_xp``, ``fades_cp``, ``fades_xp`` and ``fades_mixed`` were also run alone, each as a case of its own, on the testbench built from the RTL of commit 6d32f0e, before the fade mend, and each fails there. The first mismatches are in cycles 2462, 2462, 2468, 4660, 2372, 2388 and 2324.
+
+The parts ``held_1``, ``held_2``, ``held_8``, ``refill_cp`` and ``refill_xp`` were run alone in the same way on the RTL of commit 6e52702, in which a full branch still gathered silence and the running branches discarded only after a starvation, and each fails there. The first mismatches are in cycles 2602, 2602, 2650, 4733 and 4749.
 
 Sign-off and project checks
 ---------------------------
@@ -143,7 +149,7 @@ wire after routing. The other two have not been seen to fail, since no spoiled i
 Known gaps
 ----------
 
-The mutation check draws three mutants that no input can expose: a flipped bit of the constant -2 in the updater's saturation, which only acts where both designs already saturate, a stuck bit in the low-side saturation of the slicer error, which cannot be reached because decisions lie within plus and minus 1023, and an inverted bit in the cross-polar released pointer's comparison with the new head after a take. With that bit inverted the comparison holds only when the released pointer stands one word past the new head, but a take that moves the read pointer forward finds the released pointer at or behind the old read pointer, and so behind the new head. One mutant in control logic also survives, an inverted low bit of the word after the head when a branch discards its oldest sample. The following reasoning, which no proof has checked, shows that it cannot change an output for a branch in FILL. That word is used only when the discard finds the register stage empty, and a branch in FILL discards only while it holds 259 samples or more, when its stage is full. A branch in RUN also discards its oldest sample in the two cycles after a frame start while the running branches hold a backlog and some branch is full, and whether its stage can be empty then has not been shown. A missing reset of one branch's overflow counter survived the first draw after the mend, and ``core_reset`` now overflows every buffer before the reset and reads the counts after it. The four-state check runs on a copy of the RTL with four patches in ``tests/xprop`` for limitations of Icarus 13, and it fails when a patch no longer applies. One of them passes the read stage's module variables to its functions as arguments, because Icarus leaves a variable that a function reads out of the caller's sensitivity. Without it the check reported unknown soft symbols from the front end's second timing round on, while Verilator gave the expected samples for the same stimulus. The joins at delay 256 are run at slack 2 and 3 with the samples on their nominal cycles, and with one early sample at a join. Samples moved by 1 or 7 cycles either way, and three samples in consecutive cycles, around the delay-256 joins at all 16 phases were run on the reference model (1,280 runs, no drop), and 24 of them, drawn at random, on the RTL with the SRAM model, where each matched the model. These probes are not cases of the testbench. The frames resume with a reference slack above 3 after the fade of one branch, and when RUN empties and a FILL branch with slack 4 starts the frames. The parts ``rejoin_2``, ``rejoin_8``, ``rejoin_phases`` and ``empty_run`` of the ``starve`` run run both with a branch at delay 256 that waits at 259 samples. Only ``rejoin_phases`` checks the discards themselves, the others the join that follows them and the alignment after it. No case has a branch restart or go OFF in one of the two discard cycles. The arrival phase of the waiting branch is swept for co-polar main alone (``rejoin_phases``), and phase 1, the one at which the first form of the rule failed, only at slack 4. In ``rejoin_2`` the fade of cross-polar main is placed one sample later than the first place at which the frames would have resumed at slack 3 or less, and a check that the branch waits at least one frame start guards it. The discard for a full branch in RUN, with no branch waiting in FILL, acts in the ``fades`` parts of ``pause`` and is checked there only through the comparison with the model and the absence of drops. The holding queues are sized from the wait for a fading branch (specification, Alignment buffers), and the sizing rests on that argument and on the probe ``model/fade_probe.py``, which runs the reference model alone with every branch within one sample of arrival jitter at an arrival phase of its own, one branch at delay 256 and fades of 30 to 300 cycles on another, for six pairs of branches and ``STARVE`` 0, 2 and 8. At commit 2a14a63, ``python3 model/fade_probe.py --seeds 8`` ran 144 runs with 3,800 fades and found no overflow and no starvation of a branch whose samples kept coming, with 3,450 discard cycles, and ``--quiet`` ran the same 144 runs without fades and found no overflow, no such starvation and no discard. On the model before the mend it fails (``--seeds 2``: 36 runs, 954 fades, 30 overflows and 452 such starvations). The probe's inputs were not run on the RTL. With arrival jitter a join is met to within two samples rather than one (specification, Frame sequencer), as the ``fades`` parts show, and what that costs the equalizer after a rejoin has not been measured. The cross-polar accesses of one SRAM word in the cases lie at least 23 ns apart, because the clocks keep their phase in all but one case, so the SRAM model's collision check acts mainly on the co-polar buffers. In ``xpol_reset`` the cross-polar branches are OFF only from about four cycles after the pin falls, so the first OFF cycle of the twelve resets around a frame start falls between F + 1 and F + 12 and none removes the branches from frame F itself. No case sees a drop in a cycle in which its branch is OFF, so the rule that OFF wins over that restart is not exercised. The cases do not exercise a ``CARRIER_FREQ`` write in cycle c0 + 5, a ``TIMING_INTEG`` write in c0 + 11 or a restore command while in FADE. A slow drift of the sampling phase over many seconds, which the centring term is there to hold, is far beyond any simulated run. The carrier integrator is not part of a snapshot, so after a fade the acquisition starts from the integrator as it was held.
+The mutation check draws three mutants that no input can expose: a flipped bit of the constant -2 in the updater's saturation, which only acts where both designs already saturate, a stuck bit in the low-side saturation of the slicer error, which cannot be reached because decisions lie within plus and minus 1023, and an inverted bit in the cross-polar released pointer's comparison with the new head after a take. With that bit inverted the comparison holds only when the released pointer stands one word past the new head, but a take that moves the read pointer forward finds the released pointer at or behind the old read pointer, and so behind the new head. One mutant in control logic also survives, an inverted low bit of the word after the head when a branch discards its oldest sample. The following reasoning, which no proof has checked, shows that it cannot change an output for a branch in FILL. That word is used only when the discard finds the register stage empty, and a branch in FILL discards only while it holds 259 samples or more, when its stage is full. A branch in RUN also discards its oldest sample in the two cycles after a frame start while the running branches hold a backlog and some branch is full, and whether its stage can be empty then has not been shown. A missing reset of one branch's overflow counter survived the first draw after the mend, and ``core_reset`` now overflows every buffer before the reset and reads the counts after it. The four-state check runs on a copy of the RTL with four patches in ``tests/xprop`` for limitations of Icarus 13, and it fails when a patch no longer applies. One of them passes the read stage's module variables to its functions as arguments, because Icarus leaves a variable that a function reads out of the caller's sensitivity. Without it the check reported unknown soft symbols from the front end's second timing round on, while Verilator gave the expected samples for the same stimulus. The joins at delay 256 are run at slack 2 and 3 with the samples on their nominal cycles, and with one early sample at a join. Samples moved by 1 or 7 cycles either way, and three samples in consecutive cycles, around the delay-256 joins at all 16 phases were run on the reference model (1,280 runs, no drop), and 24 of them, drawn at random, on the RTL with the SRAM model, where each matched the model. These probes are not cases of the testbench. The frames resume with a reference slack above 3 after the fade of one branch, and when RUN empties and a FILL branch with slack 4 starts the frames. The parts ``rejoin_2``, ``rejoin_8``, ``rejoin_phases`` and ``empty_run`` of the ``starve`` run run both with a branch at delay 256 that waits at 259 samples. Only ``rejoin_phases`` checks the discards themselves, the others the join that follows them and the alignment after it. No case has a branch restart or go OFF in one of the two discard cycles. The arrival phase of the waiting branch is swept for co-polar main alone (``rejoin_phases``), and phase 1, the one at which the first form of the rule failed, only at slack 4. In ``rejoin_2`` the fade of cross-polar main is placed one sample later than the first place at which the frames would have resumed at slack 3 or less, and a check that the branch waits at least one frame start guards it. The discard for a full branch in RUN, with no branch waiting in FILL, acts in the ``fades`` parts of ``pause``, where it is checked only through the comparison with the model and the absence of drops, and in the ``held`` parts of ``orders``, which check its two cycles. The holding queues are sized from the wait for a fading branch (specification, Alignment buffers), and the sizing rests on that argument and on the probe ``model/fade_probe.py``, which runs the reference model alone with every branch within one sample of arrival jitter at an arrival phase of its own, one branch at delay 256 and fades of 30 to 300 cycles on another, for six pairs of branches and ``STARVE`` 0, 2 and 8. At commit 2a14a63, ``python3 model/fade_probe.py --seeds 8`` ran 144 runs with 3,800 fades and found no overflow and no starvation of a branch whose samples kept coming, with 3,450 discard cycles, and ``--quiet`` ran the same 144 runs without fades and found no overflow, no such starvation and no discard. On the model before the mend it fails (``--seeds 2``: 36 runs, 954 fades, 30 overflows and 452 such starvations). The probe's inputs were not run on the RTL. With arrival jitter a join is met to within two samples rather than one (specification, Frame sequencer), as the ``fades`` parts show, and what that costs the equalizer after a rejoin has not been measured. The cross-polar accesses of one SRAM word in the cases lie at least 23 ns apart, because the clocks keep their phase in all but one case, so the SRAM model's collision check acts mainly on the co-polar buffers. In ``xpol_reset`` the cross-polar branches are OFF only from about four cycles after the pin falls, so the first OFF cycle of the twelve resets around a frame start falls between F + 1 and F + 12 and none removes the branches from frame F itself. No case sees a drop in a cycle in which its branch is OFF, so the rule that OFF wins over that restart is not exercised. The cases do not exercise a ``CARRIER_FREQ`` write in cycle c0 + 5, a ``TIMING_INTEG`` write in c0 + 11 or a restore command while in FADE. A slow drift of the sampling phase over many seconds, which the centring term is there to hold, is far beyond any simulated run. The carrier integrator is not part of a snapshot, so after a fade the acquisition starts from the integrator as it was held.
 
 The ECO stage's closing table comes from an extraction in the session that made the changes. Up to eco-3 every
 extraction after the first in that session compounded the corner factors of ``adjust_rc`` (1.27 times nominal

@@ -3,7 +3,7 @@ import cmath
 import math
 
 from demod_model import (SYNC, ESC, ACQUIRE, TRACK, FADE, TAPS, BRANCHES, FILL, RUN, SNAP_ENTRIES, Demodulator,
-                         COPOLAR_HOLD, header_word, signed, unpack_sample)
+                         CAPACITY, COPOLAR_HOLD, SILENCE, header_word, signed, unpack_sample)
 from stimulus import CORE_PERIOD, Link, PulseLink, Stimulus, regular_visible, xpol_cycle_for
 
 # four-branch hop: a clean main path, a dispersive diversity path and the
@@ -2106,6 +2106,244 @@ def fades_mixed():
     return jitter_fades(0, 2, 66, 6)
 
 
+AHEAD_FIRST = 14
+AHEAD_TURN = AHEAD_FIRST + 257
+
+
+def ahead_visible(start, slots):
+    """Visible cycles of a branch at delay 256 that joins 14 cycles ahead of the frame starts and then moves 7 earlier.
+
+    Its 258th sample comes on time and completes the join, the next one comes 7 cycles late and
+    the rest 7 cycles early, so three samples arrive in consecutive cycles after the join. The
+    branch then runs 21 cycles ahead of the branch that sets the frame starts and holds 260
+    samples at every frame start."""
+    visible = {}
+    for s in range(AHEAD_FIRST, slots):
+        shift = -7
+        if s <= AHEAD_TURN or s == AHEAD_TURN + 2:
+            shift = 0
+        elif s == AHEAD_TURN + 1:
+            shift = 7
+        visible[s] = start + 8 * s - 14 + shift
+    return visible
+
+
+HELD_FADE = 290
+HELD_GAP = 20
+HELD_SETTLE = 40
+
+
+def held_fade(periods, fading):
+    """A diversity branch fades while both main branches at delay 256 hold 260 samples and more wait to be written.
+
+    Co-polar and cross-polar main run 21 cycles ahead of the two diversity branches at delay 0,
+    which set the frame starts. The fading branch completes a frame pair with a sample 7 cycles
+    early, presents the next one 7 cycles late, 22 cycles later, and then falls silent. Both main
+    branches reach 260 samples 11 cycles after that frame start, and their later samples wait in
+    the holding queues until the fading branch starves 23 cycles after its last sample.
+    At STARVE 1 and 2 their last visible samples are older than the starvation limit by then. At
+    STARVE 8 the frame at the starvation starts at slack 4 and the backlog discards leave
+    cross-polar main at slack 0, while its waiting samples are still held back by the released
+    pointer and co-polar main already holds 258 again. The main branches must not starve, and
+    nothing may be dropped."""
+    slots = HELD_FADE + 2 * HELD_GAP + HELD_SETTLE
+    visible = regular_visible(200, slots)
+    ahead = ahead_visible(200, slots)
+    link = hop_link(90 + periods, slots // 2 + 200)
+    end = visible[-1] - 60
+
+    def build(fade=None):
+        stimulus = standard(visible[-1] + 40)
+        initialize(stimulus, 10, timing=0x0A04)
+        stimulus.write(10, 0x0E, periods)
+        stimulus.write(10, 0x10, [256, 0, 256, 0])
+        for s, when in enumerate(visible):
+            for b in (1, 3):
+                if b == fading and fade is not None and fade < s <= fade + HELD_GAP:
+                    continue
+                if b == fading and s == fade:
+                    when += 14
+                stimulus.place_one(link, b, s, when, 0)
+        for s, when in ahead.items():
+            for b in (0, 2):
+                stimulus.place_one(link, b, s, when, -256)
+        stimulus.link = link
+        stimulus.read(end, 0x02, 1)
+        stimulus.read(end, 0x14, 4)
+        stimulus.read(end, 0x18, 4)
+        return stimulus
+
+    # the fade follows the first frame start on a diversity pair after HELD_FADE
+    from generate import simulate
+    starts = [frame.start for frame in simulate(build()).history]
+    start = min(cycle for cycle in starts if cycle >= visible[HELD_FADE] and cycle in visible)
+    fade = visible.index(start) + 1
+    stimulus = build(fade)
+
+    def check(model):
+        name = 'STARVE %d, %s fades' % (periods, BRANCH_NAMES[fading])
+        events = [entry for entry in model.log if entry[0] < end and entry[1] in ('drop', 'overflow', 'starve')]
+        last = arrival_cycles(model, fading)[fade]
+        starved = last + SILENCE
+        expect(events == [(starved, 'starve', fading)], '%s: events %s, last sample in %d' % (name, events[:4], last))
+        expect(starved in [frame.start for frame in model.history], '%s: no frame start at the starvation' % name)
+        running = [b for b in range(BRANCHES) if b != fading]
+        trims = sorted((entry[0], entry[2]) for entry in model.log if entry[1] == 'trim')
+        expect(trims == [(starved + i, b) for i in (1, 2) for b in running], '%s: discards %s' % (name, trims))
+
+        # samples of both main branches wait from their last visible sample to the starvation
+        held = {}
+        for b in (0, 2):
+            arrivals = arrival_cycles(model, b)
+            before = arrivals[bisect.bisect_left(arrivals, starved) - 1]
+            after = arrivals[bisect.bisect_right(arrivals, starved)]
+            if b == 0:
+                waits = [entry[0] for entry in model.log if entry[1] == 'wait' and entry[2] == 0]
+            else:
+                waits = [time // model.core_period for time in model.writers[0].wait_times]
+            expect([cycle for cycle in waits if before < cycle < starved], '%s: nothing waits on %s' %
+                   (name, BRANCH_NAMES[b]))
+            held[b] = (before, after)
+        if periods < 8:
+            limit = max(16 * periods, SILENCE)
+            expect(all(before + limit < starved for before, after in held.values()),
+                   '%s: main branches visible at %s, starvation in %d' % (name, held, starved))
+        else:
+            # xp_main silent for 23 cycles at slack 0 while cp_main refills to 258
+            before, after = held[2]
+            arrivals = arrival_cycles(model, 0)
+            expect(before + SILENCE <= starved + 4 < after, '%s: xp_main visible at %s, starvation in %d' %
+                   (name, held[2], starved))
+            expect(starved + 3 in arrivals and starved + 4 in arrivals, '%s: cp_main not refilled' % name)
+
+        joins = [entry for entry in model.log if entry[1] == 'join' and entry[2] == fading and entry[0] > starved]
+        expect(len(joins) == 1, '%s: rejoins %s' % (name, joins))
+        frames = [frame for frame in model.history if joins[0][0] <= frame.start < end]
+        expect(all(frame.present == [True] * 4 for frame in frames), '%s: branch left the frames' % name)
+        check_alignment(link, frames[:4] + frames[-4:], name)
+        counted = [(address, data) for cycle, address, data in read_times(model) if cycle >= end]
+        expect(len(counted) == 3 and counted[0][1][0] >> 2 & 0xF == 0xF, '%s: STATUS %s' % (name, counted[:1]))
+        expect(counted[1:] == [(0x14, [0, 0, 0, 0]), (0x18, [int(b == fading) for b in range(BRANCHES)])],
+               '%s: DROP and EVENTS %s' % (name, counted[1:]))
+        held_fade.results[periods] = (start, last, starved, held)
+    return stimulus, False, check
+
+
+held_fade.results = {}
+
+
+def held_1():
+    return held_fade(1, 1)
+
+
+def held_2():
+    return held_fade(2, 3)
+
+
+def held_8():
+    return held_fade(8, 1)
+
+
+REFILL_LEAD = 300
+REFILL_SLOTS = REFILL_LEAD + 305
+
+
+def refill(main):
+    """A diversity branch at delay 256 refills beside its main branch, which holds 260 samples at every frame start.
+
+    Both branches are at delay 256, and the main branch joins 21 cycles ahead of the diversity
+    branch. The diversity branch then restarts without a starvation, by a delay write on the
+    co-polar side and by switching it off and on again on the cross-polar side. The main branch
+    runs alone at slack 4 from then on, so the diversity branch, which can hold at most 259
+    samples in FILL, cannot join by slack. It must be full at two frame starts in a row before the
+    main branch gives up one symbol, and it must join at the next frame start. On the cross-polar
+    side the diversity samples come 4 cycles earlier after the restart, so that none becomes
+    visible in a frame start, where a cross-polar branch in FILL can join with 260 samples."""
+    diversity = main + 1
+    visible = regular_visible(200, REFILL_SLOTS)
+    ahead = ahead_visible(200, REFILL_SLOTS)
+    link = hop_link(96 + main, REFILL_SLOTS // 2 + 200)
+    stimulus = standard(visible[-1] + 40)
+    enable = 3 << main
+    initialize(stimulus, 10, control=ctrl(enable=enable), timing=0x0A04)
+    stimulus.write(10, 0x10 + main, 256)
+    stimulus.write(10, 0x10 + diversity, 256)
+    restart = visible[REFILL_LEAD] + 5
+    for s, when in enumerate(visible):
+        if diversity == 3 and when > restart:
+            when -= 4
+        stimulus.place_one(link, diversity, s, when, -256)
+    for s, when in ahead.items():
+        stimulus.place_one(link, main, s, when, -256)
+    stimulus.link = link
+    if diversity == 1:
+        stimulus.write(restart - 3, 0x11, 256)
+    else:
+        stimulus.write(restart - 43, 0x04, ctrl(enable=1 << main))
+        stimulus.write(restart - 3, 0x04, ctrl(enable=enable))
+    end = visible[-1] - 60
+    stimulus.read(end, 0x02, 1)
+    stimulus.read(end, 0x14, 4)
+    stimulus.read(end, 0x18, 4)
+
+    def check(model):
+        name = '%s refills beside %s' % (BRANCH_NAMES[diversity], BRANCH_NAMES[main])
+        events = [entry for entry in model.log if entry[0] < end and entry[1] in ('drop', 'overflow', 'starve')]
+        expect(not events, '%s: events %s' % (name, events[:4]))
+        written = [cycle for cycle, address in model.processed if address == (0x11 if diversity == 1 else 0x04)]
+        expect(written[-1] == restart, '%s: restart written in %s' % (name, written))
+        joined = [entry for entry in model.log if entry[1] == 'join' and entry[2] == main]
+        expect(len(joined) == 1 and joined[0][0] < restart, '%s: %s joins %s' % (name, BRANCH_NAMES[main], joined))
+        frames = [frame for frame in model.history if joined[0][0] <= frame.start < end]
+        expect(all(frame.present[main] for frame in frames), '%s: %s left the frames' % (name, BRANCH_NAMES[main]))
+
+        # the frame starts at which the diversity branch holds 259 samples or more, before its own discard
+        arrivals = arrival_cycles(model, diversity)
+        sheds = [entry[0] for entry in model.log if entry[1] == 'shed' and entry[2] == diversity]
+        starts = [frame.start for frame in model.history if restart < frame.start < end]
+
+        def count(cycle):
+            kept = bisect.bisect_right(arrivals, cycle) - bisect.bisect_right(arrivals, restart)
+            return kept - (bisect.bisect_left(sheds, cycle) - bisect.bisect_right(sheds, restart))
+        full = [start for start in starts if count(start) >= CAPACITY]
+        rejoined = [entry for entry in model.log
+                    if entry[1] == 'join' and entry[2] == diversity and restart < entry[0] < end]
+        expect(len(full) >= 2 and full[1] == starts[starts.index(full[0]) + 1],
+               '%s: full at the frame starts %s' % (name, full[:4]))
+        second = full[1]
+        following = starts[starts.index(second) + 1]
+        expect(len(rejoined) == 1 and rejoined[0][0] == following,
+               '%s: joins %s, full at the frame starts %s' % (name, rejoined, full[:3]))
+        trims = sorted((entry[0], entry[2]) for entry in model.log if entry[1] == 'trim')
+        expect(trims == [(second + 1, main), (second + 2, main)], '%s: discards %s, full at the frame starts %s' %
+               (name, trims, full[:3]))
+
+        # the join is met to within two samples, since the main branch runs 21 cycles ahead
+        later = [frame for frame in model.history if following <= frame.start < end]
+        expect(all(frame.present == [b in (main, diversity) for b in range(BRANCHES)] for frame in later),
+               '%s: branches left the frames' % name)
+        indices = [(stream_index(link, frame, main), stream_index(link, frame, diversity)) for frame in later]
+        offsets = set(None if None in pair else pair[1] - pair[0] for pair in indices)
+        expect(offsets in ({-2}, {-1}, {0}, {1}, {2}), '%s: offsets %s after the join' % (name, offsets))
+        counted = [(address, data) for cycle, address, data in read_times(model) if cycle >= end]
+        expect(len(counted) == 3 and counted[0][1][0] >> 2 & 0xF == enable, '%s: STATUS %s' % (name, counted[:1]))
+        expect(counted[1:] == [(0x14, [0, 0, 0, 0]), (0x18, [0, 0, 0, 0])], '%s: DROP and EVENTS %s' %
+               (name, counted[1:]))
+        refill.results[main] = (joined[0][0], restart, full[:2], rejoined[0][0])
+    return stimulus, False, check
+
+
+refill.results = {}
+
+
+def refill_cp():
+    return refill(0)
+
+
+def refill_xp():
+    return refill(2)
+
+
 def chain(*builders):
     """Cases run one after another in one testbench run, each from its own reset of both clocks.
 
@@ -2162,11 +2400,15 @@ def pause_chain():
     return chain(pause, swing_cp, swing_xp, fades_cp, fades_xp, fades_mixed)
 
 
+def orders_chain():
+    return chain(orders, held_1, held_2, held_8, refill_cp, refill_xp)
+
+
 CASES = {
     'workload': workload,
     'acquire': acquire,
     'irregular': irregular,
-    'orders': orders,
+    'orders': orders_chain,
     'max_delay': max_delay_chain,
     'starve': starve_chain,
     'pause': pause_chain,
