@@ -1,7 +1,7 @@
 Quillota-DEMOD design review
 ============================
 
-The plan was reviewed twice by readers who had no part in it and were given only the requirements and the plan, and its later changes to the SRAM clocking, the snapshot wrapper, the placement of the SRAM pin flops, the alignment buffers and the frame sequencer's backlog discard once more. Each finding below is a failing case that was worked through the plan, with the fix that the specification now carries and the testbench run or flow check that covers it. Run names are the cases of the testbench (Quillota-DEMOD verification).
+The plan was reviewed twice by readers who had no part in it and were given only the requirements and the plan, and its later changes to the SRAM clocking, the snapshot wrapper, the placement of the SRAM pin flops, the alignment buffers, the frame sequencer's backlog discard and the fade mend once more. Each finding below is a failing case that was worked through the plan, with the fix that the specification now carries and the testbench run or flow check that covers it. Run names are the cases of the testbench (Quillota-DEMOD verification).
 
 First review
 ------------
@@ -253,9 +253,52 @@ A branch at delay 256 that starved in a fade could not rejoin in release 1.3, be
      - ``starve``, part ``rejoin_phases`` (all eight arrival phases).
    * - A running branch whose samples come 7 cycles early and then 7 cycles late, within one sample of arrival jitter, is silent for 22 cycles. When a branch in RUN holds 258 samples, a branch with slack below 2 and 16 cycles of silence starves, so it starves and loses its samples. This rule is older than the discard, which makes it more frequent because branches rejoin sooner.
      - medium
-     - None in this change. A silence limit above 22 cycles needs a new bound on the count of the running buffer at delay 256 while the rule waits, which has not been worked out.
-     - Not covered. Reference-model and RTL probes only.
+     - Both rules need 23 cycles of silence, and the holding queues take what a running branch gains while a frame waits that long (next section).
+     - ``pause``, parts ``swing_cp`` and ``swing_xp``.
    * - A waiting branch that is restarted by a ``DELAY_b`` write in the cycle after the frame start still makes the running branches discard, which costs one symbol. A branch turned OFF in that cycle does not.
      - low
      - None. The specification states that the test uses the states before the restarts of the cycle.
      - Not covered.
+
+Review of the fade mend
+-----------------------
+
+Release 1.4 lost data in three cases within one sample of arrival jitter beside a branch at delay 256. The mend changed the starvation rules, the backlog discard and the holding queues (Alignment buffers and Frame sequencer in the specification). It was then reviewed by a reader who had no part in it and was given only the requirements and the specification, and the rows from the fourth on are that reader's findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 37 25
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - A branch whose sample comes 5 or 7 cycles early and the next one 7 cycles late is silent for 22 cycles, and beside a branch at delay 256 that holds 258 samples it starved by the rule of 16 cycles of silence and lost two samples, at 14 of 16 arrival phases.
+     - high
+     - Both starvation rules need 23 cycles of silence.
+     - ``pause``, parts ``swing_cp`` and ``swing_xp``.
+   * - The backlog discard acted on the first frame start at which a FILL branch held 259 samples, whatever raised the reference slack, so a slack of 4 that early samples made for one frame cost a symbol while a branch refilled at delay 256.
+     - medium
+     - The discard needs a backlog, which only a starvation starts, or a FILL branch that stays full for a whole frame.
+     - ``max_delay``, parts ``early_cp`` and ``early_xp``.
+   * - A frame that waits for a fading branch until it starves leaves every running branch a sample or two fuller, and nothing lowered that backlog unless a FILL branch waited. A running branch at delay 256 then sat at 260 samples, and a sample of its own that came early was dropped and the branch restarted. With the silence limit at 23 cycles the wait is longer, and a running branch can present four more samples in it than its buffer holds.
+     - high
+     - The discard also acts while a running branch is full, and the holding queues are five samples deep on the co-polar side and six on the cross-polar side.
+     - ``pause``, parts ``fades_cp``, ``fades_xp`` and ``fades_mixed``, and ``model/fade_probe.py`` on the reference model (verification, Known gaps).
+   * - A healthy branch whose samples wait in the holding queue gathers silence. After a backlog discard a cross-polar branch at delay 256 is left at slack 0 while the released pointer catches up, reaches 26 cycles of silence and starves by the rule of 258 samples. At ``STARVE`` 1 or 2 a co-polar branch at 260 samples with samples waiting starves before the branch that faded.
+     - high
+     - Silence restarts in every cycle in which the branch holds 259 or more samples.
+     - ``orders``, parts ``held_1``, ``held_2`` and ``held_8``.
+   * - With the discard tied to a starvation, a FILL branch at delay 256 never joins after a restart that is not a starvation (a ``DELAY_b`` write, an ``ENABLE`` toggle or an overflow) when the only running branch joined about 21 cycles ahead of its nominal alignment and holds 260 samples at every frame start, so the reference slack stays at 4.
+     - high
+     - A FILL branch that is full after two frame starts in a row starts the discard without a backlog. A reference slack of 4 that lasts one frame still costs nothing.
+     - ``orders``, parts ``refill_cp`` and ``refill_xp``.
+   * - Under arrival jitter a join is met only to within about 21 cycles, not one sample, and the offsets of two joins can add. Co-polar main then leads co-polar diversity by 35 cycles, holds 260 samples at every frame start with three or four samples waiting, and drops a sample when co-polar diversity fades.
+     - medium
+     - None in this change. The queues cover the lead that one join under jitter leaves, and the specification states that offsets which several joins add can exceed them. Bounding the spread needs a join that does not take the jitter of the reference branch into the alignment.
+     - Not covered. The reference model drops the sample on the reader's input, run as a probe outside the testbench.
+   * - The end of the backlog was stated at a frame start, where every running branch has slack 2 or more, so read at that moment it could only end with RUN empty. Which cycle's restarts a full branch excludes was not stated, and the statement that a branch in FILL holds at most 259 samples contradicted the cross-polar rule, which discards only at 260 with the arrivals of the cycle.
+     - low
+     - The specification states one test cycle for both the backlog's end and the discard, with the states before its restarts, excludes a restart or OFF in the frame start itself, and gives the cross-polar join at 260 - ``DELAY_b``.
+     - Documents only.
+

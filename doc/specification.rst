@@ -261,7 +261,7 @@ Each branch has an alignment buffer: an SRAM of 256 words, one sample per word, 
 
 At the nominal rate a branch presents one sample every 8 cycles. With one sample of arrival jitter each sample is presented up to 7 cycles before or after its nominal cycle, so at most three samples of a branch arrive in consecutive cycles, and two samples in a row can be 22 cycles apart. The capacity that the buffers guarantee is 259 visible samples, enough for the largest delay of 256 samples, the two samples of the next frame and one sample of arrival jitter. ``DELAY_b`` is clamped to 256 when written.
 
-Samples that the buffer cannot take yet wait in a holding queue in front of it, five samples deep on the co-polar side and six on the cross-polar side. The depth is set by a fade. A running branch at delay 256 can reach 260 samples, with one sample waiting on the co-polar side and two on the cross-polar side, when a frame start is due, because its samples can arrive up to 15 cycles ahead of those of the branch that sets the frame starts, and one sample early. If that branch has just fallen silent, the frame waits until it starves (section Frame sequencer), up to 22 cycles, and the running branch presents up to four more samples in the meantime, three at the nominal rate and one of jitter.
+Samples that the buffer cannot take yet wait in a holding queue in front of it, five samples deep on the co-polar side and six on the cross-polar side. The depth is set by a fade. A running branch at delay 256 can reach 260 samples, with one sample waiting on the co-polar side and two on the cross-polar side, when a frame start is due, because its samples can arrive up to 15 cycles ahead of those of the branch that sets the frame starts, and one sample early. If that branch has just fallen silent, the frame waits until it starves (section Frame sequencer), up to 22 cycles, and the running branch presents up to four more samples in the meantime, three at the nominal rate and one of jitter. A join made under arrival jitter can leave a branch up to about 21 cycles further ahead (section Frame sequencer), which the queues still take, but the offsets of two or more such joins can add up beyond them, and a running branch at delay 256 can then drop a sample when another branch fades.
 
 A co-polar sample presented with ``valid`` high in cycle t is captured by the input register at the end of cycle t and judged in cycle t + 1. It is written at the end of that cycle if the count in cycle t + 1, as it stands before that cycle's restarts, joins and takes, is below 260 or the branch is in FILL, and if the read side has already fetched the SRAM word that it overwrites, that is, if the write pointer is less than 256 words ahead of the SRAM read pointer as it stands at the start of the cycle. Otherwise the sample waits in the holding queue, either until a frame has taken from the branch or because the SRAM has no collision handling and would read the word at the edge at which it is written. The oldest waiting sample goes ahead of the others and of the input register, and it is judged again in each cycle by the same rule. A sample captured while five samples wait is dropped. When a waiting sample is written, the sample captured in the same cycle joins the end of the queue, to be judged in its turn. A sample waits for its word when a frame takes from a branch, or a branch in FILL discards a sample, while the buffer is within one word of full, and it waits for the count while a branch in RUN holds 260 samples. A written sample is visible from the cycle after the one in which it is written, t + 2 when it has not waited, and the SRAM write itself follows a cycle later from a register at the macro pins. A dropped sample is seen in the cycle after the drop, when the drop count has changed and the branch restarts.
 
