@@ -294,7 +294,7 @@ In each cycle t, after the restarts of that cycle have removed their branches fr
 
 The reference slack m is the least slack in RUN, or, when RUN is empty, the least slack among the FILL branches with slack 2 or more. Every FILL branch with slack m or more joins: it discards its oldest ``slack - m`` samples, moves to RUN and is present in this frame. Every present branch then takes its two oldest samples. The present mask of the frame is RUN after the joins.
 
-Because a joining branch waits until its slack matches that of the running branches, a branch that rejoins after starvation, a restart, a delay change or a reset returns to the alignment that its delay sets. It is met to within one sample (T/2) when the samples come on their nominal cycles, and the offset depends on when the branch's samples become visible relative to the frame start. With one sample of arrival jitter the branch that sets the reference slack and the joining branch can each be a sample off, so the join is met to within two samples.
+Because a joining branch waits until its slack matches that of the running branches, a branch that rejoins after starvation, a restart, a delay change or a reset returns to the alignment that its delay sets. It is met to within one sample (T/2) when the samples come on their nominal cycles, and the offset depends on when the branch's samples become visible relative to the frame start. With one sample of arrival jitter the branch that sets the reference slack and the joining branch can each be a sample off, so the samples that a join pairs can lie up to about 21 cycles apart in their nominal cycles, and the offsets of later joins that take such a branch as their reference add to it.
 
 The running branches build up a backlog while the frames wait for a silent branch, and the frames then resume with that backlog as their reference slack, as late against every branch's samples as the wait made them. A branch in FILL holds at most 259 samples, or 260 at a cross-polar join (section Alignment buffers), so at a large delay it cannot reach that reference slack, and a branch in RUN at delay 256 is left at the buffer's limit. The running branches therefore give up that backlog one symbol per frame while it keeps some branch at 259 samples or more.
 
