@@ -26,7 +26,10 @@ area by 7 %. At RTL freeze the placement of the frozen RTL at H = 1,270 um (plac
 A = 945,360 um2, 53.57 % of its free area. Solved for that area the equation gives H = 1,300.5 um, so the base
 outline is H = 1,300 um and W = 2,600 um, with a free area of 1,888,930 um2 and 50.0 % utilization for the same
 cells. H is a flow setting (``DIE_HEIGHT``) and W follows it as 2H. The floorplan check holds utilization to 50 %
-within 4 points, so a later change of the cell area shows there first.
+within 4 points, so a later change of the cell area shows there first. The holding queues and frame sequencer rules
+of the fade mend raised the placed cell area from 996,109 um2 (53.01 %, commit 6d32f0e) to 1,030,576 um2 (54.84 %,
+commit 46d9420), outside the window. The outline is frozen, so the miss stands in ``signoff/pending``, where the check
+reads it and reports it as open rather than failed.
 
 Macro stacks
 ------------

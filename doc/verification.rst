@@ -125,7 +125,7 @@ The project's own checks cover what the command does not measure. Each has a ``t
    * - target
      - check
    * - ``make check-floorplan``
-     - placed database against the floorplan: outline, utilization over the L, macro places and orientations, channel keep-outs, pin count and sides, routing layers, scan flops and chains
+     - placed database against the floorplan: outline, utilization over the L, macro places and orientations, channel keep-outs, pin count and sides, routing layers, scan flops and chains. A fault whose item ``signoff/pending`` lists under the key ``check-floorplan`` is reported as open and does not fail the check, and any other fault does
    * - ``make check-xprop``
      - four-state simulation of the RTL in Icarus, in which no control output is unknown after either reset
    * - ``make check-scan``

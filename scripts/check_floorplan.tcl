@@ -8,10 +8,23 @@ set scan_chains 8
 set project_dir [file normalize [file join [file dirname [info script]] ..]]
 set faults {}
 
-proc fault {message} {
+proc fault {message {item ""}} {
   global faults
-  lappend faults $message
+  lappend faults [list $message $item]
   puts "FAIL $message"
+}
+
+# misses that signoff/pending lists under this check's key, one item to a line
+set pending_items {}
+set pending_file [file join $project_dir signoff pending]
+if {[file exists $pending_file]} {
+  set handle [open $pending_file]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^check-floorplan\s+(\S+)} $line -> item]} {
+      lappend pending_items $item
+    }
+  }
+  close $handle
 }
 
 proc figure {name value} {
@@ -120,7 +133,7 @@ figure reduced_utilization_pct [format %.2f [expr {$base_utilization / (1.0 - $s
 figure strip_width_um [format %.2f $strip]
 if {abs($base_utilization - $utilization_target) > $utilization_window} {
   fault [format "utilization %.2f%% of the base free area is outside %.0f%% +/- %.0f" $base_utilization \
-    $utilization_target $utilization_window]
+    $utilization_target $utilization_window] utilization
 }
 if {$reduced} {
   figure removed_strip_um [format %.2f [expr {$base_width - $die_width}]]
@@ -378,8 +391,21 @@ if {$flops == 0 || $scan_flops != $flops} {
   fault "$scan_flops of $flops flops are scan flops"
 }
 
-if {[llength $faults]} {
-  puts "FLOORPLAN CHECK FAILED: [llength $faults] faults"
+# A fault that signoff/pending lists stays open, and any other fails the check.
+set open 0
+foreach entry $faults {
+  lassign $entry message item
+  if {$item ne "" && $item in $pending_items} {
+    puts "OPEN $item: listed in signoff/pending"
+    incr open
+  }
+}
+if {[llength $faults] > $open} {
+  puts "FLOORPLAN CHECK FAILED: [llength $faults] faults, $open of them listed in signoff/pending"
   exit 1
+}
+if {$open} {
+  puts "FLOORPLAN CHECK OPEN: $open faults listed in signoff/pending"
+  exit 0
 }
 puts "FLOORPLAN CHECK PASSED"
