@@ -6,36 +6,36 @@ Quillota-DEMOD is the four-branch, space-diversity, cross-polar-canceling QAM de
 
 ## Status
 
-Both outlines of the current RTL pass sign-off. Run release-15 (`runs/release-15.rst`) was `make signoff NUM_CORES=4` in a fresh clone of commit f413e78 and gave SIGNOFF PASS on the base outline (28 checks passed) and on the reduced outline (29 passed). The scan flush, four-state, floorplan and net join checks and the pin comparison pass as well. Its build folder began with release-14's databases up to the resize stage, which had been built from an empty folder at a796e88 with inputs equal to f413e78's, so that run rebuilt the closing stage, the GDS and every check. A `make signoff` that rebuilds every stage at f413e78 in one checkout has not run. Every figure below comes from release-15 unless the run column names another.
+The RTL carries the fade mend of commits 7f96150 and 6122c7e, which closes three ways in which release 1.4 lost data beside a branch at delay 256 with one sample of arrival jitter. Both starvation rules now need 23 cycles of silence, a full branch gathers no silence, the backlog discard acts after a starvation or for a branch in FILL that stays full through a whole frame, and the holding queues in front of the buffers are five samples deep on the co-polar side and six on the cross-polar side (specification, Alignment buffers and Frame sequencer). The RTL agrees with the reference model bit for bit and cycle for cycle on twelve testbench runs, and the `taps` and `fade` runs also pass at `TAPS` 8 and 12 (`make check-taps`). One finding of the mend's design review stays open: the offsets of two joins made under arrival jitter can add up beyond the holding queue of a branch at delay 256, which then drops a sample when another branch fades (design review, Review of the fade mend).
 
-The RTL agrees with the reference model bit for bit and cycle for cycle on twelve testbench runs, and the `taps` and `fade` runs also pass at `TAPS` 8 and 12 (`make check-taps`).
+No layout of this RTL has finished. RELEASE16_STATE The last finished layouts are those of run release-15 (release 1.4), of commit f413e78, whose RTL predates the fade mend. They passed sign-off on both outlines (`runs/release-15.rst`). The function figures below (throughput, coverage, mutants) come from `.ci/run` at commit CI_COMMIT, and every layout figure comes from release-15 and so from the RTL before the mend.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput | 16 cycles per symbol or fewer | 16.0 (`bench_cycles_per_symbol`) | release-15 |
+| throughput | 16 cycles per symbol or fewer | 16.0 (`bench_cycles_per_symbol`) | `.ci/run` at CI_COMMIT |
 | `clk_core` setup | 7.518 ns at slow, 1.08 V, 125 C, 5 % OCV, 0.2 ns uncertainty | +0.018 ns | release-15 |
 | hold | 0.05 ns uncertainty, slow and fast | +0.019 ns at fast, +0.156 ns at slow | release-15 |
 | clock skew | | `clk_core` 0.306 ns by sign-off's clock check | release-15 |
 | cells | about 31,000 as placed | 60,879 at `TAPS` = 4 by sign-off's count (buffers and ties aside; 62,000 planned), 73,202 in the final layout | release-15 |
-| utilization | 50 % over the L free area | 50.7 % in the final layout by sign-off's count; the reduced outline 52.8 % by the same count | release-15 |
+| utilization | 50 % over the L free area | 54.84 % of the placed cells by the floorplan check, outside its window of 4 points and open in `signoff/pending`; release-15's final layout had 50.7 % by sign-off's count (the reduced outline 52.8 %), and 53.01 % by the floorplan check before the mend | `.ci/run` at CI_COMMIT; release-15 |
 | outline | L, twice as wide as tall | 2,600 x 1,300 um bounding box, `die_area_um2` 3,380,000; reduced 2,497.28 x 1,300 um, 3,246,464 | release-15 |
 | pins | 183 on their planned edges; none off the east edge moved in the reduced outline | 183, floorplan check passes; the pin comparison passes (158 pins off the east edge in place, 25 east pins in order) | release-15 |
 | routing | Metal1 to Metal5, no violation | no overflow, no router violation; routing, antenna, DRC and LVS checks pass | release-15 |
 | electrical | Liberty and SRAM slew, capacitance and fanout limits | every limit met | release-15 |
 | static IR drop | 2.5 % per rail | 0.188 % (2.26 mV) | release-15 |
 | power | | 87.9 mW at the sign-off workload, 37.5 mW of it in the clock network | release-15 |
-| coverage | 90 % of lines and branches | 98.2 % of lines and 96.1 % of branches | release-15 |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | release-15 |
+| coverage | 90 % of lines and branches | COVERAGE_FIG | `.ci/run` at CI_COMMIT |
+| mutants | 26 of 30, 14 of 20 in control | MUTANTS_FIG | `.ci/run` at CI_COMMIT |
 | scan | eight chains, lockup latch at the clock change | 8 chains of 843 and 842 flops flushed in 1,099 cycles on the final netlist of each outline | release-15 |
 | reduced outline | the same limits | setup +0.027 ns, hold +0.042 ns at fast, `clk_core` skew 0.367 ns, every electrical limit met, IR drop 0.216 %, DRC, LVS and the frozen checks pass | release-15 |
 | reset | no control output unknown after reset | `make check-xprop` passes (Icarus, 500 cycles) | release-15 |
 | CI | about 20 minutes | 1,129 s for `.ci/run` on this machine at `NUM_CORES=8` and an empty HOME, from a fresh clone of commit 206577c | |
 
-`signoff/pending` is empty. The known gaps, with their causes, are in the verification document and the run records.
+`signoff/pending` lists one miss, the placed utilization of the floorplan check, which the fade mend's holding queues raised above the check's window in the frozen outline (floorplan document). No sign-off item of a layout of the current RTL is listed, because none has finished. The known gaps, with their causes, are in the verification document and the run records.
 
 ## Releases
 
-Release 1.4 is the commit tagged `v1.4`. It hands over both layouts of run release-15 from one netlist, with the views that `make views` writes for each (GDS, LEF abstract, Liberty models for `func` and `shift` at slow and fast, netlists with and without supply pins, SPEF per extraction corner, self-contained SDC per mode and the pin table), all read back, and the integration notes in `doc/integration.rst`, whose figures are release-15's. Both layouts pass the release bars (`signoff run --release`: base 29 passed, reduced 30 passed) and `make signoff` (runs, release-15). Their stages up to the resize stage were built at a796e88 in release-14's clean checkout, with inputs equal to the release commit's, and the closing stage onward at f413e78.
+Release 1.4 is the commit tagged `v1.4`. Its RTL has the three faults that the fade mend closes. It hands over both layouts of run release-15 from one netlist, with the views that `make views` writes for each (GDS, LEF abstract, Liberty models for `func` and `shift` at slow and fast, netlists with and without supply pins, SPEF per extraction corner, self-contained SDC per mode and the pin table), all read back, and the integration notes in `doc/integration.rst`, whose figures are release-15's. Both layouts pass the release bars (`signoff run --release`: base 29 passed, reduced 30 passed) and `make signoff` (runs, release-15). Their stages up to the resize stage were built at a796e88 in release-14's clean checkout, with inputs equal to the release commit's, and the closing stage onward at f413e78.
 
 Release 1.3 (tag `v1.3`) handed over both layouts of run release-9, whose stages up to the resize stage were built at 7d1507b and the closing stage at 8ab5660 in one checkout. Its RTL has the three delay-256 faults that 5287b43 mends and lacks the backlog discard of 309cb23. Release 1.2 (tag `v1.2`) handed over the layouts of release-6, in which the reduced layout failed sign-off only on the sign-off command's extraction of one SRAM tie net; its RTL has the four defects that 7d1507b mends. Release 1.1 (tag `v1.1`) handed over the layouts of release-4, and release 1.0 (tag `v1.0`) those of release-3.
 
@@ -59,12 +59,13 @@ The project needs the machine's sign-off command `signoff`, which is its only si
 | `make signoff` | rebuilds a level to GDS, runs `signoff run signoff/demod.toml -D variant=VARIANT` in full, then the scan, reset, floorplan and net join checks and the clock report on the final database; without `VARIANT` it does so for both outlines, the reduced one beside the base one once the base is placed, and compares their pins |
 | `make release` | on each final database, `signoff run --record` on the checks that give the recorded figures (`runs/signoff.csv`), then `signoff run --release` in full; the sign-off command refuses `--record` and `--release` in one run |
 | `make views` | hand-off views in `build/views/VARIANT` (GDS, LEF abstract, Liberty models per mode and corner, netlists with and without supplies, SPEF per corner, self-contained SDC per mode, pin table), read back by OpenROAD and KLayout; without `VARIANT` both outlines |
+| `python3 model/fade_probe.py` | the reference model alone with every branch within one sample of arrival jitter, one branch at delay 256 and fades on another; fails on an overflow or a starvation of a branch whose samples keep coming (outside CI, about 8 minutes at `--seeds 8`) |
 | `make hold-census` | the hold repairs' delay cells of a layout's final database (or `HOLD_ODB`) by what starts and ends their paths, with the hold slack of their loads without them (`scripts/hold_census.tcl`) |
 | `make check-xprop`, `make check-scan`, `make check-joins`, `make check-taps`, `make check-sram-model` | the four-state reset check, the scan flush, the geometric join check of every routed net, the `taps` and `fade` cases at `TAPS` 4, 8 and 12, and the twelve cases with the two-port SRAM model that stops on a read and a write of one word, with `test-` targets that run them on spoiled inputs |
 
 `build/` holds every result and is made anew by `make`.
 
-Scripts and patches of trial runs stay in the tree but are not part of the flow, the build or CI: `scripts/eco_incremental_*` ran at commit 7fe2f4e on reduced-2's final database (`runs/eco-incremental-1.rst`), `runs/skew-2-t4.patch` and `runs/skew-2-t5.patch` apply to commit ac9ce9e (`runs/skew-2.rst`), and `runs/rebuild-6.patch` to commit 1c52ca2 (`runs/rebuild-6.rst`); the flow took that last change over in release-6. No ECO script or patch is applied to the released layouts beyond the flow's own stages.
+Scripts and patches of trial runs stay in the tree but are not part of the flow, the build or CI: `scripts/eco_incremental_*` ran at commit 7fe2f4e on reduced-2's final database (`runs/eco-incremental-1.rst`), `runs/skew-2-t4.patch` and `runs/skew-2-t5.patch` apply to commit ac9ce9e (`runs/skew-2.rst`), and `runs/rebuild-6.patch` to commit 1c52ca2 (`runs/rebuild-6.rst`); the flow took that last change over in release-6. `runs/release-15-notch.patch` names net `_089067_` of release-15's base netlist (commit f413e78) in the closing stage's list of nets to route again; at f413e78 that entry is part of `flow/eco_close.tcl`, and the patch applies to the file from commit 2a14a63 on, where the list is empty for the current netlist. No ECO script or patch is applied to the released layouts beyond the flow's own stages.
 
 ## Layout of the repository
 
