@@ -91,7 +91,7 @@ Every output is driven from a register. No combinational path runs from an input
 Sample inputs
 -------------
 
-A sample is transferred in a cycle in which ``valid`` is high. There is no back-pressure. The nominal rate is two samples per branch in every 16 cycles. Samples offered while the domain is in reset are dropped. A sample that finds its buffer full can wait in a holding queue, five samples deep for a co-polar branch and six for a cross-polar one, and a sample that the buffer cannot keep is dropped (specification, Alignment buffers).
+A sample is transferred in a cycle in which ``valid`` is high. There is no back-pressure. The nominal rate is two samples per branch in every 16 cycles. Samples offered while the domain is in reset are dropped. A sample that finds its buffer full can wait in a holding queue, and a sample that the buffer cannot keep is dropped (specification, Alignment buffers).
 
 Soft symbol and steering outputs
 --------------------------------
