@@ -8,28 +8,28 @@ Quillota-DEMOD is the four-branch, space-diversity, cross-polar-canceling QAM de
 
 The RTL carries the fade mend of commits 7f96150 and 6122c7e, which closes three ways in which release 1.4 lost data beside a branch at delay 256 with one sample of arrival jitter. Both starvation rules now need 23 cycles of silence, a full branch gathers no silence, the backlog discard acts after a starvation or for a branch in FILL that stays full through a whole frame, and the holding queues in front of the buffers are five samples deep on the co-polar side and six on the cross-polar side (specification, Alignment buffers and Frame sequencer). The RTL agrees with the reference model bit for bit and cycle for cycle on twelve testbench runs, and the `taps` and `fade` runs also pass at `TAPS` 8 and 12 (`make check-taps`). One finding of the mend's design review stays open: the offsets of two joins made under arrival jitter can add up beyond the holding queue of a branch at delay 256, which then drops a sample when another branch fades (design review, Review of the fade mend).
 
-No layout of this RTL has finished. RELEASE16_STATE The last finished layouts are those of run release-15 (release 1.4), of commit f413e78, whose RTL predates the fade mend. They passed sign-off on both outlines (`runs/release-15.rst`). The function figures below (throughput, coverage, mutants) come from `.ci/run` at commit CI_COMMIT, and every layout figure comes from release-15 and so from the RTL before the mend.
+No layout of this RTL has finished. RELEASE16_STATE The last finished layouts are those of run release-15 (release 1.4), of commit f413e78, whose RTL predates the fade mend. They passed sign-off on both outlines (`runs/release-15.rst`). The function figures below (throughput, coverage, mutants) come from `.ci/run` at commit 4682c82, and every layout figure comes from release-15 and so from the RTL before the mend.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput | 16 cycles per symbol or fewer | 16.0 (`bench_cycles_per_symbol`) | `.ci/run` at CI_COMMIT |
+| throughput | 16 cycles per symbol or fewer | 16.0 (`bench_cycles_per_symbol`) | `.ci/run` at 4682c82 |
 | `clk_core` setup | 7.518 ns at slow, 1.08 V, 125 C, 5 % OCV, 0.2 ns uncertainty | +0.018 ns | release-15 |
 | hold | 0.05 ns uncertainty, slow and fast | +0.019 ns at fast, +0.156 ns at slow | release-15 |
 | clock skew | | `clk_core` 0.306 ns by sign-off's clock check | release-15 |
 | cells | about 31,000 as placed | 60,879 at `TAPS` = 4 by sign-off's count (buffers and ties aside; 62,000 planned), 73,202 in the final layout | release-15 |
-| utilization | 50 % over the L free area | 54.84 % of the placed cells by the floorplan check, outside its window of 4 points and open in `signoff/pending`; release-15's final layout had 50.7 % by sign-off's count (the reduced outline 52.8 %), and 53.01 % by the floorplan check before the mend | `.ci/run` at CI_COMMIT; release-15 |
+| utilization | 50 % over the L free area | 54.84 % of the placed cells by the floorplan check, outside its window of 4 points and open in `signoff/pending`; release-15's final layout had 50.7 % by sign-off's count (the reduced outline 52.8 %), and 53.01 % by the floorplan check before the mend | `.ci/run` at 4682c82; release-15 |
 | outline | L, twice as wide as tall | 2,600 x 1,300 um bounding box, `die_area_um2` 3,380,000; reduced 2,497.28 x 1,300 um, 3,246,464 | release-15 |
 | pins | 183 on their planned edges; none off the east edge moved in the reduced outline | 183, floorplan check passes; the pin comparison passes (158 pins off the east edge in place, 25 east pins in order) | release-15 |
 | routing | Metal1 to Metal5, no violation | no overflow, no router violation; routing, antenna, DRC and LVS checks pass | release-15 |
 | electrical | Liberty and SRAM slew, capacitance and fanout limits | every limit met | release-15 |
 | static IR drop | 2.5 % per rail | 0.188 % (2.26 mV) | release-15 |
 | power | | 87.9 mW at the sign-off workload, 37.5 mW of it in the clock network | release-15 |
-| coverage | 90 % of lines and branches | COVERAGE_FIG | `.ci/run` at CI_COMMIT |
-| mutants | 26 of 30, 14 of 20 in control | MUTANTS_FIG | `.ci/run` at CI_COMMIT |
+| coverage | 90 % of lines and branches | 98.2 % of lines and 96.1 % of branches | `.ci/run` at 4682c82 |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | `.ci/run` at 4682c82 |
 | scan | eight chains, lockup latch at the clock change | 8 chains of 843 and 842 flops flushed in 1,099 cycles on the final netlist of each outline | release-15 |
 | reduced outline | the same limits | setup +0.027 ns, hold +0.042 ns at fast, `clk_core` skew 0.367 ns, every electrical limit met, IR drop 0.216 %, DRC, LVS and the frozen checks pass | release-15 |
 | reset | no control output unknown after reset | `make check-xprop` passes (Icarus, 500 cycles) | release-15 |
-| CI | about 20 minutes | 1,129 s for `.ci/run` on this machine at `NUM_CORES=8` and an empty HOME, from a fresh clone of commit 206577c | |
+| CI | about 20 minutes | 1,020 s for `.ci/run` on this machine at `NUM_CORES=4` and an empty HOME, from a fresh clone of commit 4682c82, beside a layout run on 14 threads; it passed | |
 
 `signoff/pending` lists one miss, the placed utilization of the floorplan check, which the fade mend's holding queues raised above the check's window in the frozen outline (floorplan document). No sign-off item of a layout of the current RTL is listed, because none has finished. The known gaps, with their causes, are in the verification document and the run records.
 
