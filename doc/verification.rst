@@ -151,7 +151,7 @@ wire after routing. The other two have not been seen to fail, since no spoiled i
 Known gaps
 ----------
 
-The mutation check draws three mutants that no input can expose: a flipped bit of the constant -2 in the updater's saturation, which only acts where both designs already saturate, a stuck bit in the low-side saturation of the slicer error, which cannot be reached because decisions lie within plus and minus 1023, and an inverted bit in the cross-polar released pointer's comparison with the new head after a take. With that bit inverted the comparison holds only when the released pointer stands one word past the new head, but a take that moves the read pointer forward finds the released pointer at or behind the old read pointer, and so behind the new head. One mutant in control logic also survives, an inverted low bit of the word after the head when a branch discards its oldest sample. The following reasoning, which no proof has checked, shows that it cannot change an output for a branch in FILL. That word is used only when the discard finds the register stage empty, and a branch in FILL discards only while it holds 259 samples or more, when its stage is full. A branch in RUN also discards its oldest sample in the two cycles after a frame start while the running branches hold a backlog and some branch is full, and whether its stage can be empty then has not been shown. A missing reset of one branch's overflow counter survived the first draw after the mend, and ``core_reset`` now overflows every buffer before the reset and reads the counts after it. A missing reset of the co-polar diversity buffer's arrival register survives as well. The following reasoning, which no proof has checked, shows that it changes no output. The register loads the write enable at every clock edge, the write enable is low while the core is in reset because the input register and the holding queue are reset, and the reset synchronizer holds the core in reset for at least two clock edges, so the register is clear before any logic acts. The four-state check runs on a copy of the RTL with four patches in ``tests/xprop`` for limitations of Icarus 13, and it fails when a patch no longer applies. One of them passes the read stage's module variables to its functions as arguments, because Icarus leaves a variable that a function reads out of the caller's sensitivity. Without it the check reported unknown soft symbols from the front end's second timing round on, while Verilator gave the expected samples for the same stimulus. The joins at delay 256 are run at slack 2 and 3 with the samples on their nominal cycles, and with one early sample at a join. Samples moved by 1 or 7 cycles either way, and three samples in consecutive cycles, around the delay-256 joins at all 16 phases were run on the reference model (1,280 runs, no drop), and 24 of them, drawn at random, on the RTL with the SRAM model, where each matched the model. These probes are not cases of the testbench. The frames resume with a reference slack above 3 after the fade of one branch, and when RUN empties and a FILL branch with slack 4 starts the frames. The parts ``rejoin_2``, ``rejoin_8``, ``rejoin_phases`` and ``empty_run`` of the ``starve`` run run both with a branch at delay 256 that waits at 259 samples. Only ``rejoin_phases`` checks the discards themselves, the others the join that follows them and the alignment after it. No case has a branch restart or go OFF in one of the two discard cycles. The arrival phase of the waiting branch is swept for co-polar main alone (``rejoin_phases``), and phase 1, the one at which the first form of the rule failed, only at slack 4. In ``rejoin_2`` the fade of cross-polar main is placed one sample later than the first place at which the frames would have resumed at slack 3 or less, and a check that the branch waits at least one frame start guards it. The discard for a full branch in RUN, with no branch waiting in FILL, acts in the ``fades`` parts of ``pause``, where it is checked only through the comparison with the model and the absence of drops, and in the ``held`` parts of ``orders``, which check its two cycles. The holding queues are sized from the wait for a fading branch (specification, Alignment buffers), and the sizing rests on that argument and on the probe ``model/fade_probe.py``, which runs the reference model alone with every branch within one sample of arrival jitter at an arrival phase of its own, one branch at delay 256 and fades of 30 to 300 cycles on another, for six pairs of branches and ``STARVE`` 0, 2 and 8. At commit 2a14a63, ``python3 model/fade_probe.py --seeds 8`` ran 144 runs with 3,800 fades and found no overflow and no starvation of a branch whose samples kept coming, with 3,450 discard cycles, and ``--quiet`` ran the same 144 runs without fades and found no overflow, no such starvation and no discard. On the model before the mend it fails (``--seeds 2``: 36 runs, 954 fades, 30 overflows and 452 such starvations). The probe's inputs were not run on the RTL. With arrival jitter a join pairs samples up to about 21 cycles apart in their nominal cycles rather than within one sample (specification, Frame sequencer), as the ``fades`` and ``refill`` parts show, and what that costs the equalizer after a rejoin has not been measured. When two such joins add their offsets, a running branch at delay 256 can lead by more than the holding queue takes: on an input with co-polar main and co-polar diversity at delay 256 joining 21 and 14 cycles off in opposite directions against cross-polar main at delay 0, the reference model at commit 6122c7e drops a sample of co-polar main when co-polar diversity fades, at ``STARVE`` 0, 1, 2 and 8 (design review, Review of the fade mend). That input was run as a probe on the model and is not a case of the testbench. The cross-polar accesses of one SRAM word in the cases lie at least 23 ns apart, because the clocks keep their phase in all but one case, so the SRAM model's collision check acts mainly on the co-polar buffers. In ``xpol_reset`` the cross-polar branches are OFF only from about four cycles after the pin falls, so the first OFF cycle of the twelve resets around a frame start falls between F + 1 and F + 12 and none removes the branches from frame F itself. No case sees a drop in a cycle in which its branch is OFF, so the rule that OFF wins over that restart is not exercised. The cases do not exercise a ``CARRIER_FREQ`` write in cycle c0 + 5, a ``TIMING_INTEG`` write in c0 + 11 or a restore command while in FADE. A slow drift of the sampling phase over many seconds, which the centring term is there to hold, is far beyond any simulated run. The carrier integrator is not part of a snapshot, so after a fade the acquisition starts from the integrator as it was held.
+The mutation check draws three mutants that no input can expose: a flipped bit of the constant -2 in the updater's saturation, which only acts where both designs already saturate, a stuck bit in the low-side saturation of the slicer error, which cannot be reached because decisions lie within plus and minus 1023, and an inverted bit in the cross-polar released pointer's comparison with the new head after a take. With that bit inverted the comparison holds only when the released pointer stands one word past the new head, but a take that moves the read pointer forward finds the released pointer at or behind the old read pointer, and so behind the new head. One mutant in control logic also survives, an inverted low bit of the word after the head when a branch discards its oldest sample. The following reasoning, which no proof has checked, shows that it cannot change an output for a branch in FILL. That word is used only when the discard finds the register stage empty, and a branch in FILL discards only while it holds 259 samples or more, when its stage is full. A branch in RUN also discards its oldest sample in the two cycles after a frame start while the running branches hold a backlog and some branch is full, and whether its stage can be empty then has not been shown. A missing reset of one branch's overflow counter survived the first draw after the mend, and ``core_reset`` now overflows every buffer before the reset and reads the counts after it. A missing reset of the co-polar diversity buffer's arrival register survives as well. The following reasoning, which no proof has checked, shows that it changes no output. The register loads the write enable at every clock edge, the write enable is low while the core is in reset because the input register and the holding queue are reset, and the reset synchronizer holds the core in reset for at least two clock edges, so the register is clear before any logic acts. The four-state check runs on a copy of the RTL with four patches in ``tests/xprop`` for limitations of Icarus 13, and it fails when a patch no longer applies. One of them passes the read stage's module variables to its functions as arguments, because Icarus leaves a variable that a function reads out of the caller's sensitivity. Without it the check reported unknown soft symbols from the front end's second timing round on, while Verilator gave the expected samples for the same stimulus. The joins at delay 256 are run at slack 2 and 3 with the samples on their nominal cycles, and with one early sample at a join. Samples moved by 1 or 7 cycles either way, and three samples in consecutive cycles, around the delay-256 joins at all 16 phases were run on the reference model (1,280 runs, no drop), and 24 of them, drawn at random, on the RTL with the SRAM model, where each matched the model. These probes are not cases of the testbench. The frames resume with a reference slack above 3 after the fade of one branch, and when RUN empties and a FILL branch with slack 4 starts the frames. The parts ``rejoin_2``, ``rejoin_8``, ``rejoin_phases`` and ``empty_run`` of the ``starve`` run run both with a branch at delay 256 that waits at 259 samples. Only ``rejoin_phases`` checks the discards themselves, the others the join that follows them and the alignment after it. No case has a branch restart or go OFF in one of the two discard cycles. The arrival phase of the waiting branch is swept for co-polar main alone (``rejoin_phases``), and phase 1, the one at which the first form of the rule failed, only at slack 4. In ``rejoin_2`` the fade of cross-polar main is placed one sample later than the first place at which the frames would have resumed at slack 3 or less, and a check that the branch waits at least one frame start guards it. The discard for a full branch in RUN, with no branch waiting in FILL, acts in the ``fades`` parts of ``pause``, where it is checked only through the comparison with the model and the absence of drops, and in the ``held`` parts of ``orders``, which check its two cycles. The holding queues are sized from the wait for a fading branch (specification, Alignment buffers), and the sizing rests on that argument and on the probe ``model/fade_probe.py``, which runs the reference model alone with every branch within one sample of arrival jitter at an arrival phase of its own, one branch at delay 256 and fades of 30 to 300 cycles on another, for six pairs of branches and ``STARVE`` 0, 2 and 8. At commits 2a14a63 and 46d9420, ``python3 model/fade_probe.py --seeds 8`` ran 144 runs with 3,800 fades and found no overflow and no starvation of a branch whose samples kept coming, with 3,450 discard cycles, and ``--quiet`` ran the same 144 runs without fades and found no overflow, no such starvation and no discard. On the model before the mend it fails (``--seeds 2``: 36 runs, 954 fades, 30 overflows and 452 such starvations). Twelve of its inputs, two for each pair of branches at ``STARVE`` 0 and 8 with 324 fades in all, were written as cases and run on the testbench built from the RTL of commit 6122c7e, and each matched the model with no mismatch. The other inputs were not run on the RTL. With arrival jitter a join pairs samples up to about 21 cycles apart in their nominal cycles rather than within one sample (specification, Frame sequencer), as the ``fades`` and ``refill`` parts show, and what that costs the equalizer after a rejoin has not been measured. When two such joins add their offsets, a running branch at delay 256 can lead by more than the holding queue takes: on an input with co-polar main and co-polar diversity at delay 256 joining 21 and 14 cycles off in opposite directions against cross-polar main at delay 0, the reference model at commit 6122c7e drops a sample of co-polar main when co-polar diversity fades, at ``STARVE`` 0, 1, 2 and 8 (design review, Review of the fade mend). That input was run as a probe on the model and is not a case of the testbench. The cross-polar accesses of one SRAM word in the cases lie at least 23 ns apart, because the clocks keep their phase in all but one case, so the SRAM model's collision check acts mainly on the co-polar buffers. In ``xpol_reset`` the cross-polar branches are OFF only from about four cycles after the pin falls, so the first OFF cycle of the twelve resets around a frame start falls between F + 1 and F + 12 and none removes the branches from frame F itself. No case sees a drop in a cycle in which its branch is OFF, so the rule that OFF wins over that restart is not exercised. The cases do not exercise a ``CARRIER_FREQ`` write in cycle c0 + 5, a ``TIMING_INTEG`` write in c0 + 11 or a restore command while in FADE. A slow drift of the sampling phase over many seconds, which the centring term is there to hold, is far beyond any simulated run. The carrier integrator is not part of a snapshot, so after a fade the acquisition starts from the integrator as it was held.
 
 The ECO stage's closing table comes from an extraction in the session that made the changes. Up to eco-3 every
 extraction after the first in that session compounded the corner factors of ``adjust_rc`` (1.27 times nominal
