@@ -273,7 +273,7 @@ Release 1.4 lost data in three cases within one sample of arrival jitter beside 
      - severity
      - fix
      - covered by
-   * - A branch whose sample comes 5 or 7 cycles early and the next one 7 cycles late is silent for 22 cycles, and beside a branch at delay 256 that holds 258 samples it starved by the rule of 16 cycles of silence and lost two samples, at 14 of 16 arrival phases.
+   * - A branch whose sample comes 5 or 7 cycles early and the next one 7 cycles late is silent for 22 cycles, and beside a branch at delay 256 that holds 258 samples it starved by the rule of 16 cycles of silence and lost two samples.
      - high
      - Both starvation rules need 23 cycles of silence.
      - ``pause``, parts ``swing_cp`` and ``swing_xp``.
