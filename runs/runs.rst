@@ -479,3 +479,15 @@ Each run that decided something has a record in this folder. WNS and TNS are set
      - base 1,091,532, reduced 1,091,108 final
      - layouts of the backlog discard; the clock step at measured buffer delays and one net routed again
        (``runs/release-15.rst``)
+   * - release-16
+     - 6122c7e, fresh clone, empty build folder
+     - base: synthesis to GDS and sign-off, SIGNOFF PASS and the project's checks pass, floorplan check open on utilization; reduced: failed in the ECO stage on a global-routing overflow
+       of 12
+     - base +0.078
+     - base 0
+     - base +0.038 at fast
+     - base 0, reduced 12 in the ECO stage
+     - base 0 router violations, sign-off DRC passes
+     - base 1,128,261 final
+     - layouts of the fade mend; the reduced outline congests beside the notch corner after the ECO stage's buffers
+       (``runs/release-16.rst``)

@@ -2,36 +2,36 @@
 
 Quillota-DEMOD is the four-branch, space-diversity, cross-polar-canceling QAM demodulator of one polarization of a licensed-band microwave modem. Two co-polar and two cross-polar branches of T/2 samples are aligned, equalized by fractionally spaced LMS equalizers and summed into one symbol, which is derotated by a decision-directed carrier loop, sliced for square QAM of 4 to 1024 points and sent to the LDPC decoder as a 24-bit soft symbol, one every 16 cycles. A Mueller and Muller timing loop drives the sampling-clock steering word, and configuration travels as framed packets on 16-bit streams. The block is one flat level, `demod`, in IHP SG13G2 at 133 MHz with eight kit SRAMs in an L-shaped outline.
 
-![routed layout](runs/release-15-base.png)
+![routed base layout](runs/release-16-base.png)
 
 ## Status
 
 The RTL carries the fade mend of commits 7f96150 and 6122c7e, which closes three ways in which release 1.4 lost data beside a branch at delay 256 with one sample of arrival jitter. Both starvation rules now need 23 cycles of silence, a full branch gathers no silence, the backlog discard acts after a starvation or for a branch in FILL that stays full through a whole frame, and the holding queues in front of the buffers are five samples deep on the co-polar side and six on the cross-polar side (specification, Alignment buffers and Frame sequencer). The RTL agrees with the reference model bit for bit and cycle for cycle on twelve testbench runs, and the `taps` and `fade` runs also pass at `TAPS` 8 and 12 (`make check-taps`). One finding of the mend's design review stays open: the offsets of two joins made under arrival jitter can add up beyond the holding queue of a branch at delay 256, which then drops a sample when another branch fades (design review, Review of the fade mend).
 
-No layout of this RTL has finished. RELEASE16_STATE The last finished layouts are those of run release-15 (release 1.4), of commit f413e78, whose RTL predates the fade mend. They passed sign-off on both outlines (`runs/release-15.rst`). The function figures below (throughput, coverage, mutants) come from `.ci/run` at commit 4682c82, and every layout figure comes from release-15 and so from the RTL before the mend.
+Run release-16 (`runs/release-16.rst`), `make signoff NUM_CORES=7 SIGNOFF_FLAGS=--record` from an empty build folder in a fresh clone of commit 6122c7e, whose RTL and flow settings are the current ones, built the base outline of this RTL to GDS. Its base outline gives SIGNOFF PASS (28 checks passed), with setup +0.078 ns at slow and hold +0.038 ns at fast, and the scan flush, four-state and net join checks pass; the floorplan check reports the utilization miss below as open. The reduced outline failed in the ECO stage, whose global routing after the repair buffers ended with an overflow of 12 tracks, four of them beside the notch's inner corner where the holding queue of co-polar main lies, so the reduced outline of this RTL has no layout and the pin comparison has not run. The last layouts that finished in both outlines are those of run release-15 (release 1.4), of commit f413e78, whose RTL predates the fade mend; they passed sign-off on both outlines (`runs/release-15.rst`). The function figures below (throughput, coverage, mutants) come from `.ci/run` at commit 4682c82, and the layout figures come from release-15, of the RTL before the mend, where the run column names release-15.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput | 16 cycles per symbol or fewer | 16.0 (`bench_cycles_per_symbol`) | `.ci/run` at 4682c82 |
-| `clk_core` setup | 7.518 ns at slow, 1.08 V, 125 C, 5 % OCV, 0.2 ns uncertainty | +0.018 ns | release-15 |
-| hold | 0.05 ns uncertainty, slow and fast | +0.019 ns at fast, +0.156 ns at slow | release-15 |
-| clock skew | | `clk_core` 0.306 ns by sign-off's clock check | release-15 |
-| cells | about 31,000 as placed | 60,879 at `TAPS` = 4 by sign-off's count (buffers and ties aside; 62,000 planned), 73,202 in the final layout | release-15 |
-| utilization | 50 % over the L free area | 54.84 % of the placed cells by the floorplan check, outside its window of 4 points and open in `signoff/pending`; release-15's final layout had 50.7 % by sign-off's count (the reduced outline 52.8 %), and 53.01 % by the floorplan check before the mend | `.ci/run` at 4682c82; release-15 |
+| `clk_core` setup | 7.518 ns at slow, 1.08 V, 125 C, 5 % OCV, 0.2 ns uncertainty | base +0.078 ns; before the mend +0.018 ns (base), +0.027 ns (reduced) | release-16; release-15 |
+| hold | 0.05 ns uncertainty, slow and fast | base +0.038 ns at fast, +0.119 ns at slow; before the mend +0.019 ns at fast | release-16; release-15 |
+| clock skew | | `clk_core` 0.370 ns in the base outline by sign-off's clock check | release-16 |
+| cells | about 31,000 as placed | 62,891 at `TAPS` = 4 by sign-off's count (buffers and ties aside; 62,000 planned), 74,821 in the final base layout | release-16 |
+| utilization | 50 % over the L free area | 54.84 % of the placed cells by the floorplan check, outside its window of 4 points and open in `signoff/pending`; 51.8 % in the final base layout by sign-off's count. Before the mend 53.01 % by the floorplan check and 50.7 % by sign-off's count | `.ci/run` at 4682c82; release-16; release-15 |
 | outline | L, twice as wide as tall | 2,600 x 1,300 um bounding box, `die_area_um2` 3,380,000; reduced 2,497.28 x 1,300 um, 3,246,464 | release-15 |
-| pins | 183 on their planned edges; none off the east edge moved in the reduced outline | 183, floorplan check passes; the pin comparison passes (158 pins off the east edge in place, 25 east pins in order) | release-15 |
-| routing | Metal1 to Metal5, no violation | no overflow, no router violation; routing, antenna, DRC and LVS checks pass | release-15 |
-| electrical | Liberty and SRAM slew, capacitance and fanout limits | every limit met | release-15 |
-| static IR drop | 2.5 % per rail | 0.188 % (2.26 mV) | release-15 |
-| power | | 87.9 mW at the sign-off workload, 37.5 mW of it in the clock network | release-15 |
+| pins | 183 on their planned edges; none off the east edge moved in the reduced outline | 183 on their planned edges in the base outline by the floorplan check; the pin comparison passed for release-15 (158 pins off the east edge in place, 25 east pins in order) and has not run for the current RTL | release-16; release-15 |
+| routing | Metal1 to Metal5, no violation | base: no overflow, no router violation, and the routing, antenna, DRC and LVS checks pass; reduced: the ECO stage's global routing ends with an overflow of 12 and the layout does not finish | release-16 |
+| electrical | Liberty and SRAM slew, capacitance and fanout limits | every limit met in the base outline | release-16 |
+| static IR drop | 2.5 % per rail | 0.215 % (2.59 mV) in the base outline | release-16 |
+| power | | 93.0 mW at the sign-off workload in the base outline, 39.9 mW of it in the clock network | release-16 |
 | coverage | 90 % of lines and branches | 98.2 % of lines and 96.1 % of branches | `.ci/run` at 4682c82 |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | `.ci/run` at 4682c82 |
-| scan | eight chains, lockup latch at the clock change | 8 chains of 843 and 842 flops flushed in 1,099 cycles on the final netlist of each outline | release-15 |
-| reduced outline | the same limits | setup +0.027 ns, hold +0.042 ns at fast, `clk_core` skew 0.367 ns, every electrical limit met, IR drop 0.216 %, DRC, LVS and the frozen checks pass | release-15 |
-| reset | no control output unknown after reset | `make check-xprop` passes (Icarus, 500 cycles) | release-15 |
+| scan | eight chains, lockup latch at the clock change | 8 chains of 885 and 884 flops flushed in 1,141 cycles on the final base netlist | release-16 |
+| reduced outline | the same limits | no layout of the current RTL (ECO stage overflow); before the mend setup +0.027 ns, hold +0.042 ns at fast, `clk_core` skew 0.367 ns, every electrical limit met, IR drop 0.216 %, DRC, LVS and the frozen checks pass | release-16; release-15 |
+| reset | no control output unknown after reset | `make check-xprop` passes (Icarus, 500 cycles) | release-16 |
 | CI | about 20 minutes | 1,020 s for `.ci/run` on this machine at `NUM_CORES=4` and an empty HOME, from a fresh clone of commit 4682c82, beside a layout run on 14 threads; it passed | |
 
-`signoff/pending` lists one miss, the placed utilization of the floorplan check, which the fade mend's holding queues raised above the check's window in the frozen outline (floorplan document). No sign-off item of a layout of the current RTL is listed, because none has finished. The known gaps, with their causes, are in the verification document and the run records.
+`signoff/pending` lists two misses: the placed utilization of the floorplan check, which the fade mend's holding queues raised above the check's window in the frozen outline (floorplan document), and the reduced outline's routing, whose layout of the current RTL did not finish. The base outline of the current RTL passes sign-off, so nothing of it is listed. The known gaps, with their causes, are in the verification document and the run records.
 
 ## Releases
 
