@@ -35,7 +35,7 @@ Run release-16 (`runs/release-16.rst`), `make signoff NUM_CORES=7 SIGNOFF_FLAGS=
 
 ## Releases
 
-Release 1.4 is the commit tagged `v1.4`. Its RTL has the three faults that the fade mend closes. It hands over both layouts of run release-15 from one netlist, with the views that `make views` writes for each (GDS, LEF abstract, Liberty models for `func` and `shift` at slow and fast, netlists with and without supply pins, SPEF per extraction corner, self-contained SDC per mode and the pin table), all read back, and the integration notes in `doc/integration.rst`, whose figures are release-15's. Both layouts pass the release bars (`signoff run --release`: base 29 passed, reduced 30 passed) and `make signoff` (runs, release-15). Their stages up to the resize stage were built at a796e88 in release-14's clean checkout, with inputs equal to the release commit's, and the closing stage onward at f413e78.
+The fade mend has no release yet, because its reduced outline has not finished. Release 1.4 is the commit tagged `v1.4`. Its RTL has the three faults that the fade mend closes. It hands over both layouts of run release-15 from one netlist, with the views that `make views` writes for each (GDS, LEF abstract, Liberty models for `func` and `shift` at slow and fast, netlists with and without supply pins, SPEF per extraction corner, self-contained SDC per mode and the pin table), all read back, and the integration notes in `doc/integration.rst`, whose figures are release-15's. Both layouts pass the release bars (`signoff run --release`: base 29 passed, reduced 30 passed) and `make signoff` (runs, release-15). Their stages up to the resize stage were built at a796e88 in release-14's clean checkout, with inputs equal to the release commit's, and the closing stage onward at f413e78.
 
 Release 1.3 (tag `v1.3`) handed over both layouts of run release-9, whose stages up to the resize stage were built at 7d1507b and the closing stage at 8ab5660 in one checkout. Its RTL has the three delay-256 faults that 5287b43 mends and lacks the backlog discard of 309cb23. Release 1.2 (tag `v1.2`) handed over the layouts of release-6, in which the reduced layout failed sign-off only on the sign-off command's extraction of one SRAM tie net; its RTL has the four defects that 7d1507b mends. Release 1.1 (tag `v1.1`) handed over the layouts of release-4, and release 1.0 (tag `v1.0`) those of release-3.
 
