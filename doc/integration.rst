@@ -7,8 +7,9 @@ of scan chains. The base outline is 2,600 um wide. The reduced outline gives a s
 east edge to the LDPC decoder and keeps every pin off the east edge where it was. This note gives what the chip
 level must provide to the block and what it can rely on, for both outlines.
 
-The layouts described here are those of run release-15 (commit f413e78), and every figure below comes from them
-unless it names another run. With sign-off's extraction corners the base layout meets setup with 0.018 ns at the
+The layouts described here are those of run release-15 (commit f413e78), the layouts of release 1.4, and every figure
+below comes from them unless it names another run. Their RTL predates the fade mend (specification, Alignment
+buffers and Frame sequencer), which adds holding queues and has no layout of both outlines yet. With sign-off's extraction corners the base layout meets setup with 0.018 ns at the
 slow corner and hold with 0.019 ns at the fast corner, and the reduced layout setup with 0.027 ns and hold with
 0.042 ns. Both pass sign-off. Every port group of both layouts has positive slack in both modes at both corners
 under the project's constraints, the least being the cross-polar inputs' hold at fast (+0.042 ns base, +0.047 ns
